@@ -204,16 +204,17 @@ ports act directly.
        front end stays out of reset: it accepts nothing while the core is in
        reset, and answers a transfer that it accepted before with SLVERR
        (read data 0), unless the core had already answered it. The display
-       domain runs on. After release, AXI transfers are accepted again
+       domain runs on. After release, the AXI ready outputs rise again
        within four ``axi_aclk`` cycles.
    * - ``axi_aresetn``
      - 8 ``axi_aclk`` cycles
      - The AXI outputs go low at once, and the front end forgets any
        transfer in progress. No response is ever given for it. A write that
        had already reached the core may or may not be performed. Registers,
-       SRAMs and the rest of the block run on. After release, the first
-       transfer is accepted in the first ``axi_aclk`` cycle and answered
-       with its own response.
+       SRAMs and the rest of the block run on. After release, the ready
+       outputs rise at the second ``axi_aclk`` edge, so the first transfer
+       can be accepted at the third, and it is answered with its own
+       response.
    * - ``disp_rst_n``
      - 8 ``disp_clk`` cycles
      - The pixel pipeline clears at once and ``disp_pixel_out`` is zero
@@ -341,10 +342,12 @@ For tone k and a sample with trimmed value t and phase index p:
     i_mix = (t x C(p)) >>> 12
     q_mix = (-(t x S(p))) >>> 12
 
-Each lies in -2036..2036. Every channel and tone has an accumulator pair
+Each lies in -2037..2036. Every channel and tone has an accumulator pair
 (I, Q) of 16 bits. The first sample of a channel in a slot starts from zero,
 each later one adds: I = sat16(I + i_mix), Q = sat16(Q + q_mix). Saturation
-holds at the limit and later samples may bring the value back.
+holds at the limit and later samples may bring the value back. A channel that
+took no sample in the slot (after a timeout, or with an AFE that skips it) reads
+I = Q = 0.
 
 Magnitude and phase (CORDIC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,7 +364,8 @@ After a slot, each (I, Q) pair is converted by 16 vectoring iterations on
 A[n] = round(atan(2^-n) x 65536 / (2 pi)), which is 8192, 4836, 2555, 1297,
 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The magnitude therefore carries
 the CORDIC gain, 1.6468 / 2 = 0.8234 times the vector length. The phase is
-the angle of (I, Q) in units of 2 pi / 65536.
+the angle of (I, Q) in units of 2 pi / 65536. The zero vector gives magnitude 0
+and phase 18182, since every step then takes the y >= 0 branch.
 
 Channels, tones and baseline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,8 +387,8 @@ Over the 64 values m[0..63] of one axis, i is the lowest index holding the
 largest value, b = m[i], a = m[i - 1] (0 when i = 0) and c = m[i + 1] (0 when
 i = 63). With num = 32 (a - c) and den = 2 b - a - c, the offset is
 off = num / den, truncated towards zero, or 0 when den = 0. It lies in
--32..32. The position is i x 64 + off, limited to 0..4095, in 1/64 of the
-electrode pitch.
+-32..31. The position is i x 64 + off in 1/64 of the electrode pitch, limited
+below at 0, so it lies in 0..4063.
 
 The tip is valid when both its column peak b and its row peak b are greater
 than ``THRESHOLD``, and likewise the ring. When both are valid, the tilt is
@@ -408,7 +412,11 @@ register as {sync[7:0], pressure[11:0], buttons[3:0], crc[15:0]}. If sync is
 0x1021, initial value 0xFFFF, most significant bit first, no reflection and no
 final inversion), pressure and buttons are taken and the report's packet flag
 is set. If sync is 0xA5 and the CRC differs, the report's CRC error flag is set.
-Either way the register and its bit count are cleared.
+Either way the register and its bit count are cleared. Otherwise the count
+stays at 40 and the check repeats after every shift. After reset the register,
+its count and the previous phase are cleared, and pressure and buttons read 0
+until the first good packet. A report carries the pressure and buttons of a
+packet completed in its own slot.
 
 Report stream
 -------------
