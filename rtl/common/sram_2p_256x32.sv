@@ -12,7 +12,7 @@ module sram_2p_256x32 (
 
   // The macro has no collision handling, so the user never reads the word it writes
   always @(posedge clk) begin
-    assert (!(rd_enable && wr_enable && rd_address == wr_address))
+    assert (rd_enable !== 1'b1 || wr_enable !== 1'b1 || rd_address !== wr_address)
       else $error("sram_2p_256x32: read and write of word %0d in one cycle", rd_address);
   end
 

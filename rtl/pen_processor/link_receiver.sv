@@ -24,7 +24,10 @@ module link_receiver (
 
   // Results that may still arrive after res_ready falls: the one in the
   // partition's output flop and the two that the partition sends before its
-  // input flop sees the fall. We raise res_ready only when all of them fit.
+  // input flop sees the fall. We raise res_ready only when all of them fit,
+  // and leave this cycle's pop out of the decision, because the pop comes
+  // from the writer's round robin across the die and was the block's longest
+  // path. That costs a cycle of ready now and then.
   localparam int IN_FLIGHT = 3;
 
   logic [DEPTH-1:0][39:0] entry;
@@ -73,7 +76,7 @@ module link_receiver (
       write_pointer <= write_pointer + 2'(res_valid);
       read_pointer <= read_pointer + 2'(pop);
       count <= count_next;
-      res_ready <= count_next < 3'(DEPTH - IN_FLIGHT);
+      res_ready <= count + 3'(res_valid) < 3'(DEPTH - IN_FLIGHT);
     end
   end
 
