@@ -15,9 +15,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "channel_group"
-lef = "build/channel_group/abstract/channel_group.lef"
+lef = "build/channel_group/channel_group.lef"
 gds = "build/channel_group/final.gds"
-lib = { slow = "build/channel_group/abstract/channel_group_slow.lib", typical = "build/channel_group/abstract/channel_group_typ.lib", fast = "build/channel_group/abstract/channel_group_fast.lib" }
+lib = { slow = "build/channel_group/channel_group_slow.lib", typical = "build/channel_group/channel_group_typ.lib", fast = "build/channel_group/channel_group_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -32,3 +32,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

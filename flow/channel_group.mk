@@ -1,0 +1,91 @@
+# channel_group: partition flow through detailed placement
+
+.PHONY: floorplan-channel_group place-channel_group ci-flow
+
+all: place-channel_group
+
+CG := $(BUILD)/channel_group
+CG_FLOW := flow/channel_group
+CG_NETLIST := $(CG)/synth/channel_group.v
+
+# RTL when designs/channel_group.json does not list it
+channel_group_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/channel_group/*.sv))
+
+# Constraints by mode
+CHANNEL_GROUP_SDC ?= constraints/channel_group_func.sdc
+CHANNEL_GROUP_SHIFT_SDC ?= constraints/channel_group_shift.sdc
+
+# Kit views of the partition's macros
+CG_MACRO_LEFS := $(foreach macro,$(channel_group_MACROS),$(call sram_lef,$(macro)))
+CG_MACRO_LIBS_SLOW := $(foreach macro,$(channel_group_MACROS),$(call sram_lib_slow,$(macro)))
+CG_MACRO_LIBS_FAST := $(foreach macro,$(channel_group_MACROS),$(call sram_lib_fast,$(macro)))
+
+# Settings by stage
+# Nothing crosses an SRAM below Metal5, so every north-south wire of the
+# partition passes through the two side margins. At 45 um they overflowed at
+# global route by over 700 gcells, at 60 um by none.
+CG_GROWTH := CELL_ALLOWANCE=1.20
+CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=60 CORE_MARGIN=10 $(CG_GROWTH)
+CG_MACROS := NORTH_BAND=15.12 CHANNEL_UTILIZATION=0.65 MACRO_HALO=5 $(CG_GROWTH)
+CG_PINS := PIN_PITCH_TRACKS=2
+CG_SCAN := SCAN_CHAINS=4
+CG_PLACE := PLACE_DENSITY=0.62
+
+CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(CG_MACRO_LEFS)" \
+  MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
+  NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) \
+  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE))
+
+CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
+  $(CG_MACRO_LEFS) $(CG_MACRO_LIBS_SLOW) $(CG_MACRO_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl
+
+cg_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),$(OPENROAD))
+
+# One stage: name, script, input database or netlist, settings
+define cg_stage
+$(CG)/$(1).sha256: $(CG_FLOW)/$(2) $(3) $(CG_COMMON) FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4)
+
+$(CG)/$(1).odb: $(CG)/$(1).sha256
+	@mkdir -p $(CG)/logs
+	@echo "channel_group $(1): $(CG_FLOW)/$(2) on $(3), log in $(CG)/logs/$(1).log"
+	@env $(CG_ENV) STAGE_IN=$(3) STAGE_OUT=$$@ $(call cg_tool,$(2)) $(CG_FLOW)/$(2) 2>&1 | tee $(CG)/logs/$(1).log
+	@test -f $$@ || { echo "error: $(2) wrote no $$@"; exit 1; }
+endef
+
+$(eval $(call cg_stage,1_floorplan,floorplan.tcl,$(CG_NETLIST),$(CG_FLOORPLAN)))
+$(eval $(call cg_stage,2_macros,macros.py,$(CG)/1_floorplan.odb,$(CG_MACROS)))
+$(eval $(call cg_stage,3_pins,pins.py,$(CG)/2_macros.odb,$(CG_PINS)))
+$(eval $(call cg_stage,4_scan_swap,scan_swap.tcl,$(CG)/3_pins.odb,$(CG_SCAN)))
+$(eval $(call cg_stage,5_pdn,pdn.tcl,$(CG)/4_scan_swap.odb,$(CG_MACROS)))
+$(eval $(call cg_stage,6_global_place,global_place.tcl,$(CG)/5_pdn.odb,$(CG_PLACE)))
+$(eval $(call cg_stage,7_scan_stitch,scan_stitch.py,$(CG)/6_global_place.odb,$(CG_SCAN)))
+$(eval $(call cg_stage,8_resize,resize.tcl,$(CG)/7_scan_stitch.odb,))
+$(eval $(call cg_stage,9_detail_place,detail_place.tcl,$(CG)/8_resize.odb,))
+
+floorplan-channel_group: $(CG)/5_pdn.odb
+
+# Placed-design checks that CI holds every landing to, in both modes
+$(CG)/ci/%.pass: $(CG)/7_scan_stitch.odb $(CG_FLOW)/checks.tcl $(CG_COMMON) FORCE
+	@mkdir -p $(CG)/ci
+	@rm -f $@
+	@echo "channel_group checks in $* mode on $<, log in $(CG)/ci/$*.log"
+	@env $(CG_ENV) SDC=$(if $(filter shift,$*),$(CHANNEL_GROUP_SHIFT_SDC),$(CHANNEL_GROUP_SDC)) MODE=$* \
+	  STAGE_IN=$< $(OPENROAD) $(CG_FLOW)/checks.tcl 2>&1 | tee $(CG)/ci/$*.log
+	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $< | tee -a $(CG)/ci/$*.log
+	@touch $@
+
+ci-flow: test-cell-check $(CG)/ci/func.pass $(CG)/ci/shift.pass
+
+# Reports on the placed partition
+$(CG)/reports/inputs.sha256: $(CG)/9_detail_place.odb $(CG_FLOW)/report.tcl $(CG_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(CG)/reports/report.log: $(CG)/reports/inputs.sha256
+	@echo "channel_group reports in $(CG)/reports"
+	@env $(CG_ENV) STAGE_IN=$(CG)/9_detail_place.odb REPORT_DIR=$(CG)/reports \
+	  $(OPENROAD) $(CG_FLOW)/report.tcl 2>&1 | tee $@.tmp
+	@mv $@.tmp $@
+
+place-channel_group: $(CG)/reports/report.log

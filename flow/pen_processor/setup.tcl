@@ -1,0 +1,55 @@
+# Libraries, constraints and parasitics shared by the top's stages
+
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  define_corners slow fast
+  read_liberty -corner slow $::env(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $::env(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(MACRO_LIBS_FAST) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(STDCELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# STA only warns when an SDC names an object that does not exist, and such a
+# constraint then constrains nothing. We stop the stage instead.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set status [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$status} {
+    utl::error FLW 1 "reading $sdc failed: $message"
+  }
+  set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
+  if {[llength $misses] > 0} {
+    utl::error FLW 2 "$sdc names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# The stages time the functional constraints with scan_en free, so that hold
+# repair also sees the shift paths. test_mode stays low: its reset bypass is
+# bounded by one shift period, not by the core period.
+proc open_stage {} {
+  read_libraries
+  read_db $::env(STAGE_IN)
+  read_constraints $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUT)
+  utl::info FLW 3 "wrote $::env(STAGE_OUT)"
+}

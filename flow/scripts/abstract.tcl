@@ -1,0 +1,70 @@
+# Abstract views of a hardened partition: its LEF, or its Liberty at one corner
+
+set design $::env(DESIGN)
+set view $::env(ABSTRACT_VIEW)
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Libraries
+# Each Liberty view is written in a session of its own with only its corner
+# loaded. With several corners loaded, every view took the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set lib_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if {$view ne "lef"} {
+  if {![dict exists $lib_names $view]} {
+    error "ABSTRACT_VIEW must be lef, slow, typ or fast, not $view"
+  }
+  read_liberty $::env(KIT_DIR)/lib/sg13g2_stdcell_[dict get $lib_names $view].lib
+  foreach lib $::env(MACRO_LIBS_[string toupper $view]) {
+    read_liberty $lib
+  }
+}
+read_db $::env(ABSTRACT_ODB)
+
+# Physical view
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  utl::info FLW 40 "wrote $out_dir/$design.lef"
+  exit
+}
+
+# Constraints
+# write_timing_model adds the clock port's driving cell to every arc, so we
+# read the constraints without set_driving_cell. Case analysis goes too, so
+# that the view keeps the scan arcs that the top times in shift mode.
+set sdc_in [open $::env(SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set kept {}
+foreach line [split $sdc_text \n] {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
+    lappend kept $line
+  }
+}
+set abstract_sdc $out_dir/${design}_abstract.sdc
+set sdc_out [open $abstract_sdc w]
+puts $sdc_out [join $kept \n]
+close $sdc_out
+read_sdc $abstract_sdc
+
+# Parasitics
+# A routed partition brings the SPEF of this corner's RC, a placed one only
+# its placement estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef_key ABSTRACT_SPEF_[string toupper $view]
+if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
+  read_spef $::env($spef_key)
+} else {
+  estimate_parasitics -placement
+}
+
+# Clocks
+# Once the partition has its own tree, its latency belongs in every arc.
+if {$::env(ABSTRACT_STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+
+set lib_file $out_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
+utl::info FLW 41 "wrote $lib_file"
