@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ns at the slow corner
+(setup) and the fast corner (hold), from the flow's own reports. Before the
+clock tree the clocks are ideal and hold is not yet repaired. Overflow is
+global-route overflow in gcells, DRC the detailed router's count. Cell area is
+standard cells without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area um2
+   * - :doc:`001_first_synthesis`
+     - d41a676
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 182,320 (partition, flat)
+   * - :doc:`002_partition_margins`
+     - 1431d17
+     - channel_group
+     - global route (trial)
+     - -0.25
+     - 
+     - 
+     - 0 (760 to 1,376 at 45 um)
+     - 
+     - 218,336
+   * - :doc:`003_first_placement`
+     - 1431d17
+     - channel_group
+     - detailed placement
+     - +0.70
+     - 0.00
+     - -0.37
+     - 
+     - 
+     - 218,379
+   * - :doc:`003_first_placement`
+     - 1431d17
+     - pen_processor
+     - detailed placement
+     - -0.073
+     - -0.52
+     - -0.67
+     - 
+     - 
+     - 242,664 (synthesis)
