@@ -141,3 +141,6 @@ ci-floorplan-channel_group: ci-flow-channel_group
 
 ci: $(addprefix ci-,$(CI_STEPS))
 	@$(PYTHON) flow/scripts/ci_summary.py $(CI) $(CI_STEPS)
+
+# Own checks that sign-off does not make
+-include flow/checks.mk

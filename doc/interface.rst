@@ -233,11 +233,13 @@ Display strobes and slot placement
 The display domain captures ``disp_vsync``, ``disp_hsync`` and ``disp_de``
 and sends the core a strobe word {vsync event, hsync event, de} under a single
 toggle. A vsync event is a rising edge of ``disp_vsync``, and likewise for
-hsync. A word, once sent, is held for at least three ``disp_clk`` cycles.
-Events that come while a word is held are merged into the next word, so events
-closer than three ``disp_clk`` cycles (40 ns) arrive in the core together. Two
-events of one kind within that time count once. The core applies a word that
-carries both events as a vsync that starts line 0.
+hsync. A word is sent as soon as an event comes or de changes, unless the last
+word was sent fewer than three ``disp_clk`` cycles before. Then the word is
+held, and everything that comes until the three cycles are over is merged into
+the next word, which is sent when they are. Events within those three cycles
+(40 ns) therefore arrive in the core together, and two events of one kind that
+are merged into one word count once. The core applies a word that carries both
+events as a vsync that starts line 0.
 
 A heartbeat toggles every 64 ``disp_clk`` cycles while the display domain is
 out of reset. The display counts as running (``STATUS.display_running``) from

@@ -1,0 +1,194 @@
+# Checks of our own that sign-off does not run
+
+.PHONY: tones6 fourstate scan-shift flat-timing
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 2
+SRAM_MODELS := $(SRAM_DIR)/verilog
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
+
+# Six tones
+# The bench is built as sign-off builds it, with the kit's SRAM models and our
+# own clock gate model, and its workload run must end in BENCH PASS.
+TONES6 := $(CHECKS)/tones6
+TONES6_RUN ?= +test=workload
+TONES6_BENCH := model/pen_model_pkg.sv tb/pen_tb_pkg.sv \
+  $(filter-out tb/pen_tb_pkg.sv tb/pen_tb.sv,$(sort $(wildcard tb/*.sv))) tb/pen_tb.sv
+TONES6_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tests/sg13g2_slgcp_1.v
+
+$(TONES6)/obj/bench: $(call rtl_files,pen_processor) $(TONES6_BENCH) $(TONES6_MODELS) tb/pen_tb_runs.svh
+	@rm -rf $(TONES6)/obj && mkdir -p $(TONES6)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEN_NUM_TONES=6 $(addprefix -D,$(call rtl_defines,pen_processor)) \
+	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) -Itb --top-module pen_tb -o bench \
+	  --Mdir $(TONES6)/obj $(call rtl_files,pen_processor) $(TONES6_MODELS) $(TONES6_BENCH) \
+	  > $(TONES6)/build.log 2>&1 || { grep -m5 "%Error" $(TONES6)/build.log; exit 1; }
+
+tones6: $(TONES6)/obj/bench
+	timeout 900 $< $(TONES6_RUN) +period_ns=7.27 > $(TONES6)/run.log 2>&1; echo "exit $$?" >> $(TONES6)/run.log
+	$(PYTHON) flow/scripts/run_verdict.py --expect "BENCH PASS" --require ", 6 tones$$" $(TONES6)/run.log
+
+# Kit cells with a Q delay
+# The kit's flops switch Q in zero time, so a flop behind a clock gate or a
+# clock buffer takes its neighbour's new value on the same edge. We give Q and
+# Q_N 10 ps in a copy of the models, which puts every clock edge ahead of the
+# data that it captures.
+ICARUS_CELLS := $(CHECKS)/cells/sg13g2_stdcell.v
+ICARUS_MODELS := $(ICARUS_CELLS) $(CELL_MODELS)/sg13g2_udp.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(ICARUS_CELLS): $(CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; sed 's/buf (\(Q\|Q_N\), int_fwire_IQ/buf #(0.01) (\1, int_fwire_IQ/' $<; } > $@
+	@test $$(grep -c 'buf #(0.01)' $@) -ge 20 || { echo "error: the flops of $< did not all take the delay"; exit 1; }
+
+# Four states after reset
+FOURSTATE := $(CHECKS)/fourstate
+FOURSTATE_NETLISTS ?= $(BUILD)/pen_processor/synth/pen_processor.v $(BUILD)/channel_group/synth/channel_group.v
+FOURSTATE_ARGS ?=
+
+fourstate: tests/fourstate_tb.sv $(FOURSTATE_NETLISTS) $(ICARUS_MODELS)
+	@mkdir -p $(FOURSTATE)
+	iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $(FOURSTATE)/sim.vvp $^ > $(FOURSTATE)/build.log 2>&1 \
+	  || { grep -v "sorry: ifnone" $(FOURSTATE)/build.log | head -5; exit 1; }
+	timeout 1200 vvp -n $(FOURSTATE)/sim.vvp $(FOURSTATE_ARGS) > $(FOURSTATE)/run.log 2>&1; echo "exit $$?" >> $(FOURSTATE)/run.log
+	@grep "^unknown\|^checked\|^resets" $(FOURSTATE)/run.log || true
+	$(PYTHON) flow/scripts/run_verdict.py --expect "FOURSTATE PASS" $(FOURSTATE)/run.log
+
+# Netlists of the layout
+# Each level's netlist, and parasitics estimated from its placement, come
+# from the routed database once it exists and from the placed one until then.
+CHECK_ODB_channel_group := $(firstword $(wildcard $(BUILD)/channel_group/final.odb) $(BUILD)/channel_group/9_detail_place.odb)
+CHECK_ODB_pen_processor := $(firstword $(wildcard $(BUILD)/pen_processor/final.odb) $(BUILD)/pen_processor/8_detail_place.odb)
+CHECK_LIBS_channel_group := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(channel_group_MACROS))
+CHECK_LIBS_pen_processor := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(pen_processor_MACROS)) \
+  $(BUILD)/channel_group/channel_group_slow.lib
+
+define export_level
+$(CHECKS)/$(1)/layout.v $(CHECKS)/$(1)/estimated.spef &: $(CHECK_ODB_$(1)) flow/scripts/export_level.tcl $(CHECK_LIBS_$(1))
+	@mkdir -p $(CHECKS)/$(1)
+	env ODB=$(CHECK_ODB_$(1)) NETLIST=$(CHECKS)/$(1)/layout.v SPEF=$(CHECKS)/$(1)/estimated.spef \
+	  LIBS="$(CHECK_LIBS_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) flow/scripts/export_level.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
+	  || { tail -5 $(CHECKS)/$(1)/export.log; exit 1; }
+endef
+
+$(foreach level,channel_group pen_processor,$(eval $(call export_level,$(level))))
+
+# Scan shift
+# LEVEL=pen_processor simulates the top's netlist with the partition's inside.
+LEVEL ?= channel_group
+SCAN := $(CHECKS)/scan_$(LEVEL)
+SCAN_PARTITION_CHAINS ?= $(BUILD)/channel_group/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(firstword $(wildcard $(BUILD)/pen_processor/scan_chains.txt) $(BUILD)/pen_processor/logs/7_scan_stitch.log)
+SCAN_NETLISTS_channel_group := $(CHECKS)/channel_group/layout.v
+SCAN_NETLISTS_pen_processor := $(CHECKS)/pen_processor/layout.v $(CHECKS)/channel_group/layout.v
+SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(LEVEL))
+SCAN_PLAN_channel_group := --partition-chains $(SCAN_PARTITION_CHAINS) --partition-netlist $(lastword $(SCAN_NETLISTS))
+SCAN_PLAN_pen_processor := $(SCAN_PLAN_channel_group) --top-chains $(SCAN_TOP_CHAINS) --top-netlist $(firstword $(SCAN_NETLISTS))
+SCAN_DEFINES_pen_processor := -DTOP_LEVEL
+
+scan-shift: tests/scan_shift_tb.sv $(SCAN_NETLISTS) $(ICARUS_MODELS) flow/scripts/scan_plan.py
+	@test -n "$(SCAN_NETLISTS_$(LEVEL))" || { echo "error: LEVEL must be channel_group or pen_processor"; exit 1; }
+	@mkdir -p $(SCAN)
+	$(PYTHON) flow/scripts/scan_plan.py $(SCAN_PLAN_$(LEVEL)) --out $(SCAN)/lengths.txt
+	iverilog -g2012 -DFUNCTIONAL $(SCAN_DEFINES_$(LEVEL)) -s scan_shift_tb -o $(SCAN)/sim.vvp \
+	  tests/scan_shift_tb.sv $(SCAN_NETLISTS) $(ICARUS_MODELS) > $(SCAN)/build.log 2>&1 \
+	  || { grep -v "sorry: ifnone" $(SCAN)/build.log | head -5; exit 1; }
+	timeout 3600 vvp -n $(SCAN)/sim.vvp $$(cat $(SCAN)/lengths.txt) > $(SCAN)/run.log 2>&1; echo "exit $$?" >> $(SCAN)/run.log
+	@grep "^chain" $(SCAN)/run.log || true
+	$(PYTHON) flow/scripts/run_verdict.py --expect "SCAN PASS" $(SCAN)/run.log
+
+# Flat timing
+# The top and its four partitions are timed as one netlist. Once sign-off has
+# extracted both routed levels we time the routed netlists with its
+# parasitics, and until then the layout netlists with placement parasitics.
+FLAT := $(CHECKS)/flat
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_LIBS_slow_1p08V_125C := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(call sram_lib_slow,$(macro)))
+FLAT_LIBS_fast_1p32V_m40C := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(call sram_lib_fast,$(macro)))
+FLAT_SDC_func ?= constraints/pen_processor_func.sdc
+FLAT_SDC_shift ?= constraints/pen_processor_shift.sdc
+
+SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_ROUTED := $(and $(wildcard $(SIGNOFF_OUT)/pen_processor/parasitics/*.spef),$(wildcard $(SIGNOFF_OUT)/channel_group/parasitics/*.spef))
+flat_netlist = $(firstword $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v) $(BUILD)/$(1)/final.v)
+ifneq ($(FLAT_ROUTED),)
+FLAT_TOP_NETLIST := $(call flat_netlist,pen_processor)
+FLAT_PARTITION_NETLIST := $(call flat_netlist,channel_group)
+flat_top_spef = $(SIGNOFF_OUT)/pen_processor/parasitics/$(1).spef
+flat_partition_spef = $(SIGNOFF_OUT)/channel_group/parasitics/$(1).spef
+FLAT_CLOCK_TREE_BUILT := 1
+else
+FLAT_TOP_NETLIST := $(CHECKS)/pen_processor/layout.v
+FLAT_PARTITION_NETLIST := $(CHECKS)/channel_group/layout.v
+flat_top_spef = $(CHECKS)/pen_processor/estimated.spef
+flat_partition_spef = $(CHECKS)/channel_group/estimated.spef
+FLAT_CLOCK_TREE_BUILT := $(if $(filter %/final.odb,$(CHECK_ODB_pen_processor)),1,0)
+endif
+
+# One sta session for each mode and corner
+define flat_run
+$(FLAT)/$(1)_$(2).log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(2)) $(call flat_partition_spef,$(2)) \
+  $(FLAT_LIBS_$(2)) $(FLAT_SDC_$(1)) flow/scripts/flat_timing.tcl FORCE
+	@mkdir -p $(FLAT)/$(1)_$(2)
+	@echo "flat timing, $(1) mode, $(2)"
+	@env LIBS="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  TOP_SPEF=$(call flat_top_spef,$(2)) PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
+	  SDC=$(FLAT_SDC_$(1)) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) REPORT_DIR=$(FLAT)/$(1)_$(2) \
+	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl > $$@ 2>&1; \
+	  echo "exit $$$$?" >> $$@
+	@grep "slack\|tns\|parasitics\|FAIL" $$@ || true
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
+
+flat-timing: $(FLAT_LOGS)
+	@echo "flat timing of $(FLAT_TOP_NETLIST) with $(FLAT_PARTITION_NETLIST)"
+	@status=0; for log in $^; do \
+	  $(PYTHON) flow/scripts/run_verdict.py --expect PASS $$log || status=1; \
+	done; exit $$status
+
+# Bad inputs
+# Each check must fail on an input that is known to be wrong, and for the
+# reason that we expect.
+.PHONY: test-checks test-tones6 test-fourstate test-scan-shift test-flat-timing
+
+test-checks: test-tones6 test-fourstate test-scan-shift test-flat-timing
+
+expect_failure = if $(1) > $(2).out 2>&1; then echo "FAIL $(3) passed"; exit 1; \
+  elif grep -q "$(4)" $(2).out; then echo "PASS $(3) failed as it should"; \
+  else tail -5 $(2).out; echo "FAIL $(3) failed, but not with '$(4)'"; exit 1; fi
+
+test-tones6: $(TONES6)/obj/bench
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tones6 TONES6_RUN="+test=workload +watchdog_us=50",$(TONES6)/test,the six-tone run with a 50 us watchdog,watchdog)
+
+test-fourstate: $(FOURSTATE_NETLISTS) tests/cases/netlist_without_resets.sed
+	@mkdir -p $(FOURSTATE)/test
+	sed -f tests/cases/netlist_without_resets.sed $(firstword $(FOURSTATE_NETLISTS)) > $(FOURSTATE)/test/pen_processor.v
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fourstate \
+	  FOURSTATE_NETLISTS="$(FOURSTATE)/test/pen_processor.v $(lastword $(FOURSTATE_NETLISTS))",$(FOURSTATE)/test/run,the netlist without resets,unknown: rpt_valid)
+
+test-scan-shift: $(CHECK_ODB_channel_group) tests/cases/scan_bypass_flop.tcl
+	@mkdir -p $(CHECKS)/scan_test
+	env ODB=$(CHECK_ODB_channel_group) CHAINS=$(SCAN_PARTITION_CHAINS) NETLIST=$(CHECKS)/scan_test/channel_group.v \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) tests/cases/scan_bypass_flop.tcl > $(CHECKS)/scan_test/bypass.log 2>&1
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=channel_group \
+	  SCAN_NETLISTS=$(CHECKS)/scan_test/channel_group.v,$(CHECKS)/scan_test/run,the chain that skips a flop,came out after)
+
+# Every hundredth net of the partition loses its parasitics.
+test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(CHECKS)/channel_group/estimated.spef flow/scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)/test
+	awk '/^\*D_NET/ { count++; skip = (count % 100 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(CHECKS)/channel_group/estimated.spef > $(FLAT)/test/partition.spef
+	@$(call expect_failure,env LIBS="$(FLAT_LIBS_slow_1p08V_125C)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(call flat_top_spef,slow_1p08V_125C) \
+	  PARTITION_SPEF=$(FLAT)/test/partition.spef SDC=$(FLAT_SDC_func) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
+	  REPORT_DIR=$(FLAT)/test sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl,$(FLAT)/test/run,the partition SPEF without every hundredth net,nets have no parasitics)

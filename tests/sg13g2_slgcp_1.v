@@ -1,0 +1,18 @@
+// Clock gate cell for Verilator runs of RTL that instantiates it
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  always_latch
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
