@@ -8,28 +8,88 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.27, "target_ns": 7.27},
-    {"port": "axi_aclk", "period_ns": 14.54, "target_ns": 14.54},
-    {"port": "disp_clk", "period_ns": 13.33, "target_ns": 13.33}
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 14.54,
+      "target_ns": 14.54
+    },
+    {
+      "port": "disp_clk",
+      "period_ns": 13.33,
+      "target_ns": 13.33
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_aresetn", "active": "low", "sync": false},
-    {"port": "disp_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "disp_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pen_tb",
-    "files": ["model/pen_model_pkg.sv", "tb/pen_tb.sv"],
+    "files": [
+      "model/pen_model_pkg.sv",
+      "tb/pen_tb_pkg.sv",
+      "tb/pen_afe.sv",
+      "tb/pen_axi_master.sv",
+      "tb/pen_display.sv",
+      "tb/pen_report_monitor.sv",
+      "tb/pen_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1 +axi_delay_ps=300 +disp_phase_ps=1700",
+      "+test=registers +seed=2 +axi_delay_ps=0 +disp_phase_ps=900",
+      "+test=accumulate +seed=3 +axi_delay_ps=600 +disp_phase_ps=4100",
+      "+test=overrun +seed=4 +axi_delay_ps=150 +disp_phase_ps=6300",
+      "+test=skip +seed=5 +axi_delay_ps=450 +disp_phase_ps=2500",
+      "+test=backpressure +seed=6 +axi_delay_ps=50 +disp_phase_ps=11000",
+      "+test=strobes +seed=7 +axi_delay_ps=550 +disp_phase_ps=3300",
+      "+test=reset_traffic +seed=8 +axi_delay_ps=0 +disp_phase_ps=7700",
+      "+test=reset_minimum +seed=9 +axi_delay_ps=250 +disp_phase_ps=5200",
+      "+test=reset_axi +seed=10 +axi_delay_ps=600 +disp_phase_ps=100",
+      "+test=display +seed=11 +axi_delay_ps=350 +disp_phase_ps=8800",
+      "+test=packets +seed=12 +axi_delay_ps=200 +disp_phase_ps=12000"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pen_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "channel_group"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "channel_group"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/pen_processor.mk", "sdc": ["constraints/pen_processor_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pen_processor.mk",
+    "sdc": [
+      "constraints/pen_processor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
