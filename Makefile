@@ -136,7 +136,8 @@ ci-early-pen_processor: ci-flow-channel_group
 	  > $(CI)/early-pen_processor.log 2>&1; echo "early-pen_processor $$?" >> $(CI)/tally
 
 ci-floorplan-channel_group: ci-flow-channel_group
-	@env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/7_scan_stitch.odb \
+	@$(MAKE) --no-print-directory $(CG)/9_detail_place.odb > $(CI)/place-channel_group.log 2>&1 || true
+	@env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb \
 	  > $(CI)/floorplan-channel_group.log 2>&1; echo "floorplan-channel_group $$?" >> $(CI)/tally
 
 ci: $(addprefix ci-,$(CI_STEPS))

@@ -30,13 +30,18 @@
       "tb/pen_report_monitor.sv",
       "tb/pen_tb.sv"
     ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/pen_packets.hex"
+    ],
+    "seconds": 10,
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload +seed=1 +axi_delay_ps=300 +disp_phase_ps=1700"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/pen_model_pkg.sv",

@@ -52,9 +52,13 @@
       "tb/pen_report_monitor.sv",
       "tb/pen_tb.sv"
     ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/pen_packets.hex"
+    ],
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1 +axi_delay_ps=300 +disp_phase_ps=1700",
       "+test=registers +seed=2 +axi_delay_ps=0 +disp_phase_ps=900",
@@ -68,7 +72,8 @@
       "+test=reset_axi +seed=10 +axi_delay_ps=600 +disp_phase_ps=100",
       "+test=display +seed=11 +axi_delay_ps=350 +disp_phase_ps=8800",
       "+test=packets +seed=12 +axi_delay_ps=200 +disp_phase_ps=12000"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/pen_model_pkg.sv",

@@ -47,8 +47,10 @@ module pen_display (
   int line_count;
   bit line_known;
   bit group_open;
-  longint group_start;
-  bit group_vsync;
+  bit pending_vsync;
+  bit pending_hsync;
+  int hold_left;
+  bit sent_de;
   bit core_de;
   int since_release;
   longint edge_index;
@@ -92,8 +94,10 @@ module pen_display (
     line_count = 0;
     line_known = 1'b0;
     group_open = 1'b0;
-    group_start = 0;
-    group_vsync = 1'b0;
+    pending_vsync = 1'b0;
+    pending_hsync = 1'b0;
+    hold_left = 2;
+    sent_de = 1'b0;
     core_de = 1'b0;
     since_release = 0;
     edge_index = 0;
@@ -183,18 +187,35 @@ module pen_display (
       pixel_in <= {$urandom(), $urandom(), $urandom(), 4'($urandom())};
   end
 
-  // Event groups: events closer than three cycles reach the core as one word
-  function automatic void close_group();
-    if (group_vsync) begin
-      line_count = 0;
-      if (core_listening)
-        line_known = 1'b1;
-      vsyncs.push_back($realtime);
+  // Strobe words: a word goes out when an event comes or de changes, at least
+  // three cycles after the last one; what comes meanwhile joins the next word
+  function automatic void strobe_word(bit vsync_rise, bit hsync_rise, bit de_now);
+    bit vsync_now;
+    bit hsync_now;
+    vsync_now = pending_vsync || vsync_rise;
+    hsync_now = pending_hsync || hsync_rise;
+    if (hold_left == 0 && (vsync_now || hsync_now || de_now != sent_de)) begin
+      if (vsync_now) begin
+        line_count = 0;
+        if (core_listening)
+          line_known = 1'b1;
+        vsyncs.push_back($realtime);
+      end else if (hsync_now) begin
+        line_count = (line_count + 1) % 65536;
+      end
+      if (vsync_now || hsync_now)
+        event_groups++;
+      sent_de = de_now;
+      hold_left = 2;
+      pending_vsync = 1'b0;
+      pending_hsync = 1'b0;
     end else begin
-      line_count = (line_count + 1) % 65536;
+      pending_vsync = vsync_now;
+      pending_hsync = hsync_now;
+      if (hold_left > 0)
+        hold_left--;
     end
-    group_open = 1'b0;
-    event_groups++;
+    group_open = pending_vsync || pending_hsync;
   endfunction
 
   always @(posedge disp_clk) begin
@@ -211,28 +232,20 @@ module pen_display (
       if ((now[2] && !previous[2]) || (now[1] && !previous[1]) || group_open)
         line_known = 1'b0;
       group_open = 1'b0;
+      pending_vsync = 1'b0;
+      pending_hsync = 1'b0;
+      hold_left = 2;
       since_release = 0;
       previous = now;
     end else begin
       since_release++;
       vsync_rise = now[2] && !previous[2];
       hsync_rise = now[1] && !previous[1];
-      if (group_open && edge_index >= group_start + 3)
-        close_group();
       if (!core_listening && (vsync_rise || hsync_rise))
         line_known = 1'b0;
-      if (since_release <= 4) begin
-        if (vsync_rise || hsync_rise)
-          line_known = 1'b0;
-      end else if (vsync_rise || hsync_rise) begin
-        if (!group_open) begin
-          group_open = 1'b1;
-          group_start = edge_index;
-          group_vsync = 1'b0;
-        end
-        if (vsync_rise)
-          group_vsync = 1'b1;
-      end
+      if (since_release <= 4 && (vsync_rise || hsync_rise))
+        line_known = 1'b0;
+      strobe_word(vsync_rise, hsync_rise, now[0]);
 
       // Blanking window starts
       if (since_release == 5 && core_de && !now[0]) begin

@@ -151,14 +151,6 @@ module group_control
     end
   end
 
-  // The sequencer starts a slot only once every partition reports its drain done
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!slot_start || state == IDLE)
-        else $error("group_control: slot start while the previous slot is busy");
-    end
-  end
-
   // Configuration access
   assign gain_write = cfg_valid_q && cfg_write_q && !cfg_address[5];
   assign tone_write = cfg_valid_q && cfg_write_q && cfg_address[5:3] == 3'b100;

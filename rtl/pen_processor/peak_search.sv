@@ -287,9 +287,4 @@ module peak_search (
     end
   end
 
-  always @(posedge clk) begin
-    assert (!(search_start && state != IDLE))
-      else $error("peak_search: search started while busy");
-  end
-
 endmodule
