@@ -1,6 +1,7 @@
-# channel_group: partition flow through detailed placement
+# channel_group: partition flow from synthesis to the routed partition and its GDS
 
-.PHONY: floorplan-channel_group place-channel_group ci-flow
+.PHONY: floorplan-channel_group place-channel_group route-channel_group gds-channel_group \
+  signoff-channel_group ci-flow
 
 all: place-channel_group
 
@@ -25,32 +26,47 @@ CG_MACRO_LIBS_FAST := $(foreach macro,$(channel_group_MACROS),$(call sram_lib_fa
 # partition passes through the two side margins. At 45 um they overflowed at
 # global route by over 700 gcells, at 60 um by none.
 CG_GROWTH := CELL_ALLOWANCE=1.20
-CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=60 CORE_MARGIN=10 $(CG_GROWTH)
+CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=70 CORE_MARGIN=10 $(CG_GROWTH)
 CG_MACROS := NORTH_BAND=15.12 CHANNEL_UTILIZATION=0.65 MACRO_HALO=5 $(CG_GROWTH)
 CG_PINS := PIN_PITCH_TRACKS=2
 CG_SCAN := SCAN_CHAINS=4
 CG_PLACE := PLACE_DENSITY=0.62
+CG_HOLD := HOLD_MARGIN=0.1
+CG_SLEW := MAX_TRANSITION=0.5
+CG_CLOCK_TREE := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=60 CTS_BUF_DISTANCE=100 CLOCK_LEAF_SPAN=100 \
+  SRAM_CLOCK_LEAD=0.08 $(CG_SLEW) $(CG_HOLD)
+CG_ANTENNA := ANTENNA_MARGIN=30
+CG_GLOBAL_ROUTE := ROUTING_LAYERS=Metal2-Metal5 ROUTING_ADJUSTMENTS=Metal2:0.3,Metal3:0.3,Metal4:0.15,Metal5:0.15 \
+  ELECTRICAL_MARGIN=20 SETUP_MARGIN=0.1 $(CG_ANTENNA) $(CG_SLEW) $(CG_HOLD)
+CG_DETAIL_ROUTE := ROUTING_LAYERS=Metal2-Metal5 ANTENNA_ROUNDS=3 $(CG_ANTENNA)
+CG_FINISH := FILL_CELLS=sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
+
+# Routing takes six threads, the earlier stages the project's four.
+CG_ROUTE_THREADS := 6
 
 CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(CG_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
-  NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) \
-  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE))
+  NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) REPORT_DIR=$(CG)/reports \
+  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE) \
+    $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_FINISH))
 
 CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
   $(CG_MACRO_LEFS) $(CG_MACRO_LIBS_SLOW) $(CG_MACRO_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl
 
-cg_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),$(OPENROAD))
+cg_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),openroad -no_splash -exit -threads $(2))
 
-# One stage: name, script, input database or netlist, settings
+# One stage: name, script, input database or netlist, settings, threads if
+# not the project's, other scripts that it sources
 define cg_stage
-$(CG)/$(1).sha256: $(CG_FLOW)/$(2) $(3) $(CG_COMMON) FORCE
+$(CG)/$(1).sha256: $(CG_FLOW)/$(2) $(3) $(CG_COMMON) $(6) FORCE
 	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4)
 
 $(CG)/$(1).odb: $(CG)/$(1).sha256
 	@mkdir -p $(CG)/logs
 	@echo "channel_group $(1): $(CG_FLOW)/$(2) on $(3), log in $(CG)/logs/$(1).log"
-	@env $(CG_ENV) STAGE_IN=$(3) STAGE_OUT=$$@ $(call cg_tool,$(2)) $(CG_FLOW)/$(2) 2>&1 | tee $(CG)/logs/$(1).log
+	@env $(CG_ENV) THREADS=$(or $(5),$(THREADS)) OMP_NUM_THREADS=$(or $(5),$(THREADS)) STAGE_IN=$(3) STAGE_OUT=$$@ \
+	  $(call cg_tool,$(2),$(or $(5),$(THREADS))) $(CG_FLOW)/$(2) 2>&1 | tee $(CG)/logs/$(1).log
 	@test -f $$@ || { echo "error: $(2) wrote no $$@"; exit 1; }
 endef
 
@@ -63,6 +79,10 @@ $(eval $(call cg_stage,6_global_place,global_place.tcl,$(CG)/5_pdn.odb,$(CG_PLAC
 $(eval $(call cg_stage,7_scan_stitch,scan_stitch.py,$(CG)/6_global_place.odb,$(CG_SCAN)))
 $(eval $(call cg_stage,8_resize,resize.tcl,$(CG)/7_scan_stitch.odb,))
 $(eval $(call cg_stage,9_detail_place,detail_place.tcl,$(CG)/8_resize.odb,))
+$(eval $(call cg_stage,10_clock_tree,clock_tree.tcl,$(CG)/9_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
+$(eval $(call cg_stage,11_global_route,global_route.tcl,$(CG)/10_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
+$(eval $(call cg_stage,12_detail_route,detail_route.tcl,$(CG)/11_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS)))
+$(eval $(call cg_stage,final,finish.tcl,$(CG)/12_detail_route.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
 
 floorplan-channel_group: $(CG)/5_pdn.odb
 
@@ -89,3 +109,35 @@ $(CG)/reports/report.log: $(CG)/reports/inputs.sha256
 	@mv $@.tmp $@
 
 place-channel_group: $(CG)/reports/report.log
+
+# Routed partition
+$(CG)/final.def $(CG)/final.v: $(CG)/final.odb
+
+route-channel_group: $(CG)/final.odb
+
+# GDS
+# KLayout streams the DEF with the kit's cell layouts and the SRAMs'.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+CG_GDS_INPUTS := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(STDCELL_LEF) $(CG_MACRO_LEFS) \
+  $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(channel_group_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(CG)/gds.sha256: flow/scripts/stream_gds.py $(CG)/final.def $(CG_GDS_INPUTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(CG)/final.gds: $(CG)/gds.sha256
+	@mkdir -p $(CG)/logs
+	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(CG)/final.def --top channel_group \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(CG_MACRO_LEFS) \
+	  --gds $(filter %.gds,$(CG_GDS_INPUTS)) --out $@ 2>&1 | tee $(CG)/logs/gds.log
+
+gds-channel_group: $(CG)/final.gds
+
+# Partition abstract from the routed database
+# Each Liberty view extracts the routed wires in a session of its own corner.
+CG_ABSTRACT_SOURCE := $(CG)/final.odb
+CG_ABSTRACT_STAGE := route
+
+# Sign-off of the partition
+signoff-channel_group: $(CG)/final.odb $(CG)/final.gds
+	$(SIGNOFF) run signoff/channel_group.toml --out $(BUILD)/signoff/channel_group

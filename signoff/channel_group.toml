@@ -52,3 +52,7 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The partition is tested where it stands, in the top's bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -49,12 +49,18 @@ close $sdc_out
 read_sdc $abstract_sdc
 
 # Parasitics
-# A routed partition brings the SPEF of this corner's RC, a placed one only
-# its placement estimate.
+# A routed partition brings the SPEF of this corner's RC, or is extracted here
+# with the platform's rules. A placed one has only its placement estimate.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef_key ABSTRACT_SPEF_[string toupper $view]
 if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
   read_spef $::env($spef_key)
+} elseif {$::env(ABSTRACT_STAGE) eq "route"} {
+  # The timer sees extracted parasitics only through a SPEF, which we keep as
+  # the hand-off view of this corner.
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out_dir/${design}_$view.spef
+  read_spef $out_dir/${design}_$view.spef
 } else {
   estimate_parasitics -placement
 }
