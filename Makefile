@@ -145,3 +145,14 @@ ci: $(addprefix ci-,$(CI_STEPS))
 
 # Own checks that sign-off does not make
 -include flow/checks.mk
+
+# Whole sign-off of both levels from a clean checkout, then our own checks
+# The partition's run must pass before the top's check of its levels.
+.PHONY: signoff own-checks
+own-checks: tones6 fourstate flat-timing
+	$(MAKE) scan-shift LEVEL=channel_group
+	$(MAKE) scan-shift LEVEL=pen_processor
+	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/final.odb
+	$(MAKE) check-floorplan-pen_processor
+
+signoff: signoff-channel_group signoff-pen_processor own-checks

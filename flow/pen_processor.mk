@@ -115,3 +115,75 @@ $(PP)/reports/%.log: $(PP)/8_detail_place.odb $(PP_FLOW)/report.tcl $(PP_COMMON)
 	@mv $@.tmp $@
 
 report-pen_processor: $(PP)/reports/func.log $(PP)/reports/shift.log $(PP)/reports/check_floorplan.log
+
+# Clock trees through the routed top
+.PHONY: clock-pen_processor route-pen_processor check-route-pen_processor gds-pen_processor signoff-pen_processor
+
+# The placed abstract is timed with ideal clocks, so its arcs carry no latency
+# and the partitions are clocked with the top's flops. A routed view brings its
+# insertion delay in max_clock_tree_path.
+PP_PARTITION_INSERTION := $(if $(filter place,$(CG_ABSTRACT_STAGE)),0,liberty)
+
+# Settings by stage
+# Both repair stages keep 50 ps of hold margin, for the gap between the flow's
+# parasitic estimates and the extracted ones.
+# The SRAMs' DOUT pins allow 64 fF, and extraction read up to 96 fF on nets
+# that the estimates passed, so repair aims 40% under every capacitance limit.
+PP_REPAIR := SETUP_MARGIN=0.0 HOLD_MARGIN=0.05 CAP_MARGIN=40
+PP_CLOCK := CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_SIZE=8 \
+  CTS_CLUSTER_DIAMETER=60 CTS_BUFFER_DISTANCE=100 CTS_TAP_BUFFER=sg13g2_buf_8 SRAM_CLOCK_LEAD=0.1 \
+  PARTITION_INSERTION=$(PP_PARTITION_INSERTION) AXI_MAX_ROOT_BUFFERS=24 AXI_BUFFER_DELAY=0.1 $(PP_REPAIR)
+PP_ROUTE := $(PP_REPAIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 \
+  HOLD_MEND_CELL=sg13g2_dlygate4sd1_1 HOLD_MEND_SETUP=1.0 ANTENNA_MARGIN=30 ANTENNA_ROUNDS=2 DETAIL_ROUTE_ITERATIONS=64
+PP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+
+PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_LIB=$(CG_ABSTRACT_DIR)/channel_group_slow.lib \
+  REPORT_DIR=$(PP)/reports FINAL_DEF=$(PP)/final.def FINAL_NETLIST=$(PP)/final.v \
+  $(PP_CLOCK) $(PP_ROUTE) $(PP_FINISH)
+
+$(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP_CLOCK)))
+$(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
+$(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE)))
+$(eval $(call pp_stage,final,finish.tcl,$(PP)/11_detail_route.odb,$(PP_FINISH)))
+
+$(PP)/final.def $(PP)/final.v: $(PP)/final.odb
+
+# Clock reports, one corner a session
+
+$(PP)/reports/clock_%.rpt: $(PP)/9_clock_tree.odb $(PP_FLOW)/clock_report.tcl
+	@mkdir -p $(PP)/reports
+	env $(PP_ENV) CORNER=$* PARASITICS=-placement STAGE_IN=$< $(OPENROAD) $(PP_FLOW)/clock_report.tcl 2>&1 \
+	  | tee $(PP)/logs/clock_report_$*.log
+
+clock-pen_processor: $(PP)/reports/clock_slow.rpt $(PP)/reports/clock_fast.rpt
+
+# Floorplan targets again on the routed top, TopMetal2 spacing among them
+$(PP)/reports/check_floorplan_final.log: $(PP)/final.odb flow/scripts/check_floorplan.py
+	@mkdir -p $(PP)/reports
+	env $(PP_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level pen_processor $< 2>&1 | tee $@.tmp
+	@mv $@.tmp $@
+
+check-route-pen_processor: $(PP)/reports/check_floorplan_final.log
+route-pen_processor: $(PP)/final.odb clock-pen_processor
+
+# GDS
+# KLayout streams the DEF with the partition's GDS, the SRAMs' and the kit's
+# cells.
+PP_GDS_INPUTS := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS) \
+  $(CG_ABSTRACT_DIR)/final.gds $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+  $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(PP)/gds.sha256: flow/scripts/stream_gds.py $(PP)/final.def $(PP_GDS_INPUTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PP)/final.gds: $(PP)/gds.sha256
+	@mkdir -p $(PP)/logs
+	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(PP)/final.def --top pen_processor \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS) \
+	  --gds $(filter %.gds,$(PP_GDS_INPUTS)) --out $@ 2>&1 | tee $(PP)/logs/gds.log
+
+gds-pen_processor: $(PP)/final.gds
+
+signoff-pen_processor: $(PP)/final.gds $(PP)/final.odb
+	$(SIGNOFF) run signoff/pen_processor.toml --out $(BUILD)/signoff/pen_processor

@@ -53,3 +53,17 @@ proc save_stage {} {
   write_db $::env(STAGE_OUT)
   utl::info FLW 3 "wrote $::env(STAGE_OUT)"
 }
+
+# Stages after the tree read the constraints with the built clocks, so the
+# port budgets hang on the register nearest the mean arrival. Parasitics come
+# first, since that choice is timed.
+proc open_clocked_stage {parasitics} {
+  read_libraries
+  read_db $::env(STAGE_IN)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics $parasitics
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
+}

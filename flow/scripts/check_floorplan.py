@@ -299,7 +299,7 @@ check(not close, f"TopMetal2 lines wider than 5 um keep 5 um to a neighbour ({le
 # A chain is walked from its scan_in port along scan inputs, through buffers and
 # through the partitions' own chains, to its scan_out port.
 CHAINS = TOP_CHAINS if args.level == "pen_processor" else PARTITION_CHAINS
-plain = [inst.getName() for inst in cells if re.fullmatch(r"sg13g2_d[fl]\w*", inst.getMaster().getName())]
+plain = [inst.getName() for inst in cells if re.fullmatch(r"sg13g2_(df|dl[hl])\w*", inst.getMaster().getName())]
 check(not plain, "every flop is a scan flop", plain)
 flops = [inst for inst in cells if fnmatch.fnmatch(inst.getMaster().getName(), "sg13g2_sdf*")]
 

@@ -1,0 +1,279 @@
+# Clock trees, then repair against the propagated clocks
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage
+set block [ord::get_db_block]
+
+# Macro clocks off the tree
+# The tree builder puts SRAMs and partitions on one macro tree and balances it
+# by the partitions' insertion delay, which clocked the SRAMs far ahead of
+# their DOUT flops. We take both kinds off the net and give each its own tap
+# once the register tree stands.
+set sram_pins {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(SRAM_MASTER)} {
+    set iterm [$inst findITerm A_CLK]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  } elseif {$master eq "channel_group"} {
+    set iterm [$inst findITerm clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Tree build
+# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
+# most 8 sinks.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree queries
+# Times are late arrivals at the worst corner, which is the slow one.
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc register_latency {clock} {
+  set times {}
+  set flops [get_cells [all_registers -clock $clock -edge_triggered -cells] -filter "ref_name=~sg13g2_*"]
+  foreach pin [get_pins -of_objects $flops -filter "is_clock==1"] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && $time > -1e6} {
+      lappend times $time
+    }
+  }
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  set root_pin [[[lindex [$root getITerms] 0] getInst] getName]/A
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [arrival $root_pin]}]
+}
+
+# The nets above a clock net, leaf first, up to the clock port. A clock gate
+# ends the walk's gated part, so that a tap never lands behind a gate.
+proc nets_above {net} {
+  set found {}
+  while {$net ne "NULL"} {
+    lappend found $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set found {}
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+proc place_tap {name pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins [get_pins $pin_name] \
+    -buffer_name clock_tap_$name -net_name clock_tap_$name \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]]
+  return [sta::sta_to_db_inst $buffer]
+}
+
+# Moves the tap buffer's input to each candidate net and keeps the one whose
+# arrival at the sink scores best: closest to the target, or with latest set,
+# the latest arrival that is not after the target. The buffer stands at the
+# candidate's driver, so that the long wire hangs on the tap's output. Hung on
+# the tree net instead, it slowed the whole tree, and the estimate of its
+# delay was 0.4 ns over the extracted one.
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex [$net getITerms] 0]
+  }
+  return [[$driver getInst] getLocation]
+}
+
+proc choose_tap {tap sink_pin candidates target rule} {
+  set input [$tap findITerm A]
+  set best ""
+  set best_score 1e9
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    $tap setLocation {*}[driver_location $net]
+    estimate_parasitics -placement
+    set time [arrival $sink_pin]
+    if {$rule eq "latest"} {
+      set score [expr {$time <= $target ? $target - $time : 1e6 + $time - $target}]
+    } else {
+      set score [expr {abs($time - $target)}]
+    }
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_time $time
+    }
+  }
+  $input disconnect
+  $input connect $best
+  $tap setLocation {*}[driver_location $best]
+  estimate_parasitics -placement
+  utl::info FLW 82 [format "%s on %s, clock at %.3f ns for a target of %.3f ns" \
+    $sink_pin [$best getName] $best_time $target]
+}
+
+set core_latency [register_latency clk]
+utl::info FLW 81 [format "core registers' mean clock latency %.3f ns" $core_latency]
+
+# Partition taps
+# A partition's port flops see the clock its insertion delay after its pin, so
+# the pin must be reached that much before the top's flops. Each pin gets a
+# buffer of its own and the net above it that comes closest.
+set partition_insertion $::env(PARTITION_INSERTION)
+if {$partition_insertion eq "liberty"} {
+  set lib_file [open $::env(PARTITION_LIB)]
+  set lib_text [read $lib_file]
+  close $lib_file
+  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
+          $lib_text -> partition_insertion]} {
+    utl::error FLW 85 "no max_clock_tree_path on clk in $::env(PARTITION_LIB)"
+  }
+}
+utl::info FLW 86 "partition insertion delay allowed for: $partition_insertion ns"
+
+# Buffered nets of the ungated core tree, by the location of their driver
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} continue
+    lappend tree_nets [list [$output getNet] {*}[$inst getLocation]]
+    lappend pending [$output getNet]
+  }
+}
+
+proc nearest_tree_net {iterm} {
+  set box [$iterm getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach entry $::tree_nets {
+    lassign $entry net x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set partition_taps {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set leaf [nearest_tree_net $iterm]
+  $iterm connect $leaf
+  estimate_parasitics -placement
+  dict set partition_taps $name [list [place_tap $name $name/clk] [lrange [nets_above $leaf] 1 end]]
+}
+
+# Each tap adds a load to an upper net of the register tree, so a second pass
+# chooses again against the tree as the first pass left it.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set core_latency [register_latency clk]
+  utl::info FLW 87 [format "pass %d: core registers' mean clock latency %.3f ns" $pass $core_latency]
+  dict for {name entry} $partition_taps {
+    lassign $entry tap candidates
+    choose_tap $tap $name/clk $candidates [expr {$core_latency - $partition_insertion}] closest
+  }
+}
+set core_latency [register_latency clk]
+
+# SRAM taps
+# An SRAM's clock must not reach it after any of its DOUT flops, and the later
+# it comes within that bound, the more of the cycle the read path keeps. The
+# choice is made at the slow corner, and a lead of 18 ps there turned into a
+# lag of 27 ps at the fast corner, so the bound keeps SRAM_CLOCK_LEAD in hand.
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set earliest 1e9
+  set leaf ""
+  foreach dout [$inst getITerms] {
+    if {![string match A_DOUT* [[$dout getMTerm] getName]] || [$dout getNet] eq "NULL"} continue
+    foreach load [[$dout getNet] getITerms] {
+      set clock_pin [[$load getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      set time [arrival [[$load getInst] getName]/CLK]
+      if {$time < $earliest} {
+        set earliest $time
+        set leaf [$clock_pin getNet]
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 83 "$name has no DOUT flop on a clock net"
+  }
+  $iterm connect $leaf
+  estimate_parasitics -placement
+  set tap [place_tap [lindex [split $name /] end-1] $name/A_CLK]
+  choose_tap $tap $name/A_CLK [lrange [nets_above $leaf] 1 end] [expr {$earliest - $::env(SRAM_CLOCK_LEAD)}] latest
+}
+
+# AXI insertion delay
+# The AXI registers sit under one gap of the north edge, so their tree is
+# shallower than the core tree. We add buffers at its root until the two mean
+# latencies agree within half a buffer's delay.
+set axi_root [[$block findBTerm axi_aclk] getNet]
+for {set step 0} {$step < $::env(AXI_MAX_ROOT_BUFFERS)} {incr step} {
+  set axi_latency [register_latency axi_aclk]
+  set missing [expr {$core_latency - $axi_latency}]
+  utl::info FLW 84 [format "AXI tree %.3f ns against the core tree's %.3f ns" $axi_latency $core_latency]
+  if {$missing < $::env(AXI_BUFFER_DELAY) / 2} break
+  insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -net [$axi_root getName] -buffer_name axi_clock_delay_$step
+  estimate_parasitics -placement
+}
+
+# Repair against the built trees
+# Port budgets follow the mean arrival at the registers, so the constraints
+# are read again once the trees exist.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# test_mode sits under case analysis in every mode, so buffer_ports left it
+# alone and one port drove 24 gates across the die (4.4 ns of slew). It gets a
+# port buffer here, and the electrical repair sees it with the case lifted.
+insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+save_stage
