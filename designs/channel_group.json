@@ -46,7 +46,8 @@
   "spec": "doc/interface.rst",
   "model": "model/pen_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -131,8 +131,9 @@ their ``+test=`` argument.
        taken in on ``clk`` and delayed four cycles, the front end drops its
        ready outputs on the request and answers every accepted transfer
        that the core did not answer with SLVERR.
-     - ``reset_traffic``, ``reset_minimum``; the front end's assertion that
-       no response is withdrawn before its handshake
+     - ``reset_traffic``, ``reset_minimum``; the bench's AXI master fails
+       on a response withdrawn before its handshake or one it did not ask
+       for
    * - R2-2
      - The core-side bridge holds a write to a noise-floor word, and
        ``axi_aresetn`` falls just before a ``clk`` edge. The bridge's valid,

@@ -65,8 +65,6 @@ module axi_frontend (
   logic        rvalid;
   logic        response_error;
   logic [31:0] read_data;
-  logic        write_waiting;
-  logic        read_waiting;
 
   // Core reset state
   // Both inputs come from clk flops and the two clocks are synchronous, so we
@@ -188,29 +186,6 @@ module axi_frontend (
       end else if (finish) begin
         req_valid <= 1'b0;
       end
-    end
-  end
-
-  // Responses held until taken
-  // The two waiting flags feed only the assertions, so synthesis drops them.
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
-      write_waiting <= 1'b0;
-      read_waiting <= 1'b0;
-    end else begin
-      write_waiting <= s_axi_bvalid && !s_axi_bready;
-      read_waiting <= s_axi_rvalid && !s_axi_rready;
-    end
-  end
-
-  always @(posedge axi_aclk) begin
-    if (axi_rst_n) begin
-      assert (!write_waiting || s_axi_bvalid)
-        else $error("axi_frontend: write response withdrawn before BREADY");
-      assert (!read_waiting || s_axi_rvalid)
-        else $error("axi_frontend: read response withdrawn before RREADY");
-      assert (!((bvalid || rvalid) && (answer_write || answer_read)))
-        else $error("axi_frontend: new answer while a response waits");
     end
   end
 
