@@ -35,9 +35,10 @@ module pen_axi_master (
   int reads_done;
   longint unsigned edge_index;
 
-  // Edge of the last address handshake of each kind, for the tests
+  // Edges of the last handshakes, for the tests
   longint unsigned write_accept_edge;
   longint unsigned read_accept_edge;
+  longint unsigned read_response_edge;
 
   // Last finished transfers, for the messages
   logic [13:0] last_write_address;
@@ -71,6 +72,7 @@ module pen_axi_master (
     edge_index = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
+    read_response_edge = 0;
     last_write_address = '0;
     last_write_time = 0;
     last_read_address = '0;
@@ -288,6 +290,7 @@ module pen_axi_master (
         return;
       end
       if (response_taken) begin
+        read_response_edge = seen_edge;
         outcome = int'(response);
         data = value;
         rready = 1'b0;

@@ -207,6 +207,62 @@ module pen_tb;
   bit core_quiet;
   int core_epoch;
   realtime core_release_time;
+  bit background_stop;
+  bit background_busy;
+
+  // Display qualification
+  int display_state;
+  bit display_live;
+  realtime display_live_time;
+  realtime display_down_time;
+
+  // Blanking windows
+  typedef struct {
+    window_t window;
+    int permission;
+    bit must_start;
+    bit has_slot;
+  } tracked_window_t;
+
+  tracked_window_t windows [$];
+  bit strict_placement;
+  int skips_allowed;
+  int skips_uncertain;
+  realtime latency_min;
+  realtime latency_max;
+  bit latency_seen;
+  bit busy_before;
+  realtime idle_since;
+
+  // Slots
+  bit slot_open;
+  bit slot_finish_pending;
+  bit slot_trace;
+  int slot_cycles;
+  longint unsigned slot_rise_edge;
+  longint unsigned slot_fall_edge;
+  int slot_number;
+  logic [31:0] slot_config;
+  int slot_line;
+  bit slot_line_known;
+  int slots_started;
+  int slots_done;
+  int timeouts;
+  int packets;
+  int crc_errors;
+  int overruns [GROUPS];
+  decoder_state_t decoder;
+  report_t last_words;
+  slot_result_t results [$];
+  int frame_cycles_max;
+  int saturated_seen;
+  int unsampled_seen;
+  int slot_ports_cycles_max;
+  bit run_before;
+  longint unsigned run_fall_edge;
+  bit run_fall_watch;
+  event slot_opened;
+  event slot_closed;
 
   // Bench models
   pen_afe #(.GROUP(0)) u_afe0 (
@@ -558,11 +614,6 @@ module pen_tb;
 
   // Display qualification: running, and a vsync since it started running
 
-  int display_state;
-  bit display_live;
-  realtime display_live_time;
-  realtime display_down_time;
-
   function automatic void display_down();
     if (!display_live)
       return;
@@ -626,23 +677,6 @@ module pen_tb;
   endfunction
 
   // Blanking windows and slot placement
-
-  typedef struct {
-    window_t window;
-    int permission;
-    bit must_start;
-    bit has_slot;
-  } tracked_window_t;
-
-  tracked_window_t windows [$];
-  bit strict_placement;
-  int skips_allowed;
-  int skips_uncertain;
-  realtime latency_min;
-  realtime latency_max;
-  bit latency_seen;
-  bit busy_before;
-  realtime idle_since;
 
   function automatic bit slot_busy();
     return slot_open || slot_finish_pending || u_report.expected.size() > 0 || u_report.have_first;
@@ -716,36 +750,6 @@ module pen_tb;
   endfunction
 
   // Slots and expected reports
-
-  bit slot_open;
-  bit slot_finish_pending;
-  bit slot_trace;
-  int slot_cycles;
-  longint unsigned slot_rise_edge;
-  longint unsigned slot_fall_edge;
-  int slot_number;
-  logic [31:0] slot_config;
-  int slot_line;
-  bit slot_line_known;
-  int slots_started;
-  int slots_done;
-  int timeouts;
-  int packets;
-  int crc_errors;
-  int overruns [GROUPS];
-  decoder_state_t decoder;
-  report_t last_words;
-  slot_result_t results [$];
-  int frame_cycles_max;
-  int saturated_seen;
-  int unsampled_seen;
-  int slot_ports_cycles_max;
-  bit run_before;
-  longint unsigned run_fall_edge;
-  bit run_fall_watch;
-  event slot_opened;
-  event slot_closed;
-  event slot_finished;
 
   function automatic void reset_slot_state();
     slot_open = 1'b0;
@@ -949,7 +953,6 @@ module pen_tb;
       if (slot_finish_pending) begin
         slot_finish_pending = 1'b0;
         finish_slot();
-        ->slot_finished;
       end
 
       if (core_up) begin
@@ -1233,7 +1236,6 @@ module pen_tb;
     repeat (4) @(posedge disp_clk);
     #1.1;
     disp_rst_n = 1'b1;
-    display_down_time = 0;
     repeat (3) @(posedge axi_aclk);
     #0.9;
     axi_aresetn = 1'b1;

@@ -1,8 +1,5 @@
 // Run programs of pen_tb, included inside the module
 
-  bit background_stop;
-  bit background_busy;
-
   // Register reads in the background, as software polling would do
   task automatic background_reads(bit resets_expected);
     logic [31:0] data;
@@ -46,10 +43,6 @@
     wait (!background_busy);
   endtask
 
-  task automatic start_frames();
-    u_display.start();
-  endtask
-
   // Workload: four AFEs at full rate through several slots
   task automatic run_workload();
     afe_plan_t plan;
@@ -69,7 +62,7 @@
     write_gain_trims(100, 156);
     configure(4, 1, 3, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
     start_background(1'b0);
 
     for (int n = 0; n < slots; n++) begin
@@ -93,7 +86,7 @@
     if (frame_cycles_max == 0)
       bench_fail("no frame time was measured");
     $display("FIGURE frame_cycles %0d", frame_cycles_max);
-    $display("longest slot at the AFE ports %0d cycles for %0d frames", slot_ports_cycles_max, 4);
+    $display("longest slot at the AFE ports %0d cycles", slot_ports_cycles_max);
   endtask
 
   // Reset values, map, strobes, arbitration and SRAM windows while slots run
@@ -225,7 +218,63 @@
     end
   endtask
 
+  // Latency of an SRAM read in AXI cycles, from the address handshake to the data
+  task automatic timed_sram_read(logic [13:0] address, bit compare, output int cycles);
+    logic [31:0] data;
+    int outcome;
+    int saved;
+    saved = u_axi.max_delay;
+    u_axi.max_delay = 0;
+    if (compare) begin
+      reg_check_shadow(address, "SRAM word read for its latency");
+    end else begin
+      reg_read(address, data, outcome);
+      if (outcome != int'(RESP_OKAY))
+        bench_fail($sformatf("read of SRAM word %h answered %0d", address, outcome));
+    end
+    cycles = int'(u_axi.read_response_edge - u_axi.read_accept_edge);
+    u_axi.max_delay = saved;
+  endtask
+
+  // Through the drain and the peak search the hardware uses the SRAMs nearly
+  // every cycle, and the search reads 64 bank words in a row. An AXI read may
+  // wait 4 clk cycles for its free cycle, which is 2 AXI cycles over the idle
+  // latency. The bank of the slot is read without a compare, as it changes.
+  task automatic check_sram_waits(int idle_cycles);
+    logic [31:0] status;
+    logic [13:0] bank_base;
+    int outcome;
+    int cycles;
+    int longest;
+    int rounds;
+
+    bank_base = (slot_number % 2 == 0) ? ADDR_SLOT_BANK0 : ADDR_SLOT_BANK1;
+    longest = 0;
+    status = '1;
+    for (rounds = 0; rounds < 100 && status[3:2] != 2'b00; rounds++) begin
+      timed_sram_read(ADDR_NOISE_FLOOR + 14'(8 * (rounds % 128)), 1'b1, cycles);
+      if (cycles > longest)
+        longest = cycles;
+      for (int n = 0; n < 3; n++) begin
+        timed_sram_read(bank_base + 14'(8 * ((37 * rounds + 11 * n) % 128)), 1'b0, cycles);
+        if (cycles > longest)
+          longest = cycles;
+      end
+      reg_read(ADDR_STATUS, status, outcome);
+      if (rounds == 0 && status[3:2] == 2'b00)
+        bench_fail("the drain and the peak search were over before the SRAM reads began");
+    end
+
+    if (status[3:2] != 2'b00)
+      bench_fail($sformatf("STATUS still %h after %0d rounds of SRAM reads", status, rounds));
+    if (longest > idle_cycles + 2)
+      bench_fail($sformatf("an SRAM read took %0d AXI cycles during the drain or search, %0d on an idle block",
+                           longest, idle_cycles));
+  endtask
+
   task automatic run_registers();
+    int idle_cycles;
+
     check_reset_values();
     reg_check(ADDR_LINE, 32'd0, "LINE after reset");
     for (int index = 0; index < 128; index++)
@@ -237,13 +286,14 @@
     check_arbitration();
 
     write_floors(40);
+    timed_sram_read(ADDR_NOISE_FLOOR + 14'(8 * 3), 1'b1, idle_cycles);
     configure(16, 2, 5, 300);
     for (int k = 0; k < NUM_TONES; k++)
       reg_check_shadow(ADDR_TONE_INC + 14'(4 * k), "TONE_INC");
     for (int k = 0; k < 12; k++)
       reg_write(ADDR_GAIN_TRIM + 14'(4 * $urandom_range(127)), 32'($urandom_range(255, 64)));
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     // Slot 0: SRAM edges and status while the slot is open
     wait_open(0);
@@ -262,6 +312,10 @@
     reg_write(ADDR_SLOT_CFG, 32'h00007300);
     if (!slot_open)
       bench_fail("the bench's slot bank reads outlasted the slot");
+
+    // SRAM reads while slot 1 drains
+    wait_closed(1);
+    check_sram_waits(idle_cycles);
 
     // Slot 2, one frame long
     wait_open(2);
@@ -316,7 +370,7 @@
     reg_write(ADDR_GAIN_TRIM + 14'(4 * 100), 32'd0);
     configure(2, 0, 2, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     wait_slots(3, 12000);
     set_plans(default_plan());
@@ -330,7 +384,7 @@
       bench_fail("no accumulator reached its limit, so saturation went unchecked");
   endtask
 
-  // Samples too close together, and an AFE that stops sending
+  // Samples too close together, an AFE that stops sending and one that starts late
   task automatic run_overrun();
     set_plans(default_plan());
     afe_plan[0].spacing = 1;
@@ -342,15 +396,26 @@
     write_gain_trims(100, 156);
     configure(8, 1, 4, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
+    // Slot 1: an AFE that stops sending, with the pen over group 1
     @(slot_closed);
     set_plans(default_plan());
     afe_plan[3].stop_after = 20;
+    scene.tip_x = 56.3;
+    scene.ring_x = 55.2;
     reg_write(ADDR_SLOT_CFG, 32'h00004102);
     @(slot_closed);
     set_plans(default_plan());
     reg_write(ADDR_SLOT_CFG, 32'h00000004);
+
+    // Slot 3 writes the bank of slot 1. Group 1 starts long after the others,
+    // so its drain runs alone at the end and the search must wait for it.
+    @(slot_closed);
+    afe_plan[1].start_min = 320;
+    afe_plan[1].start_max = 320;
+    scene.tip_x = 40.6;
+    scene.ring_x = 41.9;
     wait_slots(4, 12000);
     settle();
     if (overruns[0] != 255 || timeouts != 1 || unsampled_seen == 0)
@@ -366,7 +431,7 @@
     write_gain_trims(100, 156);
     configure(0, 3, 6, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
     for (int n = 0; n < 12; n++) begin
       @(slot_closed);
       move_pen(0.6);
@@ -386,7 +451,7 @@
     write_gain_trims(100, 156);
     configure(1, 0, 0, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     wait (slots_started == 11);
     u_report.ready_mode = 1;
@@ -418,7 +483,7 @@
     write_gain_trims(100, 156);
     configure(1, 2, 3, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     styles = '{'{0, 0, -1}, '{23, 31, 3}, '{23, 30, -1}, '{0, 1, 7}, '{0, 2, -1}, '{22, 16, 11}};
     for (int s = 0; s < 6; s++) begin
@@ -501,7 +566,7 @@
     write_floors(40);
     configure(4, 1, 2, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
     wait_slots(2, 8000);
 
     // Core reset during accumulation
@@ -567,7 +632,7 @@
     write_floors(40);
     configure(2, 1, 2, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     foreach (combinations[n]) begin
       which = combinations[n];
@@ -710,7 +775,7 @@
     write_gain_trims(100, 156);
     configure(1, 1, 1, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
     wait_slots(2, 8000);
 
     // Display reset in active video, and on the cycle that sends de
@@ -802,7 +867,7 @@
     write_gain_trims(100, 156);
     configure(8, 3, 2, 256);
     set_enable(1'b1);
-    start_frames();
+    u_display.start();
 
     foreach (bits[n]) begin
       @(slot_closed);
