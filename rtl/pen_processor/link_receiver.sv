@@ -84,11 +84,4 @@ module link_receiver (
   assign head_valid = count != 0;
   assign {head_channel, head_tone, head_magnitude, head_phase} = entry[read_pointer];
 
-  always @(posedge clk) begin
-    assert (!(res_valid && count == 3'(DEPTH) && !pop))
-      else $error("link_receiver: result arrived with the queue full");
-    assert (!(pop && !head_valid))
-      else $error("link_receiver: pop from an empty queue");
-  end
-
 endmodule

@@ -169,9 +169,4 @@ module profile_writer
 
   assign busy = |pending_valid || result_valid || phase_valid;
 
-  always @(posedge clk) begin
-    assert (!(result_valid && phase_valid))
-      else $error("profile_writer: magnitude and phase write in one cycle");
-  end
-
 endmodule

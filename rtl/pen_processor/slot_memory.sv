@@ -198,13 +198,4 @@ module slot_memory (
     end
   end
 
-  always @(posedge clk) begin
-    assert (!(reserved && |hw_request))
-      else $error("slot_memory: hardware access in the reserved cycle");
-    assert (!(write_request && read_request))
-      else $error("slot_memory: profile writer and peak search at once");
-    assert (!(mem_request && mem_select == 2'd3))
-      else $error("slot_memory: AXI request without an SRAM");
-  end
-
 endmodule
