@@ -60,3 +60,23 @@ standard cells without the SRAMs.
      - 
      - 
      - 242,664 (synthesis)
+   * - :doc:`004_partition_route`
+     - 54a78bb
+     - channel_group
+     - routed, GDS, whole sign-off
+     - -0.043
+     - -0.043
+     - +0.012
+     - 0
+     - 0
+     - 242,600
+   * - :doc:`005_top_route`
+     - 68817e4
+     - pen_processor
+     - routed, GDS
+     - -0.113
+     - -0.230
+     - +0.018
+     - 0
+     - 0
+     - 

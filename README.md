@@ -14,24 +14,28 @@ partitions under the `pen_processor` top, with 11 SRAMs.
 The top after detailed placement: the four partitions along the south edge,
 the three SRAMs along the north edge, the top's logic in the band between.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed
-on the designed floorplan. The clock trees, routing, GDS and the whole sign-off
-run are the next work. The figures below come from commit `1431d17` unless a
-row says otherwise.
+**Status: not signed off.** Both levels are built at full size through routing
+and GDS by `make`. The partition's whole sign-off run fails only on one setup
+endpoint (-0.043 ns) and the missing record, and passes DRC, LVS, IR, gate-level
+simulation, coverage and mutants. The top's run fails on setup (-0.113 ns on
+three paths), clock-pin slew on two pins, and LVS of a partition GDS that has
+since been routed again. Every open item is in `signoff/pending`. Figures come
+from the runs named in each row, on the databases of commit `68817e4`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, placed, ideal clocks | 7.27 ns, WNS >= 0 | partition +0.70 ns, top -0.073 ns | [first placement](runs/003_first_placement.rst) |
-| AXI clock / display clock, placed | 14.54 / 13.33 ns | +2.85 / +3.53 ns slack | [first placement](runs/003_first_placement.rst) |
-| frame time | 64 cycles | see bench | bench `workload` |
-| partition cells | about 15,000 | 14,308 (13,390 flat) | [first synthesis](runs/001_first_synthesis.rst) |
-| top cells of its own | about 14,000 | 11,983 | [first synthesis](runs/001_first_synthesis.rst) |
-| partition utilization | 52% | 51.9% (67.0% with SRAMs) | [first placement](runs/003_first_placement.rst) |
+| core clock, slow corner, routed, sign-off extraction | 7.27 ns, slack >= 0 | partition -0.043 ns (1 endpoint), top -0.113 ns (3 endpoints) | [partition route](runs/004_partition_route.rst), [top route](runs/005_top_route.rst) |
+| hold, fast corner, routed | >= 0 | partition +0.012 ns, top +0.018 ns | same |
+| clock-pin slew, typical corner | at most 150 ps | partition pass, top 167 ps on 2 of 3,383 pins | same |
+| frame time | 64 cycles | 64 cycles (bench `workload`) | sign-off bench |
+| partition cells | about 15,000 | 14,310 synthesized | [first synthesis](runs/001_first_synthesis.rst) |
+| top cells of its own | about 14,000 | 11,983 synthesized | [first synthesis](runs/001_first_synthesis.rst) |
+| partition utilization | 52% | 51.9% (67.0% with SRAMs), at 60 um margins | [first placement](runs/003_first_placement.rst) |
 | channels between partitions | at most 40 um | 39.84 um | floorplan check |
-| outline | about 2.5:1 | 3,428 x 1,372 um (2.50:1) | floorplan check |
-| approved cell list | no instance off the list | both synthesized netlists pass | `make ci-flow` |
-| static IR drop | 3% per rail (1.5% a level) | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
+| outline | about 2.5:1 | 3,428 x 1,372 um (2.50:1), before the 70 um partition margins | floorplan check |
+| static IR drop | 1.5% a level | partition 0.12%, top pass | sign-off `ir` |
+| DRC, LVS, antennas | clean | partition clean; top antennas clean, DRC running, LVS open | sign-off |
+| approved cell list | no instance off the list | both levels pass | `make ci-flow`, sign-off `structure` |
 
 ## Using it
 
@@ -39,6 +43,13 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench and mutant checks, the partition flow through
 global placement with its constraint and supply checks, `signoff run --early` on
 both levels, and the floorplan and scan target check.
+
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of each,
+then our own checks: `make tones6` (the bench at six tones), `make fourstate`
+(no control output unknown after reset, in Icarus), `make scan-shift` (a pattern
+through every chain of each level), `make flat-timing` (both levels flat in
+OpenSTA), and the floorplan check. `make test-checks` shows each of our checks
+failing on a bad input.
 
 `make place-channel_group place-pen_processor` builds both levels through
 detailed placement under `build/`. Make `build` a link to a folder outside the
@@ -67,7 +78,18 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- Clock trees, routing, fill and GDS at both levels, and the first whole
-  sign-off run.
-- The flat timing run across the hierarchy, the scan shift simulation and the
-  four-state simulation.
+- The setup misses and the top's clock slew, each to be closed by a scripted
+  ECO on the routed database (see `signoff/pending`).
+- The top was routed on the partition of 60 um margins. The partition now has
+  70 um margins (its global route overflowed on a later netlist), so the top is
+  being rebuilt on the new abstract, and its LVS and `levels` wait for that.
+- No whole run is recorded in `runs/signoff.csv` for the top yet.
+- Flat timing across the hierarchy (`make flat-timing`) has only run on the
+  placed netlists, where it failed on -0.073 ns setup and unrepaired hold.
+- RTL freeze is not declared.
+- Surviving mutants that no short test reaches: four proved equivalent, one
+  needs 2,048 packets (a counter's bit 11), and one (the AXI request clear
+  without its synchronizer) changes only a write that the specification lets
+  go either way at an AXI reset.
+- The routed top's floorplan is the 2.5:1 outline set by the four partitions,
+  so the band under the SRAMs is about four fifths empty.
