@@ -352,6 +352,14 @@ cells in a partition. At 52% that needs 590,000 um2 of free area plus
 with a top band of about 180 um. The outline is derived again from each first
 synthesis and stated in the run records.
 
+Measured at the first routed partition, the average cell is 13.4 um2, so the
+partition's core is 843 x 730 um, and the side margins beside the SRAM stack
+are 70 um wide, because every north-south wire of the partition passes through
+them. The partition is then 863 x 752 um. Four of them with three 40 um channels
+and 20 um side margins make the top's core 3,612 um wide, and at 2.5:1 the die
+is 3,627 x 1,452 um. The band under the top's SRAMs is then far larger than the
+top's logic needs, which leaves its routing uncongested.
+
 Power
 -----
 
