@@ -80,3 +80,13 @@ standard cells without the SRAMs.
      - 0
      - 0
      - 
+   * - :doc:`006_top_on_new_partition`
+     - d1ced86
+     - pen_processor
+     - routed, GDS
+     - -0.274
+     - -2.456
+     - -0.017
+     - 0
+     - 0
+     - 

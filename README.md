@@ -17,24 +17,26 @@ the three SRAMs along the north edge, the top's logic in the band between.
 **Status: not signed off.** Both levels are built at full size through routing
 and GDS by `make`. The partition's whole sign-off run fails only on one setup
 endpoint (-0.043 ns) and the missing record, and passes DRC, LVS, IR, gate-level
-simulation, coverage and mutants. The top's run fails on setup (-0.113 ns on
-three paths), clock-pin slew on two pins, and LVS of a partition GDS that has
-since been routed again. Every open item is in `signoff/pending`. Figures come
-from the runs named in each row, on the databases of commit `68817e4`.
+simulation, coverage and mutants. The top, rebuilt on that partition, passes
+LVS, routing, antennas, IR and power, and fails setup (-0.274 ns on 18 link
+paths), output hold at `scan_out[4]` (-0.017 ns) and clock-pin slew on one pin;
+its DRC and function checks were not run on that database. Every open item is
+in `signoff/pending`. Figures come from the runs named in each row: the
+partition at commit `68817e4`, the top at `d1ced86`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, routed, sign-off extraction | 7.27 ns, slack >= 0 | partition -0.043 ns (1 endpoint), top -0.113 ns (3 endpoints) | [partition route](runs/004_partition_route.rst), [top route](runs/005_top_route.rst) |
-| hold, fast corner, routed | >= 0 | partition +0.012 ns, top +0.018 ns | same |
-| clock-pin slew, typical corner | at most 150 ps | partition pass, top 167 ps on 2 of 3,383 pins | same |
+| core clock, slow corner, routed, sign-off extraction | 7.27 ns, slack >= 0 | partition -0.043 ns (1 endpoint), top -0.274 ns (18 endpoints) | [partition route](runs/004_partition_route.rst), [top rebuilt](runs/006_top_on_new_partition.rst) |
+| hold, fast corner, routed | >= 0 | partition +0.012 ns, top -0.017 ns at `scan_out[4]` | same |
+| clock-pin slew, typical corner | at most 150 ps | partition pass, top 150.35 ps on 1 of 3,383 pins | same |
 | frame time | 64 cycles | 64 cycles (bench `workload`) | sign-off bench |
 | partition cells | about 15,000 | 14,310 synthesized | [first synthesis](runs/001_first_synthesis.rst) |
 | top cells of its own | about 14,000 | 11,983 synthesized | [first synthesis](runs/001_first_synthesis.rst) |
 | partition utilization | 52% | 51.9% (67.0% with SRAMs), at 60 um margins | [first placement](runs/003_first_placement.rst) |
 | channels between partitions | at most 40 um | 39.84 um | floorplan check |
-| outline | about 2.5:1 | 3,428 x 1,372 um (2.50:1), before the 70 um partition margins | floorplan check |
+| outline | about 2.5:1 | 3,627 x 1,452 um (2.50:1) | [top rebuilt](runs/006_top_on_new_partition.rst) |
 | static IR drop | 1.5% a level | partition 0.12%, top pass | sign-off `ir` |
-| DRC, LVS, antennas | clean | partition clean; top antennas clean, DRC running, LVS open | sign-off |
+| DRC, LVS, antennas | clean | partition clean; top LVS and antennas clean, DRC not yet run on the rebuilt top | sign-off |
 | approved cell list | no instance off the list | both levels pass | `make ci-flow`, sign-off `structure` |
 
 ## Using it
@@ -80,10 +82,11 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 - The setup misses and the top's clock slew, each to be closed by a scripted
   ECO on the routed database (see `signoff/pending`).
-- The top was routed on the partition of 60 um margins. The partition now has
-  70 um margins (its global route overflowed on a later netlist), so the top is
-  being rebuilt on the new abstract, and its LVS and `levels` wait for that.
-- No whole run is recorded in `runs/signoff.csv` for the top yet.
+- The top's link path (receiver count through the writer's round robin to the
+  SRAM enable) misses by 0.274 ns on the wider die and needs a pipeline stage
+  or an ECO. The AXI chain's scan output needs a hold buffer.
+- No whole run of the rebuilt top yet (DRC, function checks, record), and
+  `levels` waits for the partition to pass.
 - Flat timing across the hierarchy (`make flat-timing`) has only run on the
   placed netlists, where it failed on -0.073 ns setup and unrepaired hold.
 - RTL freeze is not declared.
@@ -93,3 +96,4 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   go either way at an AXI reset.
 - The routed top's floorplan is the 2.5:1 outline set by the four partitions,
   so the band under the SRAMs is about four fifths empty.
+- The two levels' setup scripts share about 40 lines that belong in one file.
