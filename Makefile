@@ -116,7 +116,7 @@ ci-lock: ci-clean
 	@$(SIGNOFF) lock > $(CI)/lock.log 2>&1; echo "lock $$?" >> $(CI)/tally
 
 ci-function-pen_processor: ci-clean
-	@$(SIGNOFF) run signoff/pen_processor.toml --only lock,design,bench,mutants --out $(CI)/pen_processor_function \
+	@$(SIGNOFF) run signoff/pen_processor.toml --only lock,design,bench,mutants,coverage --out $(CI)/pen_processor_function \
 	  > $(CI)/function-pen_processor.log 2>&1; echo "function-pen_processor $$?" >> $(CI)/tally
 
 ci-function-channel_group: ci-clean

@@ -36,9 +36,15 @@ CG_SLEW := MAX_TRANSITION=0.5
 CG_CLOCK_TREE := CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=60 CTS_BUF_DISTANCE=100 CLOCK_LEAF_SPAN=100 \
   SRAM_CLOCK_LEAD=0.08 $(CG_SLEW) $(CG_HOLD)
 CG_ANTENNA := ANTENNA_MARGIN=30
-CG_GLOBAL_ROUTE := ROUTING_LAYERS=Metal2-Metal5 ROUTING_ADJUSTMENTS=Metal2:0.3,Metal3:0.3,Metal4:0.15,Metal5:0.15 \
+CG_ROUTING := ROUTING_LAYERS=Metal2-Metal5 ROUTING_ADJUSTMENTS=Metal2:0.3,Metal3:0.3,Metal4:0.15,Metal5:0.15
+CG_GLOBAL_ROUTE := $(CG_ROUTING) \
   ELECTRICAL_MARGIN=20 SETUP_MARGIN=0.1 $(CG_ANTENNA) $(CG_SLEW) $(CG_HOLD)
 CG_DETAIL_ROUTE := ROUTING_LAYERS=Metal2-Metal5 ANTENNA_ROUNDS=3 $(CG_ANTENNA)
+# The ECO repairs on extracted wires, with margins for the wires that its own
+# buffers bring and for the hold that flat timing loses across the hierarchy.
+CG_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  EXTRACTION_CAP_SCALE=slow:1.12,fast:0.88 \
+  $(CG_ROUTING) ANTENNA_ROUNDS=3 $(CG_ANTENNA)
 CG_FINISH := FILL_CELLS=sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
 
 # Routing takes six threads, the earlier stages the project's four.
@@ -49,7 +55,7 @@ CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DI
   MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
   NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) REPORT_DIR=$(CG)/reports \
   $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE) \
-    $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_FINISH))
+    $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_ECO) $(CG_FINISH))
 
 CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
   $(CG_MACRO_LEFS) $(CG_MACRO_LIBS_SLOW) $(CG_MACRO_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl
@@ -82,7 +88,8 @@ $(eval $(call cg_stage,9_detail_place,detail_place.tcl,$(CG)/8_resize.odb,))
 $(eval $(call cg_stage,10_clock_tree,clock_tree.tcl,$(CG)/9_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
 $(eval $(call cg_stage,11_global_route,global_route.tcl,$(CG)/10_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
 $(eval $(call cg_stage,12_detail_route,detail_route.tcl,$(CG)/11_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS)))
-$(eval $(call cg_stage,final,finish.tcl,$(CG)/12_detail_route.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
+$(eval $(call cg_stage,13_eco,eco.tcl,$(CG)/12_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl))
+$(eval $(call cg_stage,final,finish.tcl,$(CG)/13_eco.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
 
 floorplan-channel_group: $(CG)/5_pdn.odb
 

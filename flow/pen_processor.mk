@@ -20,6 +20,9 @@ CG_ABSTRACT_SOURCE ?= $(BUILD)/channel_group/9_detail_place.odb
 CG_ABSTRACT_STAGE ?= place
 CG_ABSTRACT_SDC ?= constraints/channel_group_func.sdc
 CG_ABSTRACT_SPEF_SLOW ?=
+# Extracted capacitance by view: max RC at the slow corner, min RC at the fast
+# one, about 11% from nominal, as sign-off times them.
+CG_ABSTRACT_CAP_SCALE := slow:1.12,typ:1,fast:0.88
 CG_ABSTRACT_SPEF_TYP ?=
 CG_ABSTRACT_SPEF_FAST ?=
 CG_ABSTRACT_VIEWS := $(CG_ABSTRACT_DIR)/channel_group.lef \
@@ -27,7 +30,7 @@ CG_ABSTRACT_VIEWS := $(CG_ABSTRACT_DIR)/channel_group.lef \
 
 CG_ABSTRACT_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   ABSTRACT_DIR=$(CG_ABSTRACT_DIR) ABSTRACT_ODB=$(CG_ABSTRACT_SOURCE) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) \
-  SDC=$(CG_ABSTRACT_SDC) ABSTRACT_SPEF_SLOW=$(CG_ABSTRACT_SPEF_SLOW) \
+  SDC=$(CG_ABSTRACT_SDC) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE) ABSTRACT_SPEF_SLOW=$(CG_ABSTRACT_SPEF_SLOW) \
   ABSTRACT_SPEF_TYP=$(CG_ABSTRACT_SPEF_TYP) ABSTRACT_SPEF_FAST=$(CG_ABSTRACT_SPEF_FAST) \
   MACRO_LIBS_SLOW="$(foreach macro,$(channel_group_MACROS),$(call sram_lib_slow,$(macro)))" \
   MACRO_LIBS_TYP="$(foreach macro,$(channel_group_MACROS),$(call sram_lib_typ,$(macro)))" \
@@ -35,7 +38,7 @@ CG_ABSTRACT_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PL
 
 $(CG_ABSTRACT_DIR)/abstract.sha256: flow/scripts/abstract.tcl $(CG_ABSTRACT_SOURCE) $(CG_ABSTRACT_SDC) $(KIT_OUTPUTS) \
   $(CG_ABSTRACT_SPEF_SLOW) $(CG_ABSTRACT_SPEF_TYP) $(CG_ABSTRACT_SPEF_FAST) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE)
+	@$(STAMP) $@ $(filter-out FORCE,$^) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE)
 
 # One OpenROAD session for each view
 $(CG_ABSTRACT_DIR)/channel_group.lef: $(CG_ABSTRACT_DIR)/abstract.sha256
@@ -62,7 +65,10 @@ PP_PDN := STRAP_PITCH=75.6 TM2_WIDTH=4.0 TM2_PITCH=60.48 TM2_SPACING=6.0
 PP_PLACE := PLACE_DENSITY=0.60
 PP_DETAIL := MAX_WIRE_LENGTH=500
 
-PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Estimated wire capacitance by corner, as sign-off's extraction scales it
+PP_WIRE_CAP_SCALE := slow:1.12,fast:0.88
+
+PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(PP_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(PP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(PP_MACRO_LIBS_FAST)" \
   NETLIST=$(PP_NETLIST) SDC=$(PEN_PROCESSOR_SDC) SHIFT_SDC=$(PEN_PROCESSOR_SHIFT_SDC) \
@@ -75,7 +81,7 @@ pp_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),$(OPENROAD))
 # One stage: name, script, input database or netlist, settings
 define pp_stage
 $(PP)/$(1).sha256: $(PP_FLOW)/$(2) $(3) $(PP_COMMON) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE)
 
 $(PP)/$(1).odb: $(PP)/$(1).sha256
 	@mkdir -p $(PP)/logs
@@ -135,16 +141,23 @@ PP_CLOCK := CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 
   PARTITION_INSERTION=$(PP_PARTITION_INSERTION) AXI_MAX_ROOT_BUFFERS=24 AXI_BUFFER_DELAY=0.1 $(PP_REPAIR)
 PP_ROUTE := $(PP_REPAIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 \
   HOLD_MEND_CELL=sg13g2_dlygate4sd1_1 HOLD_MEND_SETUP=1.0 ANTENNA_MARGIN=30 ANTENNA_ROUNDS=2 DETAIL_ROUTE_ITERATIONS=64
+# The ECO repairs on extracted wires with margins for the wires that its own
+# buffers bring, and gives a buffer to any clock sink that hangs farther than
+# five cluster diameters from its driver.
+PP_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  EXTRACTION_CAP_SCALE=slow:1.12,fast:0.88 \
+  CLOCK_SINK_REACH=300 CLOCK_SINK_BUFFER=sg13g2_buf_4
 PP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_LIB=$(CG_ABSTRACT_DIR)/channel_group_slow.lib \
   REPORT_DIR=$(PP)/reports FINAL_DEF=$(PP)/final.def FINAL_NETLIST=$(PP)/final.v \
-  $(PP_CLOCK) $(PP_ROUTE) $(PP_FINISH)
+  $(PP_CLOCK) $(PP_ROUTE) $(PP_ECO) $(PP_FINISH)
 
 $(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP_CLOCK)))
 $(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
 $(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE)))
-$(eval $(call pp_stage,final,finish.tcl,$(PP)/11_detail_route.odb,$(PP_FINISH)))
+$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl))
+$(eval $(call pp_stage,final,finish.tcl,$(PP)/12_eco.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb
 

@@ -9,7 +9,7 @@ foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_rc $corner
 estimate_parasitics $::env(PARASITICS)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -9,7 +9,7 @@ file mkdir $report_dir
 read_libraries
 read_db $::env(STAGE_IN)
 read_constraints $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_wire_rc
 estimate_parasitics -placement
 
 # Timing

@@ -2,6 +2,39 @@
 
 set_thread_count $::env(THREADS)
 
+# Wire parasitics for estimates
+# The platform's per-layer values are nominal. Sign-off times the slow corner
+# with max RC and the fast one with min RC, about 11% from nominal in
+# capacitance, and the top's worst path read 0.4 ns worse extracted and
+# scaled than on the flow's nominal estimate. Each corner gets the platform's
+# values with its capacitance scaled (WIRE_CAP_SCALE, corner:factor pairs).
+# A session with one corner loaded names it, and its only corner takes that
+# corner's values.
+proc read_wire_rc {{single ""}} {
+  set platform_rc $::env(PLATFORM_DIR)/setRC.tcl
+  source $platform_rc
+  set text [read [set handle [open $platform_rc]]]
+  close $handle
+  set scaled 0
+  foreach setting [split $::env(WIRE_CAP_SCALE) ,] {
+    lassign [split $setting :] corner factor
+    if {$single ne "" && $corner ne $single} continue
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line -> command capacitance]} continue
+      regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]" line
+      if {$single eq ""} {
+        eval $line -corner $corner
+      } else {
+        eval $line
+      }
+      incr scaled
+    }
+  }
+  if {$scaled == 0} {
+    utl::error FLW 5 "no wire capacitance found to scale in $platform_rc"
+  }
+}
+
 proc read_libraries {} {
   define_corners slow fast
   read_liberty -corner slow $::env(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -45,7 +78,7 @@ proc open_stage {} {
   read_db $::env(STAGE_IN)
   read_constraints $::env(SDC)
   unset_case_analysis [get_ports scan_en]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
   set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
 }
 
@@ -60,7 +93,7 @@ proc save_stage {} {
 proc open_clocked_stage {parasitics} {
   read_libraries
   read_db $::env(STAGE_IN)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_wire_rc
   estimate_parasitics $parasitics
   set ::clock_tree_built 1
   read_constraints $::env(SDC)

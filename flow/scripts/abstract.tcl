@@ -58,9 +58,23 @@ if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
 } elseif {$::env(ABSTRACT_STAGE) eq "route"} {
   # The timer sees extracted parasitics only through a SPEF, which we keep as
   # the hand-off view of this corner.
+  # One extraction with the kit's rules, its capacitance scaled for this
+  # corner (max RC at the slow corner, min RC at the fast one), as sign-off
+  # times the partition's own paths.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $out_dir/${design}_$view.spef
-  read_spef $out_dir/${design}_$view.spef
+  set spef $out_dir/${design}_$view.spef
+  write_spef $spef.raw
+  set text [read [set handle [open $spef.raw]]]
+  close $handle
+  file delete $spef.raw
+  set factor [dict get [string map {: " " , " "} $::env(EXTRACTION_CAP_SCALE)] $view]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] != 1} {
+    error "the extracted SPEF has no '*C_UNIT 1 PF' line to scale"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

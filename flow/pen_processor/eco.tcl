@@ -1,0 +1,96 @@
+# ECO on the routed top: clock sinks far from their tree, then repair on
+# extracted wires, and routing again
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. scripts eco.tcl]
+
+read_libraries
+read_db $::env(STAGE_IN)
+read_wire_rc
+file mkdir $::env(REPORT_DIR)
+
+# The port budgets hang on the register nearest the mean clock arrival, which
+# is timed, so the extracted wires come ahead of the constraints.
+# Repair buffers a net only where parasitics are estimated (RSZ-0075 without),
+# so the placement estimate is made first and the extraction then replaces it
+# on every routed net; the nets that repair changes are estimated again.
+estimate_parasitics -placement
+extract_routed $::env(REPORT_DIR)/eco_before.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
+
+# Clock sinks far from their driver
+# A register whose clock pin hangs on a long branch of an upper tree net sees
+# that wire's slew: one such flop, 750 um from its buffer, had 150.35 ps at
+# the typical corner against a limit of 150. Each sink farther than
+# CLOCK_SINK_REACH from its driver gets a buffer of its own halfway along.
+proc mend_far_clock_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_SINK_REACH) * $dbu}]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set box [$iterm getBBox]
+      set distance [expr {abs([$box xCenter] - [$source xCenter]) + abs([$box yCenter] - [$source yCenter])}]
+      if {$distance > $reach} {
+        lappend far [list [$inst getName]/CLK [expr {([$box xCenter] + [$source xCenter]) / 2.0 / $dbu}] \
+          [expr {([$box yCenter] + [$source yCenter]) / 2.0 / $dbu}] [expr {$distance / double($dbu)}]]
+      }
+    }
+  }
+  set count 0
+  foreach entry $far {
+    lassign $entry pin x y distance
+    utl::info FLW 130 [format "%s hangs %.0f um from its clock driver: buffer at (%.1f, %.1f)" $pin $distance $x $y]
+    insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins [get_pins $pin] \
+      -buffer_name clock_reach_[incr count] -net_name clock_reach_$count -location [list $x $y]
+  }
+  utl::info FLW 131 "$count clock sinks got a buffer of their own"
+}
+
+# Repairs
+# Hold is repaired with the scan enable free, as in the earlier stages, so that
+# shift paths and the scan outputs are seen too.
+proc top_repair {} {
+  mend_far_clock_sinks
+  repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(ADJUST_UPPER)
+run_eco top_repair
+
+# Detailed route and antenna rounds, as in the detailed route stage
+detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
+set violations [regexp -all -line {^violation type} [read [open $::env(REPORT_DIR)/eco_route_drc.rpt]]]
+utl::info FLW 60 "$violations routing violations"
+
+# Timing on the new wires
+extract_routed $::env(REPORT_DIR)/eco_after.spef
+eco_report "after the ECO, extracted wires"
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $::env(REPORT_DIR)/eco_after_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_after_hold.rpt
+
+save_stage
+if {$violations > 0} {
+  utl::error FLW 61 "the ECO's route left $violations violations, listed in $::env(REPORT_DIR)/eco_route_drc.rpt"
+}
