@@ -81,7 +81,18 @@ module link_receiver (
   end
 
   // Head of the queue
-  assign head_valid = count != 0;
+  // head_valid is count != 0, held in a flop of its own that takes
+  // count_next != 0, so it changes on the same edges as before. The writer's
+  // round robin across the die then starts from a flop and not from the
+  // count's compare: that compare drove the long wire of the top's worst
+  // path, -0.274 ns at the slow corner on the routed top.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= count_next != 0;
+    end
+  end
   assign {head_channel, head_tone, head_magnitude, head_phase} = entry[read_pointer];
 
 endmodule
