@@ -40,13 +40,16 @@ while {[check_antennas -report_file $reports/antenna_eco.rpt] > 0} {
 set violations [regexp -all -line {^violation type} [read [open $reports/eco_route_drc.rpt]]]
 utl::info FLW 60 "$violations routing violations"
 
+# extract_parasitics drops the router's patch wires from the database, which
+# left 9,800 minimum-area violations, so the database is written first.
+save_stage $::env(STAGE_OUT)
+
 # Timing on the new wires
 extract_routed $reports/eco_after.spef
 eco_report "after the ECO, extracted wires"
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $reports/eco_after_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/eco_after_hold.rpt
 
-save_stage $::env(STAGE_OUT)
 if {$violations > 0} {
   utl::error FLW 61 "the ECO's route left $violations violations, listed in $reports/eco_route_drc.rpt"
 }

@@ -84,13 +84,17 @@ check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
 set violations [regexp -all -line {^violation type} [read [open $::env(REPORT_DIR)/eco_route_drc.rpt]]]
 utl::info FLW 60 "$violations routing violations"
 
+# extract_parasitics drops the router's patch wires from the database, which
+# left 9,800 minimum-area violations on the partition, so the database is
+# written first.
+save_stage
+
 # Timing on the new wires
 extract_routed $::env(REPORT_DIR)/eco_after.spef
 eco_report "after the ECO, extracted wires"
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $::env(REPORT_DIR)/eco_after_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_after_hold.rpt
 
-save_stage
 if {$violations > 0} {
   utl::error FLW 61 "the ECO's route left $violations violations, listed in $::env(REPORT_DIR)/eco_route_drc.rpt"
 }
