@@ -192,3 +192,22 @@ test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(CHECKS)/channe
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(call flat_top_spef,slow_1p08V_125C) \
 	  PARTITION_SPEF=$(FLAT)/test/partition.spef SDC=$(FLAT_SDC_func) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
 	  REPORT_DIR=$(FLAT)/test sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl,$(FLAT)/test/run,the partition SPEF without every hundredth net,nets have no parasitics)
+
+# Congestion maps
+# Routing demand from each level's global-route guides, for the run records.
+.PHONY: congestion
+CONGESTION_ADJUST_channel_group := Metal2:0.3,Metal3:0.3,Metal4:0.15,Metal5:0.15
+CONGESTION_ADJUST_pen_processor := Metal2:0.65,Metal3:0.5,Metal4:0.15,Metal5:0.15
+CONGESTION_ODB_channel_group := $(BUILD)/channel_group/11_global_route.odb
+CONGESTION_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
+
+define congestion_map
+$(BUILD)/$(1)/reports/congestion.png: flow/scripts/congestion_map.py $(CONGESTION_ODB_$(1))
+	@mkdir -p $$(@D)
+	$(OPENROAD_PYTHON) flow/scripts/congestion_map.py --odb $(CONGESTION_ODB_$(1)) --png $$@ \
+	  --summary $$(@D)/congestion.txt --adjust $(CONGESTION_ADJUST_$(1)) --title "$(1) global route"
+endef
+
+$(foreach level,channel_group pen_processor,$(eval $(call congestion_map,$(level))))
+
+congestion: $(BUILD)/channel_group/reports/congestion.png $(BUILD)/pen_processor/reports/congestion.png

@@ -90,3 +90,13 @@ standard cells without the SRAMs.
      - 0
      - 0
      - 
+   * - :doc:`007_partition_eco`
+     - 8bedab6
+     - channel_group
+     - ECO on the routed database, whole sign-off PASS
+     - +0.166
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 242,669
