@@ -67,7 +67,7 @@ module profile_writer
     choice = last;
     available = 1'b0;
     for (int k = 1; k <= 4; k++) begin
-      if (!available && head_valid[2'(last + k)]) begin
+      if (!available && head_valid[2'(last + k)] && !pop[2'(last + k)]) begin
         choice = 2'(last + k);
         available = 1'b1;
       end
@@ -83,9 +83,17 @@ module profile_writer
   assign phase_turn = pending_valid[0] && pending_data[0];
   assign take = available && !reserved && !phase_turn && !(data_tone && reserved_next);
 
-  always_comb begin
-    pop = '0;
-    pop[choice] = take;
+  // The pop is registered, because the take decision and the receivers'
+  // queue updates across the band did not fit in one cycle (-0.27 ns on the
+  // routed top). A receiver then advances its queue the cycle after the take,
+  // and the link just taken sits out that cycle of the round robin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop <= '0;
+    end else begin
+      pop <= '0;
+      pop[choice] <= take;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
