@@ -76,7 +76,7 @@ PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) WIRE_CAP_SCALE=$(PP_WIRE_CAP_S
 
 PP_COMMON := $(PP_FLOW)/setup.tcl $(KIT_OUTPUTS) $(PEN_PROCESSOR_SDC) $(CG_ABSTRACT_VIEWS)
 
-pp_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),$(OPENROAD))
+pp_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),openroad -no_splash -exit -threads $(2))
 
 # One stage: name, script, input database or netlist, settings
 define pp_stage
@@ -85,7 +85,8 @@ $(PP)/$(1).sha256: $(PP_FLOW)/$(2) $(3) $(PP_COMMON) FORCE
 
 $(PP)/$(1).odb: $(PP)/$(1).sha256
 	@mkdir -p $(PP)/logs
-	env $(PP_ENV) STAGE_IN=$(3) STAGE_OUT=$$@ $(call pp_tool,$(2)) $(PP_FLOW)/$(2) 2>&1 | tee $(PP)/logs/$(1).log
+	env $(PP_ENV) THREADS=$(or $(5),$(THREADS)) STAGE_IN=$(3) STAGE_OUT=$$@ $(call pp_tool,$(2),$(or $(5),$(THREADS))) \
+	  $(PP_FLOW)/$(2) 2>&1 | tee $(PP)/logs/$(1).log
 	@test -f $$@ || { echo "error: $(2) wrote no $$@"; exit 1; }
 endef
 
@@ -156,7 +157,8 @@ PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_LIB=$(CG_ABSTRACT_DIR)/c
 $(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP_CLOCK)))
 $(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
 $(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE)))
-$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl))
+# The ECO routes the whole top again, on eight threads.
+$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl,8))
 $(eval $(call pp_stage,final,finish.tcl,$(PP)/12_eco.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb

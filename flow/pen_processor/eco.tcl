@@ -1,5 +1,5 @@
-# ECO on the routed top: clock sinks far from their tree, then repair on
-# extracted wires, and routing again
+# ECO on the routed top: far clock sinks and repair on the extracted wires,
+# then routing again
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. scripts eco.tcl]
 
@@ -8,13 +8,16 @@ read_db $::env(STAGE_IN)
 read_wire_rc
 file mkdir $::env(REPORT_DIR)
 
-# The port budgets hang on the register nearest the mean clock arrival, which
-# is timed, so the extracted wires come ahead of the constraints.
+# Parasitics
 # Repair buffers a net only where parasitics are estimated (RSZ-0075 without),
 # so the placement estimate is made first and the extraction then replaces it
-# on every routed net; the nets that repair changes are estimated again.
+# on every routed net. The nets that repair changes are estimated again.
 estimate_parasitics -placement
 extract_routed $::env(REPORT_DIR)/eco_before.spef
+
+# Constraints
+# The port budgets hang on the register nearest the mean clock arrival, which
+# is timed, so the extracted wires come ahead of the constraints.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -59,19 +62,30 @@ proc mend_far_clock_sinks {} {
 # Repairs
 # Hold is repaired with the scan enable free, as in the earlier stages, so that
 # shift paths and the scan outputs are seen too.
-proc top_repair {} {
-  mend_far_clock_sinks
-  repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
-}
+eco_report "before the ECO, extracted wires"
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $::env(REPORT_DIR)/eco_before_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_before_hold.rpt
+lassign [eco_snapshot] before_insts before_nets
+mend_far_clock_sinks
+repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+lassign [eco_snapshot] after_insts after_nets
+set changed [eco_changed_insts $before_insts $after_insts]
+utl::info FLW 122 "[llength $changed] instances added, resized or moved by repair"
+eco_legalize $changed
+eco_unroute $before_insts $before_nets
+unroute_all
 
+# Global route
+# Routed again whole, because the incremental router stopped inside repair on
+# this database (GRT-0703, a pin with no route segment).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(ADJUST_UPPER)
-run_eco top_repair
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 
 # Detailed route and antenna rounds, as in the detailed route stage
 detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
