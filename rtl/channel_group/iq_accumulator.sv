@@ -67,12 +67,21 @@ module iq_accumulator
   assign sram_rd_enable = accumulate_read || drain_read;
   assign sram_rd_address = drain_read ? drain_address : {buffer, mix_pair, mix_channel};
 
+`ifndef SYNTHESIS
+  // Checked only once a reset has reached this unit. The top releases it a
+  // few cycles after power-up, and the top's gate-level runs start the unit
+  // from arbitrary states ahead of that.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(drain_read && (request || s1_valid || s2_valid)))
         else $error("iq_accumulator: drain read while the accumulation is still running");
     end
   end
+`endif
 
   // Read data straight from the macro
   always_ff @(posedge clk or negedge rst_n) begin
