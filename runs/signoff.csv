@@ -7,7 +7,7 @@ channel_group,excepted_endpoints,0
 channel_group,exceptions,4
 channel_group,hold_slack_ns,0.048065
 channel_group,period_ns,7.27
-channel_group,power_mw,12.8146
+channel_group,power_mw,12.7498
 channel_group,setup_slack_ns,0.165634
 channel_group,synth_cells,14310
 channel_group,timed_endpoints,9340

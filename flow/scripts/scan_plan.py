@@ -57,7 +57,8 @@ def stitch_log(path):
 
 def scan_flops(path):
     text = read(path)
-    plain = re.findall(r"^\s*(sg13g2_(?:df|dl)\w*)\s", text, re.M)
+    # Latches are dlh and dll; the dlygate cells are delay buffers.
+    plain = re.findall(r"^\s*(sg13g2_(?:df|dl[hl])\w*)\s", text, re.M)
     if plain:
         fail(f"{path} holds {len(plain)} flops or latches without a scan input, such as {plain[0]}")
     return len(re.findall(r"^\s*sg13g2_sdf\w*\s", text, re.M))
