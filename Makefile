@@ -147,12 +147,15 @@ ci: $(addprefix ci-,$(CI_STEPS))
 -include flow/checks.mk
 
 # Whole sign-off of both levels from a clean checkout, then our own checks
-# The partition's run must pass before the top's check of its levels.
+# The partition's run must pass before the top's check of its levels. The
+# specification measures the partition's utilization after placement, so its
+# floorplan check reads the placed database; the routed one holds the tree,
+# hold buffers and diodes besides.
 .PHONY: signoff own-checks
 own-checks: tones6 fourstate flat-timing
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
-	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/final.odb
-	$(MAKE) check-floorplan-pen_processor
+	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb
+	$(MAKE) check-floorplan-pen_processor check-route-pen_processor
 
 signoff: signoff-channel_group signoff-pen_processor own-checks
