@@ -68,6 +68,11 @@ before that extraction, and the second run is clean.
      - FAIL (setup)
      - SIGNOFF PASS, 28 checks, figures recorded
 
+After the accumulator's RTL check was changed to wait for the unit's first
+reset (commit ``96bc216``, see the top's link path record), the partition's
+netlist stayed the same and its whole run passed again on that RTL, with the
+same timing and 12.75 mW from that run's activity.
+
 Worst paths
 -----------
 

@@ -2,10 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Slack is in ns at the slow corner
-(setup) and the fast corner (hold), from the flow's own reports. Before the
-clock tree the clocks are ideal and hold is not yet repaired. Overflow is
-global-route overflow in gcells, DRC the detailed router's count. Cell area is
-standard cells without the SRAMs.
+(setup) and the fast corner (hold), from the flow's own reports, or from
+sign-off's run where the stage names one. Before the clock tree the clocks are
+ideal and hold is not yet repaired. Overflow is global-route overflow in
+gcells, DRC the detailed router's count. Cell area is standard cells without
+the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,13 @@ standard cells without the SRAMs.
      - 0
      - 0
      - 242,669
+   * - :doc:`008_top_link_path`
+     - 8340e51
+     - pen_processor
+     - registered pop, ECO, whole sign-off PASS
+     - +0.011
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 406,206
