@@ -357,8 +357,13 @@ partition's core is 843 x 730 um, and the side margins beside the SRAM stack
 are 70 um wide, because every north-south wire of the partition passes through
 them. The partition is then 863 x 752 um. Four of them with three 40 um channels
 and 20 um side margins make the top's core 3,612 um wide, and at 2.5:1 the die
-is 3,627 x 1,452 um. The band under the top's SRAMs is then far larger than the
-top's logic needs, which leaves its routing uncongested.
+is 3,627 x 1,452 um, or 5.27 mm2. The partitions reach 790 um up from the
+south edge and the SRAMs start 1,325 um up, which leaves a band of about
+535 um for the top's logic. That band is far larger than the top's logic
+needs, which leaves its routing uncongested.
+
+The routed partition holds 57.5% by the same measure, because the clock tree,
+hold buffers and antenna diodes come on top of the placed 51.7%.
 
 Power
 -----
