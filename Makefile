@@ -156,6 +156,7 @@ own-checks: tones6 fourstate flat-timing
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
 	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb
-	$(MAKE) check-floorplan-pen_processor check-route-pen_processor
+	$(MAKE) check-floorplan-pen_processor check-route-pen_processor clock-pen_processor
+	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 
 signoff: signoff-channel_group signoff-pen_processor own-checks

@@ -106,8 +106,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   go either way at an AXI reset.
 - The routed top's floorplan is the 2.5:1 outline set by the four partitions,
   so the band under the SRAMs is about four fifths empty. The partitions'
-  clock pins are reached 0.3 to 1.2 ns later than the tree aims for, because
-  the earliest tap on the top's tree is that far from them.
+  registers are clocked 0.08 to 0.96 ns after the top's core registers at the
+  slow corner (`make clock-pen_processor`), because the earliest tap on the
+  top's tree is that far from their clock pins. Timing passes with it, but the
+  result links lose that much of their cycle.
 - The congestion map counts guide demand per gcell and reads high against the
   global router, which reports no overflow on either level.
 - The two levels' setup scripts share about 40 lines that belong in one file.
