@@ -112,4 +112,7 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   result links lose that much of their cycle.
 - The congestion map counts guide demand per gcell and reads high against the
   global router, which reports no overflow on either level.
-- The two levels' setup scripts share about 40 lines that belong in one file.
+- The two levels' setup scripts share about 40 lines that belong in one file,
+  and the top's ECO repeats the steps of the shared ECO round with a full
+  global route in place of the incremental one. Folding them together changes
+  the partition's ECO stage, and with it every later stage of both levels.
