@@ -84,3 +84,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 5320000
