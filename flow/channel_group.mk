@@ -42,7 +42,7 @@ CG_GLOBAL_ROUTE := $(CG_ROUTING) \
 CG_DETAIL_ROUTE := ROUTING_LAYERS=Metal2-Metal5 ANTENNA_ROUNDS=3 $(CG_ANTENNA)
 # The ECO repairs on extracted wires, with margins for the wires that its own
 # buffers bring and for the hold that flat timing loses across the hierarchy.
-CG_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+CG_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.08 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   EXTRACTION_CAP_SCALE=slow:1.12,fast:0.88 \
   $(CG_ROUTING) ANTENNA_ROUNDS=3 $(CG_ANTENNA)
 CG_FINISH := FILL_CELLS=sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1

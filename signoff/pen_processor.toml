@@ -63,8 +63,8 @@ reason = "test_mode bypasses the reset synchronizers in scan shift, where the re
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset_control.u_core_sync.stage1"]
-reason = "the core reset is sampled by a two-flop synchronizer and then delayed on clk"
+to = ["u_reset_control.u_core_sync.stage1", "u_reset_control.u_output_reset_sync.stage1", "u_reset_control.u_output_reset_sync.stage2"]
+reason = "the core reset is sampled by a two-flop synchronizer and then delayed on clk, and a reset synchronizer clears the output enable at once"
 
 [[crossing]]
 scheme = "reset"

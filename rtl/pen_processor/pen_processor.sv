@@ -97,6 +97,7 @@ module pen_processor (
   logic axi_rst_n;
   logic axi_rst_sync_n;
   logic disp_rst_sync_n;
+  logic output_enable;
 
   reset_control u_reset_control (
     .clk                (clk),
@@ -106,6 +107,7 @@ module pen_processor (
     .test_mode          (test_mode),
     .core_rst_n         (core_rst_n),
     .core_reset_request (core_reset_request),
+    .output_enable      (output_enable),
     .axi_rst_n          (axi_rst_n),
     .axi_rst_sync_n     (axi_rst_sync_n)
   );
@@ -350,6 +352,7 @@ module pen_processor (
   logic [3:0][15:0] res_magnitude;
   logic [3:0][15:0] res_phase;
   logic [3:0]       res_ready;
+  logic             report_valid;
 
   profile_unit u_profile_unit (
     .clk              (clk),
@@ -391,7 +394,7 @@ module pen_processor (
     .mem_rdata        (mem_rdata),
     .rpt_data         (rpt_data),
     .rpt_last         (rpt_last),
-    .rpt_valid        (rpt_valid),
+    .rpt_valid        (report_valid),
     .rpt_ready        (rpt_ready)
   );
 
@@ -434,6 +437,26 @@ module pen_processor (
     );
   end
 
+  // Outputs held at reset
+  // The partitions and the report stream see the core reset some cycles after
+  // rst_n falls. Until then their outputs are gated here, so that no AFE
+  // control or report transfer can start while rst_n is low.
+  logic [3:0]      group_afe_ctrl_run;
+  logic [3:0]      group_afe_ctrl_slot;
+  logic [3:0][1:0] group_afe_ctrl_type;
+  logic [3:0]      group_afe_ctrl_intrst;
+  logic [3:0][2:0] group_afe_ctrl_gain;
+
+  assign {afe0_ctrl_run, afe0_ctrl_slot, afe0_ctrl_type, afe0_ctrl_intrst, afe0_ctrl_gain} = output_enable ?
+    {group_afe_ctrl_run[0], group_afe_ctrl_slot[0], group_afe_ctrl_type[0], group_afe_ctrl_intrst[0], group_afe_ctrl_gain[0]} : '0;
+  assign {afe1_ctrl_run, afe1_ctrl_slot, afe1_ctrl_type, afe1_ctrl_intrst, afe1_ctrl_gain} = output_enable ?
+    {group_afe_ctrl_run[1], group_afe_ctrl_slot[1], group_afe_ctrl_type[1], group_afe_ctrl_intrst[1], group_afe_ctrl_gain[1]} : '0;
+  assign {afe2_ctrl_run, afe2_ctrl_slot, afe2_ctrl_type, afe2_ctrl_intrst, afe2_ctrl_gain} = output_enable ?
+    {group_afe_ctrl_run[2], group_afe_ctrl_slot[2], group_afe_ctrl_type[2], group_afe_ctrl_intrst[2], group_afe_ctrl_gain[2]} : '0;
+  assign {afe3_ctrl_run, afe3_ctrl_slot, afe3_ctrl_type, afe3_ctrl_intrst, afe3_ctrl_gain} = output_enable ?
+    {group_afe_ctrl_run[3], group_afe_ctrl_slot[3], group_afe_ctrl_type[3], group_afe_ctrl_intrst[3], group_afe_ctrl_gain[3]} : '0;
+  assign rpt_valid = report_valid && output_enable;
+
   // Partitions, west to east
   logic [3:0] group0_scan_out;
   logic [3:0] group1_scan_out;
@@ -446,11 +469,11 @@ module pen_processor (
     .afe_channel     (afe0_channel),
     .afe_frame       (afe0_frame),
     .afe_valid       (afe0_valid),
-    .afe_ctrl_run    (afe0_ctrl_run),
-    .afe_ctrl_slot   (afe0_ctrl_slot),
-    .afe_ctrl_type   (afe0_ctrl_type),
-    .afe_ctrl_intrst (afe0_ctrl_intrst),
-    .afe_ctrl_gain   (afe0_ctrl_gain),
+    .afe_ctrl_run    (group_afe_ctrl_run[0]),
+    .afe_ctrl_slot   (group_afe_ctrl_slot[0]),
+    .afe_ctrl_type   (group_afe_ctrl_type[0]),
+    .afe_ctrl_intrst (group_afe_ctrl_intrst[0]),
+    .afe_ctrl_gain   (group_afe_ctrl_gain[0]),
     .cfg_valid       (cfg_valid[0]),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -484,11 +507,11 @@ module pen_processor (
     .afe_channel     (afe1_channel),
     .afe_frame       (afe1_frame),
     .afe_valid       (afe1_valid),
-    .afe_ctrl_run    (afe1_ctrl_run),
-    .afe_ctrl_slot   (afe1_ctrl_slot),
-    .afe_ctrl_type   (afe1_ctrl_type),
-    .afe_ctrl_intrst (afe1_ctrl_intrst),
-    .afe_ctrl_gain   (afe1_ctrl_gain),
+    .afe_ctrl_run    (group_afe_ctrl_run[1]),
+    .afe_ctrl_slot   (group_afe_ctrl_slot[1]),
+    .afe_ctrl_type   (group_afe_ctrl_type[1]),
+    .afe_ctrl_intrst (group_afe_ctrl_intrst[1]),
+    .afe_ctrl_gain   (group_afe_ctrl_gain[1]),
     .cfg_valid       (cfg_valid[1]),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -522,11 +545,11 @@ module pen_processor (
     .afe_channel     (afe2_channel),
     .afe_frame       (afe2_frame),
     .afe_valid       (afe2_valid),
-    .afe_ctrl_run    (afe2_ctrl_run),
-    .afe_ctrl_slot   (afe2_ctrl_slot),
-    .afe_ctrl_type   (afe2_ctrl_type),
-    .afe_ctrl_intrst (afe2_ctrl_intrst),
-    .afe_ctrl_gain   (afe2_ctrl_gain),
+    .afe_ctrl_run    (group_afe_ctrl_run[2]),
+    .afe_ctrl_slot   (group_afe_ctrl_slot[2]),
+    .afe_ctrl_type   (group_afe_ctrl_type[2]),
+    .afe_ctrl_intrst (group_afe_ctrl_intrst[2]),
+    .afe_ctrl_gain   (group_afe_ctrl_gain[2]),
     .cfg_valid       (cfg_valid[2]),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -561,11 +584,11 @@ module pen_processor (
     .afe_channel     (afe3_channel),
     .afe_frame       (afe3_frame),
     .afe_valid       (afe3_valid),
-    .afe_ctrl_run    (afe3_ctrl_run),
-    .afe_ctrl_slot   (afe3_ctrl_slot),
-    .afe_ctrl_type   (afe3_ctrl_type),
-    .afe_ctrl_intrst (afe3_ctrl_intrst),
-    .afe_ctrl_gain   (afe3_ctrl_gain),
+    .afe_ctrl_run    (group_afe_ctrl_run[3]),
+    .afe_ctrl_slot   (group_afe_ctrl_slot[3]),
+    .afe_ctrl_type   (group_afe_ctrl_type[3]),
+    .afe_ctrl_intrst (group_afe_ctrl_intrst[3]),
+    .afe_ctrl_gain   (group_afe_ctrl_gain[3]),
     .cfg_valid       (cfg_valid[3]),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

@@ -4,7 +4,10 @@
 // edges: two synchronizer flops give the reset request and four more delay the
 // core reset, which lets the AXI front end stop accepting before any core logic
 // is cleared. The AXI domain gets an ordinary reset synchronizer for its port
-// flops and a data-sampled copy for the request flops that the core reads.
+// flops and a data-sampled copy for the request flops that the core reads. A
+// third synchronizer on clk clears output_enable as soon as rst_n falls, which
+// holds the AFE controls and the report valid low while the delayed reset is
+// still on its way.
 
 module reset_control (
   input  logic clk,
@@ -14,6 +17,7 @@ module reset_control (
   input  logic test_mode,
   output logic core_rst_n,
   output logic core_reset_request,
+  output logic output_enable,
   output logic axi_rst_n,
   output logic axi_rst_sync_n
 );
@@ -38,6 +42,14 @@ module reset_control (
 
   assign core_reset_request = test_mode ? !rst_n : !core_run;
   assign core_rst_n = test_mode ? rst_n : core_delay[3];
+
+  // Output hold
+  reset_sync u_output_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (output_enable)
+  );
 
   // AXI port reset
   reset_sync u_axi_reset_sync (
