@@ -132,20 +132,26 @@ report-pen_processor: $(PP)/reports/func.log $(PP)/reports/shift.log $(PP)/repor
 PP_PARTITION_INSERTION := $(if $(filter place,$(CG_ABSTRACT_STAGE)),0,liberty)
 
 # Settings by stage
-# Both repair stages keep 50 ps of hold margin, for the gap between the flow's
-# parasitic estimates and the extracted ones.
+# Both repair stages aim 0.3 ns over setup and 0.1 ns over hold, because the
+# last routed top lost 0.28 ns of setup and 0.10 ns of hold from global route
+# to its extraction, and the ECO that followed could not win it back.
 # The SRAMs' DOUT pins allow 64 fF, and extraction read up to 96 fF on nets
 # that the estimates passed, so repair aims 40% under every capacitance limit.
-PP_REPAIR := SETUP_MARGIN=0.0 HOLD_MARGIN=0.05 CAP_MARGIN=40
+PP_REPAIR := SETUP_MARGIN=0.3 HOLD_MARGIN=0.1 CAP_MARGIN=40
+# Partition clock trunks: a buf_8 every 300 um from the clock port, and the
+# register tree's root delayed to match, so that each partition's registers
+# come within 0.3 ns of the top's.
+PP_TRUNK := TRUNK_BUFFER_DISTANCE=300 TRUNK_PORT_OFFSET=15 TRUNK_RUN_HEIGHT=15 TRUNK_PIN_OFFSET=10 \
+  TRUNK_TOLERANCE=0.05 ROOT_DELAY_MAX_BUFFERS=20 PARTITION_CLOCK_BOUND=0.3
 PP_CLOCK := CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" CTS_CLUSTER_SIZE=8 \
   CTS_CLUSTER_DIAMETER=60 CTS_BUFFER_DISTANCE=100 CTS_TAP_BUFFER=sg13g2_buf_8 SRAM_CLOCK_LEAD=0.1 \
-  PARTITION_INSERTION=$(PP_PARTITION_INSERTION) AXI_MAX_ROOT_BUFFERS=24 AXI_BUFFER_DELAY=0.1 $(PP_REPAIR)
+  PARTITION_INSERTION=$(PP_PARTITION_INSERTION) AXI_MAX_ROOT_BUFFERS=40 AXI_BUFFER_DELAY=0.1 $(PP_TRUNK) $(PP_REPAIR)
 PP_ROUTE := $(PP_REPAIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ADJUST_METAL2=0.65 ADJUST_METAL3=0.5 ADJUST_UPPER=0.15 \
   HOLD_MEND_CELL=sg13g2_dlygate4sd1_1 HOLD_MEND_SETUP=1.0 ANTENNA_MARGIN=30 ANTENNA_ROUNDS=2 DETAIL_ROUTE_ITERATIONS=64
 # The ECO repairs on extracted wires with margins for the wires that its own
 # buffers bring, and gives a buffer to any clock sink that hangs farther than
 # five cluster diameters from its driver.
-PP_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+PP_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   EXTRACTION_CAP_SCALE=slow:1.12,fast:0.88 \
   CLOCK_SINK_REACH=300 CLOCK_SINK_BUFFER=sg13g2_buf_4
 PP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"

@@ -53,10 +53,15 @@ set insertion 0.0
 regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $lib_text -> insertion
 set allowance [expr {$::env(PARTITION_INSERTION) eq "liberty" ? $insertion : $::env(PARTITION_INSERTION)}]
 set origin [port_arrival clk]
+set misaligned {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name==channel_group"] -filter "name==clk"] {
   set time [expr {[arrival $pin] - $origin}]
+  set offset [expr {$time + $allowance - $means(clk)}]
   lappend lines [format "%-30s pin %.3f + view %.3f = %.3f ns, %+.3f ns from the core registers' mean" \
-    [get_full_name $pin] $time $allowance [expr {$time + $allowance}] [expr {$time + $allowance - $means(clk)}]]
+    [get_full_name $pin] $time $allowance [expr {$time + $allowance}] $offset]
+  if {abs($offset) > $::env(PARTITION_CLOCK_BOUND)} {
+    lappend misaligned [get_full_name $pin]
+  }
 }
 
 # SRAM clocks against their DOUT flops
@@ -88,7 +93,14 @@ foreach lag {0.0 0.6} {
 }
 
 report_clock_skew
+if {[llength $misaligned] > 0} {
+  lappend lines [format "FAIL %s clocked more than %.2f ns off the core registers' mean (%s)" \
+    [join $misaligned ", "] $::env(PARTITION_CLOCK_BOUND) $corner]
+}
 puts [join $lines \n]
 set report [open $::env(REPORT_DIR)/clock_$corner.rpt w]
 puts $report [join $lines \n]
 close $report
+if {[llength $misaligned] > 0} {
+  utl::error FLW 92 "[llength $misaligned] partition clock pins out of the [format %.2f $::env(PARTITION_CLOCK_BOUND)] ns bound"
+}

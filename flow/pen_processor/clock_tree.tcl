@@ -130,10 +130,9 @@ proc choose_tap {tap sink_pin candidates target rule} {
 set core_latency [register_latency clk]
 utl::info FLW 81 [format "core registers' mean clock latency %.3f ns" $core_latency]
 
-# Partition taps
+# Partition insertion delay
 # A partition's port flops see the clock its insertion delay after its pin, so
-# the pin must be reached that much before the top's flops. Each pin gets a
-# buffer of its own and the net above it that comes closest.
+# the pin must be reached that much before the top's flops.
 set partition_insertion $::env(PARTITION_INSERTION)
 if {$partition_insertion eq "liberty"} {
   set lib_file [open $::env(PARTITION_LIB)]
@@ -146,56 +145,124 @@ if {$partition_insertion eq "liberty"} {
 }
 utl::info FLW 86 "partition insertion delay allowed for: $partition_insertion ns"
 
-# Buffered nets of the ungated core tree, by the location of their driver
-set tree_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} continue
-    set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL"} continue
-    lappend tree_nets [list [$output getNet] {*}[$inst getLocation]]
-    lappend pending [$output getNet]
-  }
+# Partition trunks
+# The partition pins lie 0.7 to 2.4 mm from the clock port, and a tap on the
+# register tree reached them 0.1 to 1.0 ns off the registers. Each pin gets a
+# buffered trunk of its own from the port instead. The register tree's root is
+# then delayed until the slowest trunk plus the partition's insertion delay
+# meets the registers' mean arrival, and each nearer trunk gets delay buffers
+# at its start.
+set port [$block findBTerm clk]
+set clock_net [$port getNet]
+set dbu [$block getDbUnitsPerMicron]
+set port_x [expr {[[$port getBBox] xCenter] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set trunk_x [expr {$port_x + $::env(TRUNK_PORT_OFFSET)}]
+set trunk_start_y [expr {$core_top - $::env(TRUNK_PORT_OFFSET)}]
+set step $::env(TRUNK_BUFFER_DISTANCE)
+
+set tree_root_pins {}
+foreach load [$clock_net getITerms] {
+  lappend tree_root_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
 }
 
-proc nearest_tree_net {iterm} {
-  set box [$iterm getBBox]
-  set best ""
-  set best_distance 1e12
-  foreach entry $::tree_nets {
-    lassign $entry net x y
-    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# Stations every step along the trunk's path, counted from the partition pin:
+# up to the run just above the partitions, across to the column beside the
+# port, and up to the port.
+proc trunk_stations {pin_x pin_y} {
+  set run_y [expr {$pin_y + $::env(TRUNK_RUN_HEIGHT)}]
+  set corners [list [list $pin_x $pin_y] [list $pin_x $run_y] [list $::trunk_x $run_y] [list $::trunk_x $::trunk_start_y]]
+  set stations {}
+  set next $::env(TRUNK_PIN_OFFSET)
+  set travelled 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $travelled + $length} {
+      set fraction [expr {$length > 0 ? ($next - $travelled) / $length : 0.0}]
+      lappend stations [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set next [expr {$next + $::step}]
     }
+    set travelled [expr {$travelled + $length}]
   }
-  return $best
+  if {$travelled - ($next - $::step) > $::step / 2} {
+    lappend stations [list $::trunk_x $::trunk_start_y]
+  }
+  return $stations
 }
 
-set partition_taps {}
+# A buffer in front of the given load pins, driven by their present net
+proc buffer_ahead {name load_pins x y} {
+  set buffer [insert_buffer -buffer_cell $::env(CTS_TAP_BUFFER) -load_pins $load_pins \
+    -buffer_name $name -net_name $name -location [list $x $y]]
+  return [sta::sta_to_db_inst $buffer]
+}
+
+set trunk_heads {}
 foreach iterm $partition_pins {
   set name [[$iterm getInst] getName]
-  set leaf [nearest_tree_net $iterm]
-  $iterm connect $leaf
+  set box [$iterm getBBox]
+  $iterm connect $clock_net
   estimate_parasitics -placement
-  dict set partition_taps $name [list [place_tap $name $name/clk] [lrange [nets_above $leaf] 1 end]]
+  set load [get_pins $name/clk]
+  set index 0
+  foreach station [trunk_stations [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] {
+    set buffer [buffer_ahead clock_trunk_${name}_$index $load {*}$station]
+    set load [get_pins [$buffer getName]/A]
+    incr index
+  }
+  dict set trunk_heads $name $load
+  utl::info FLW 88 "$name/clk: trunk of $index buffers from the clock port"
+}
+estimate_parasitics -placement
+
+# Latency from the root net, as register_latency counts it
+proc pin_latency {pin_name} {
+  set root [[[ord::get_db_block] findBTerm clk] getNet]
+  set first [lindex [$root getITerms] 0]
+  return [expr {[arrival $pin_name] - [arrival [[$first getInst] getName]/[[$first getMTerm] getName]]}]
 }
 
-# Each tap adds a load to an upper net of the register tree, so a second pass
-# chooses again against the tree as the first pass left it.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set core_latency [register_latency clk]
-  utl::info FLW 87 [format "pass %d: core registers' mean clock latency %.3f ns" $pass $core_latency]
-  dict for {name entry} $partition_taps {
-    lassign $entry tap candidates
-    choose_tap $tap $name/clk $candidates [expr {$core_latency - $partition_insertion}] closest
+proc trunk_arrivals {} {
+  set times {}
+  foreach name [dict keys $::trunk_heads] {
+    dict set times $name [pin_latency $name/clk]
   }
+  return $times
+}
+
+# Root delay
+set core_latency [register_latency clk]
+set times [trunk_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $times]]
+set root_buffers 0
+while {$latest + $partition_insertion > $core_latency + $::env(TRUNK_TOLERANCE)} {
+  if {[incr root_buffers] > $::env(ROOT_DELAY_MAX_BUFFERS)} {
+    utl::error FLW 89 [format "the register tree needs more than %d root buffers to meet the latest trunk" $::env(ROOT_DELAY_MAX_BUFFERS)]
+  }
+  set buffer [buffer_ahead clock_root_delay_$root_buffers $tree_root_pins $trunk_x $trunk_start_y]
+  set tree_root_pins [get_pins [$buffer getName]/A]
+  estimate_parasitics -placement
+  set core_latency [register_latency clk]
+  set latest [tcl::mathfunc::max {*}[dict values [trunk_arrivals]]]
+}
+utl::info FLW 90 [format "%d root delay buffers: core registers' mean clock latency %.3f ns, latest trunk %.3f ns" \
+  $root_buffers $core_latency $latest]
+
+# Trunk delay
+set target [expr {$core_latency - $partition_insertion}]
+dict for {name head} $trunk_heads {
+  set added 0
+  while {[pin_latency $name/clk] < $target - $::env(TRUNK_TOLERANCE)} {
+    set buffer [buffer_ahead clock_trunk_${name}_delay_$added $head $trunk_x $trunk_start_y]
+    set head [get_pins [$buffer getName]/A]
+    incr added
+    estimate_parasitics -placement
+  }
+  dict set trunk_heads $name $head
+  utl::info FLW 82 [format "%s/clk: %d delay buffers, clock at %.3f ns for a target of %.3f ns" \
+    $name $added [pin_latency $name/clk] $target]
 }
 set core_latency [register_latency clk]
 
