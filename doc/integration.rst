@@ -1,88 +1,494 @@
 Glandon-PEN integration notes
 =============================
 
-These notes are for the chip team that places ``pen_processor``. The ports,
-registers and reset behaviour are in the interface document, and the plan is in
-the specification.
+``pen_processor`` is a hard block of 3,627.36 x 1,451.52 um (5.27 mm2) on IHP
+SG13G2. It holds four hardened ``channel_group`` partitions along its south
+edge, three SRAMs along its north edge and the top's logic in the band between
+them. These notes are for the chip team that places it. The ports, registers
+and the behaviour of each reset are in the Glandon-PEN interface document, and
+the plan is in the Glandon-PEN specification.
+
+Both levels pass sign-off (the partition in run 007, the top in run 008 of the
+run records). The block is not yet signed off, because our own flat timing
+across the hierarchy fails with the kit's Liberty (see the README's open
+items). The layout is being rebuilt, so every measured figure below stands in
+a table of its own headed "Measured", with the report and run that it comes
+from. Those tables will be refreshed from the next sign-off runs, and the rest
+of the text should not change with them.
 
 Clocks
 ------
 
-``clk`` runs at 137.5 MHz. ``axi_aclk`` must be ``clk`` divided by two with
-rising edges aligned, and its edge must reach the block's ``axi_aclk`` port 0 to
-0.6 ns after the matching ``clk`` edge reaches ``clk``. The block is signed off
-over that whole window, and paths between the two clocks are timed as
-synchronous paths of one core period. A divider that makes ``axi_aclk`` earlier
-than ``clk``, or more than 0.6 ns later, breaks hold or setup inside the block.
+.. list-table::
+   :header-rows: 1
 
-``disp_clk`` (75 MHz) is asynchronous to both. Only the display strobe word,
-its toggle and the display heartbeat cross from it into the core domain, each
-bounded to one core period.
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - core
+     - ``clk``
+     - 7.27 ns (137.5 MHz)
+     - main clock
+   * - AXI
+     - ``axi_aclk``
+     - 14.54 ns
+     - ``clk`` divided by two outside the block, rising edges aligned
+   * - display
+     - ``disp_clk``
+     - 13.33 ns (75 MHz)
+     - asynchronous to both
 
-Port timing
------------
+The divider outside the block makes ``axi_aclk`` late. Its edge must reach the
+``axi_aclk`` port 0 to 0.6 ns after the matching ``clk`` edge reaches the
+``clk`` port. The constraints model this window as a source latency of 0 ns
+early and 0.6 ns late on ``axi_aclk``, and paths between the two clocks are
+timed as synchronous paths of one core period. A divider that makes
+``axi_aclk`` earlier than ``clk``, or more than 0.6 ns later, breaks hold or
+setup inside the block. The block's own ``axi_aclk`` tree is matched to the
+core tree, so the window holds at the ports and not at some point inside.
 
-Every port budget counts from the mean clock arrival at the block's own port
-registers, not from the clock port. The chip's clock tree must therefore deliver
-the clock to the block's clock pins early by the block's insertion delay, as it
-does for any hardened block with a balanced tree. The insertion delay of each
-tree, at each corner, is recorded in the run records and the block's timing
-views from the first routed run on.
+Only the display strobe word, its toggle and the display heartbeat cross from
+``disp_clk`` into the core domain, each bounded to one core period and
+synchronized in two flops.
+
+The partitions are clocked from the top's core tree. Their registers see the
+clock later than the top's own core registers, by the distance from the
+tree's nearest tap to each partition's clock pin plus the partition's own
+insertion delay.
+
+Measured, from sign-off's ``clocks`` check on the routed layout with its own
+extraction (runs 007 and 008). Insertion delay is the mean clock arrival at
+the registers, counted from the clock port. Skew is over the registers that
+face the ports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Clock
-     - Outside delay
-   * - AFE samples in, AFE controls out
-     - ``clk``
-     - 3.3 ns
-   * - report stream
-     - ``clk``
-     - 3.6 ns
-   * - AXI4-Lite
-     - ``axi_aclk``
-     - 7.3 ns
-   * - display bus in
-     - ``disp_clk``
-     - 6.0 ns
-   * - display bus out
-     - ``disp_clk``
-     - 7.3 ns
-   * - display strobes in
-     - ``disp_clk``
-     - 6.0 ns
+   * - Tree
+     - Slow insertion / skew (ns)
+     - Typical insertion / skew (ns)
+     - Fast insertion / skew (ns)
+   * - top ``clk``
+     - 2.389 / 0.133
+     - 1.488 / 0.075
+     - 0.995 / 0.055
+   * - top ``axi_aclk``
+     - 2.383 / 0.014
+     - 1.611 / 0.008
+     - 1.199 / 0.005
+   * - top ``disp_clk``
+     - 0.833 / 0.011
+     - 0.517 / 0.007
+     - 0.336 / 0.006
+   * - partition ``clk`` (its own tree)
+     - 1.726 / 0.260
+     - 1.067 / 0.154
+     - 0.702 / 0.089
 
-Each port is driven, and loaded, as by an ``sg13g2_buf_4`` with 10 fF.
+Sign-off's clock skew figure, over all registers, is 0.398 ns in the top and
+0.805 ns in the partition.
+
+Measured, from the top's clock report (``make clock-pen_processor``) of the
+run 008 layout. It is taken after the clock tree stage with placement
+parasitics, covers every register of each tree, and has no typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - ``clk``, 3,007 registers, latency min / mean / max, skew
+     - 2.223 / 2.419 / 2.720, 0.497 ns
+     - 0.928 / 1.035 / 1.246, 0.319 ns
+   * - ``axi_aclk``, 162 registers
+     - 2.434 / 2.445 / 2.459, 0.025 ns
+     - 1.113 / 1.120 / 1.127, 0.013 ns
+   * - ``disp_clk``, 222 registers
+     - 1.017 / 1.025 / 1.031, 0.015 ns
+     - 0.480 / 0.485 / 0.489, 0.009 ns
+   * - partition registers against the top's core registers, ``u_group0`` to ``u_group3``
+     - +0.964, +0.283, +0.078, +0.656 ns
+     - +0.763, +0.255, +0.103, +0.532 ns
+   * - ``axi_aclk`` 0.0 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
+     - 1.736 / 0.193 ns
+     - 0.664 / 0.054 ns
+   * - ``axi_aclk`` 0.6 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
+     - 1.136 / 0.793 ns
+     - 0.064 / 0.654 ns
+
+The AXI window therefore closes at the fast corner with about 55 to 65 ps of
+hold margin at each end.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own registers,
+not from the clock port. The chip's clock tree must therefore deliver each
+clock to its port early by the insertion delay in the table above, as it does
+for any hardened block with a balanced tree. In the hand-off SDC each budget
+hangs on one register clock pin (``-reference_pin``), the register nearest the
+mean arrival at all three corners, so the SDC carries this reference with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, max / min
+   * - ``afe<g>_sample``, ``afe<g>_channel``, ``afe<g>_frame``, ``afe<g>_valid`` in, ``afe<g>_ctrl_*`` out
+     - ``clk``
+     - 3.3 / 0 ns
+   * - ``rpt_ready`` in, ``rpt_data``, ``rpt_last``, ``rpt_valid`` out
+     - ``clk``
+     - 3.6 / 0 ns
+   * - ``s_axi_*``
+     - ``axi_aclk``
+     - 7.3 / 0 ns
+   * - ``disp_pixel_in``, ``disp_vsync``, ``disp_hsync``, ``disp_de`` in
+     - ``disp_clk``
+     - 6.0 / 0 ns
+   * - ``disp_pixel_out`` out
+     - ``disp_clk``
+     - 7.3 / 0 ns
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - the chain's clock
+     - 2.0 / 0 ns
+   * - every data and scan port in shift mode
+     - the port's clock
+     - 10.0 / 0 ns
+   * - ``rst_n``, ``axi_aresetn``, ``disp_rst_n``
+     - none
+     - one period of their own clock in functional mode, 40 ns in shift, no hold check
+
+Each input is driven as by an ``sg13g2_buf_4`` and each output loaded with
+10 fF. The setup uncertainty is 0.22 ns on ``clk``, 0.44 ns on ``axi_aclk``
+and 0.40 ns on ``disp_clk`` (1.2 ns in shift), hold uncertainty 0.05 ns, and
+cell and net delays are derated by 5% early and late.
+
+Measured, the reference registers that the hand-off SDC names (``make
+handoff`` on the run 008 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference clock pin
+   * - ``clk``
+     - ``u_profile_unit/u_memory/bank1_data[30]$_DFF_PN0_/CLK``
+   * - ``axi_aclk``
+     - ``u_axi_frontend/s_axi_rdata[12]$_DFFE_PN0P_/CLK``
+   * - ``disp_clk``
+     - ``u_display_pipeline/pixel_out[58]$_DFF_PN0_/CLK``
 
 Resets
 ------
 
-The three resets are independent. Each may assert at any time, and its clock
-must run while it is low, for at least 16 ``clk``, 8 ``axi_aclk`` or 8
-``disp_clk`` cycles. AXI masters on ``axi_aresetn`` are reset with the block.
-A master that is not reset with a core reset gets a response for every transfer
-that the block accepted, SLVERR where the core reset cut it short.
+The three resets are active low, asynchronous at the ports and independent.
+Each may be asserted at any time, and its clock must run while it is low.
+Each is taken in on its own clock through a synchronizer, so none needs to be
+timed against a clock edge outside the block.
 
-Display bus
------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - The AXI ready outputs fall within four ``clk`` cycles, the top's core
+       logic enters reset six cycles after ``rst_n`` falls and the
+       partitions two cycles later. Reports, an open slot and a drain are
+       dropped, SRAM contents are kept. The AXI front end answers a transfer
+       that it had accepted with SLVERR. The display domain runs on.
+   * - ``axi_aresetn``
+     - 8 ``axi_aclk`` cycles
+     - The AXI outputs go low at once and a transfer in progress is
+       forgotten without a response. The rest of the block runs on.
+   * - ``disp_rst_n``
+     - 8 ``disp_clk`` cycles
+     - The pixel pipeline clears at once, and ``disp_pixel_out`` is zero
+       until two cycles after release. The strobe word last received is
+       kept, and the display heartbeat stops.
+
+AXI masters on ``axi_aresetn`` must be reset with the block. In
+``test_mode`` the synchronizers are bypassed and the reset ports reach the
+flops directly.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its
+supply pins are the top's TopMetal2 straps, which run east to west over the
+whole block. The block owns TopMetal2 over its whole outline and TopMetal1
+outside the partitions, and each partition's supply pins are its own
+TopMetal1 straps, which the top reaches from TopMetal2 by vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, spacing, pitch
+   * - Metal1
+     - cell rails
+     - 0.44 um, on every row
+   * - Metal5
+     - stripes over each SRAM to its Metal4 supply pins
+     - 2.2 um, 2.2 um, 20 um
+   * - TopMetal1
+     - straps of the top and of each partition
+     - 2.2 um, 2.2 um, 75.6 um
+   * - TopMetal2
+     - the block's supply pins
+     - 4.0 um, 6.0 um, 60.48 um (one VDD and one VSS strap per pitch)
+
+The straps stay at most 5 um wide, so the kit's wide-line spacing rule for
+TopMetal2 does not apply inside the block. A chip TopMetal2 line wider than
+5 um that runs beside a strap for over 50 um must keep 5 um from it. The
+straps end 7.68 um inside the east and west edges.
+
+The static drop of 3% of the supply is shared out as 1.5% inside the
+partition and 1.5% in the top, because the drops of the two levels add. The
+chip must deliver the supply to the straps within its own share.
+
+Measured, from sign-off's ``ir`` and ``power`` checks (runs 007 and 008),
+static, with ideal supplies at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - supply pin shapes
+     - 11 VDD, 13 VSS, TopMetal1
+     - 24 VDD, 24 VSS, TopMetal2
+   * - worst static drop, VDD / VSS
+     - 0.080% / 0.089% (1.07 mV)
+     - 0.106% / 0.140% (1.68 mV)
+   * - power, bench workload, typical corner (estimate)
+     - 12.75 mW
+     - 80.17 mW with the four partitions, 55.2 mW of it in the SRAMs
+
+Keep-outs
+---------
+
+Nothing of the chip may route over the block. Its LEF abstract obstructs
+Metal1 to TopMetal2 over the whole outline, and the block uses every one of
+these layers inside. The chip reaches the signal pins only from outside the
+edge, on the pin's own layer: Metal2 on the north and south edges and Metal3
+on the west and east edges. Each pin is 0.26 um wide and 0.78 um deep, on the
+routing tracks, and neighbouring pins are at least two tracks apart.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` are held low in functional use. In shift both
+are high, every flop of the block shifts along its chain, the clock gates are
+open and the reset synchronizers are bypassed. All three clock ports run at
+25 MHz in shift, with ``axi_aclk`` keeping its 0 to 0.6 ns lag. No chain mixes
+clock domains, because the approved list has no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Path
+   * - 0 to 3
+     - ``scan_in[0..3]``, ``scan_out[0..3]``
+     - ``clk``
+     - through ``u_group0`` to ``u_group3``, then a segment of the top
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``axi_aclk``
+     - AXI front end
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``disp_clk``
+     - display pipeline and strobe capture
+
+Measured, from the scan stitching logs of both levels (runs 007 and 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in the partitions
+     - Flops in the top
+     - Length
+   * - 0
+     - 4 x 375
+     - 752
+     - 2,252
+   * - 1, 2
+     - 4 x 374
+     - 752
+     - 2,248
+   * - 3
+     - 4 x 374
+     - 751
+     - 2,247
+   * - 4
+     -
+     - 162
+     - 162
+   * - 5
+     -
+     - 222
+     - 222
+
+The 9,379 flops equal the registers that sign-off counts (3,391 in the top,
+1,497 in each partition). ``make scan-shift`` shifts a pattern through every
+chain of each level in gate-level simulation.
+
+Approved cells
+--------------
+
+The foundry's approved subset is derived at build time from the installed
+kit's Liberty by ``flow/scripts/approved_cells.py``. It removes the
+four-input NAND, NOR, AND and OR, the four-input mux, the tristate buffers
+and inverters, every latch other than the integrated clock gates, and the 16x
+inverter and buffer. Synthesis, placement, the clock trees, every repair and
+the ECOs read the same filtered Liberty, and ``flow/scripts/check_cells.py``
+shows that no instance at either level is off the list. An ECO by the chip
+team inside the block must use the same list.
+
+Measured, from the list's build log: 63 of the kit's 84 cells are approved and
+21 removed. The list check passes on both levels' final netlists of runs 007
+and 008, and on both hand-off netlists with their physical cells.
+
+Estimates
+---------
+
+Some views and figures rest on models that are typical-only or abstract, and
+should be read as estimates:
+
+* Power and static IR drop are computed at the typical corner only, with the
+  bench workload's activity and the SRAMs' power from the kit's SRAM
+  Liberty.
+* The clock-pin slew limit (150 ps) is checked at the typical corner only.
+* The top's timing, its Liberty views and its SDC time each partition
+  through the partition's abstract Liberty, one view per corner, and not
+  through its netlist. Our flat timing of the two levels together fails by
+  0.148 ns setup and 0.015 ns hold with the kit's Liberty.
+* The SRAMs are timed with the kit's Liberty, whose fast view is
+  characterized at -55 C while the cells' fast view is at -40 C. Gate-level
+  simulation uses the kit's behavioral SRAM models.
+* The block's views use the kit's cell Liberty (revision 0.1.4), and
+  sign-off times with the platform's older copy (revision 0.1.3), which is
+  about 0.14 ns faster on the top's worst path.
+* The clock tree path arcs of the top's Liberty views come from
+  ``write_timing_model`` and span the earliest to the latest clock sink
+  (0.33 to 2.48 ns on ``clk`` at the slow corner). The chip should balance
+  on the mean insertion delay in the Clocks section.
+
+Display bus pin order
+---------------------
 
 ``disp_pixel_in[99:0]`` enters on the west edge and ``disp_pixel_out[99:0]``
-leaves on the east edge, two ``disp_clk`` cycles later. The pin order on both
-edges is written by the floorplan stage and handed over with the layout views.
+leaves on the east edge, two ``disp_clk`` cycles later. The pin placement
+puts ``disp_pixel_in[0]`` to ``[99]`` from south to north on the west edge,
+followed by ``disp_vsync``, ``disp_hsync``, ``disp_de``, ``disp_rst_n`` and
+``disp_clk``, all on Metal3. Each ``disp_pixel_out[i]`` leaves the east edge
+at the height where ``disp_pixel_in[i]`` enters, so the display block can
+keep its bus straight through.
+
+The whole pin table of the top is committed as ``doc/pen_processor_pins.csv``.
+It is written by ``flow/scripts/pin_table.py`` from the routed top database,
+names that database and its checksum in its first line, and lists every
+signal port with its edge, layer, position along the edge (from the south or
+west end) and centre, ordered by edge and position. ``make pin-table``
+writes it for both levels and checks the display bus order against the
+placement rule, and ``make doc-pin-table`` refreshes the committed copy.
+
+Measured, from the pin table of the run 008 layout (positions in um from the
+south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - West edge
+     - East edge
+   * - ``disp_pixel_in[0]``, ``disp_pixel_out[0]``
+     - 800.100
+     - 800.100
+   * - ``disp_pixel_in[1]``, ``disp_pixel_out[1]``
+     - 805.140
+     - 805.140
+   * - ``disp_pixel_in[99]``, ``disp_pixel_out[99]``
+     - 1,290.240
+     - 1,290.240
+   * - ``disp_vsync``, ``disp_hsync``, ``disp_de``
+     - 1,295.280, 1,300.320, 1,305.360
+     -
+   * - ``disp_rst_n``, ``disp_clk``
+     - 1,310.400, 1,315.020
+     -
 
 Hand-off views
 --------------
 
-``make`` builds the databases, GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and SDC of both levels under ``build/``. The partition's
-abstract (LEF and one Liberty view per corner, each written in a session with
-only that corner loaded) is what the top reads.
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+from the routed database and sign-off's extraction. It stops if any input is
+missing, if sign-off's run did not pass, or if the database, GDS or partition
+views differ from the files that sign-off judged.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``test_mode`` and ``scan_en`` are low in functional use. In test mode the reset
-synchronizers are bypassed. Chains 0 to 3 run on ``clk``, chain 4 on
-``axi_aclk`` and chain 5 on ``disp_clk``, and shift at 25 MHz.
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout with fill
+   * - ``LEVEL.lef``
+     - abstract: pins with layers and shapes, obstructions on every routing
+       layer, supply pins (TopMetal1 for the partition, TopMetal2 for the
+       top). The partition's is the abstract that the top was built on.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views, each written in a session with only its corner loaded,
+       the top's from sign-off's extraction of that corner
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - final netlist without fill, decap, tap and antenna cells, and with
+       every cell and the supply connections
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - sign-off's extraction at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out with the clock trees built, so
+       that every clock, latency, budget and exception is explicit and no
+       other file is sourced
+   * - ``pins.csv``
+     - pin table
+   * - ``manifest.tsv``
+     - every file with its SHA-256, size, source, the git commit of the
+       checkout and the sign-off run that it comes from
+
+Each LEF is compared with its database (size, and every pin's name,
+direction, layer and shapes), and each SDC is checked to stand alone and to
+keep every clock, every exception and every kind of constraint of its source.
+``make check-partition-abstract`` compares the partition's abstract with the
+routed partition in the same way, and ``make test-handoff`` shows each of
+these checks failing on a bad input.
+
+What was run
+------------
+
+On the layouts of runs 007 and 008, ``make handoff`` wrote both levels'
+views, and every check above passed. ``make check-partition-abstract`` passed,
+``make pin-table`` passed its display order check, and ``make test-handoff``
+saw each check fail on its bad input (a moved partition pin, two swapped
+display strobes, an SDC that sources a file, an abstract without ``VDD``, a
+build without sign-off's files).
+
+Not run: sign-off on the hand-off views themselves, a timing run that reads
+the hand-off SDC back with the hand-off netlist and SPEF, a comparison of the
+top's Liberty views with flat timing, and any trial placement of the block in
+a chip. The partition's Liberty views are those that the top was built on,
+written from the flow's own extraction, and were not written again from
+sign-off's.
