@@ -137,7 +137,8 @@ PP_PARTITION_INSERTION := $(if $(filter place,$(CG_ABSTRACT_STAGE)),0,liberty)
 # to its extraction, and the ECO that followed could not win it back.
 # The SRAMs' DOUT pins allow 64 fF, and extraction read up to 96 fF on nets
 # that the estimates passed, so repair aims 40% under every capacitance limit.
-PP_REPAIR := SETUP_MARGIN=0.3 HOLD_MARGIN=0.1 CAP_MARGIN=40
+# Every net is held to 0.5 ns of slew, as in the partition.
+PP_REPAIR := SETUP_MARGIN=0.3 HOLD_MARGIN=0.1 CAP_MARGIN=40 MAX_TRANSITION=0.5
 # Partition clock trunks: a buf_8 every 300 um from the clock port, and the
 # register tree's root delayed to match, so that each partition's registers
 # come within 0.3 ns of the top's.

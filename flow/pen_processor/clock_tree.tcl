@@ -327,6 +327,13 @@ report_worst_slack -min
 insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
+
+# The kit's Liberty allows slews of over a nanosecond. On the last top, single
+# o21ai_1 gates drove 360 to 470 um of wire on the worst paths, with 1.3 to
+# 1.8 ns of slew once extracted, and their delay moved by 0.5 ns from one
+# routing to the next. Repair holds every net to MAX_TRANSITION, in this
+# session only.
+set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_design -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 

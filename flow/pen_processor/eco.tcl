@@ -67,6 +67,7 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fa
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_before_hold.rpt
 lassign [eco_snapshot] before_insts before_nets
 mend_far_clock_sinks
+set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 lassign [eco_snapshot] after_insts after_nets

@@ -70,6 +70,7 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
