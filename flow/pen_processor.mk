@@ -67,8 +67,9 @@ PP_DETAIL := MAX_WIRE_LENGTH=500
 
 # Estimated wire capacitance by corner, as sign-off's extraction scales it
 PP_WIRE_CAP_SCALE := slow:1.12,fast:0.88
+PP_LAYER_CAP_SCALE := Metal5:2.0
 
-PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE) LAYER_CAP_SCALE=$(PP_LAYER_CAP_SCALE) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(PP_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(PP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(PP_MACRO_LIBS_FAST)" \
   NETLIST=$(PP_NETLIST) SDC=$(PEN_PROCESSOR_SDC) SHIFT_SDC=$(PEN_PROCESSOR_SHIFT_SDC) \
@@ -81,7 +82,7 @@ pp_tool = $(if $(filter %.py,$(1)),$(OPENROAD_PYTHON),openroad -no_splash -exit 
 # One stage: name, script, input database or netlist, settings
 define pp_stage
 $(PP)/$(1).sha256: $(PP_FLOW)/$(2) $(3) $(PP_COMMON) FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE)
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(4) WIRE_CAP_SCALE=$(PP_WIRE_CAP_SCALE) LAYER_CAP_SCALE=$(PP_LAYER_CAP_SCALE)
 
 $(PP)/$(1).odb: $(PP)/$(1).sha256
 	@mkdir -p $(PP)/logs

@@ -9,19 +9,26 @@ set_thread_count $::env(THREADS)
 # scaled than on the flow's nominal estimate. Each corner gets the platform's
 # values with its capacitance scaled (WIRE_CAP_SCALE, corner:factor pairs).
 # A session with one corner loaded names it, and its only corner takes that
-# corner's values.
+# corner's values. Layers in LAYER_CAP_SCALE get a further factor: the
+# platform gives Metal5 0.086 fF/um, and extraction of the routed top found
+# about twice that on the long nets that global route puts there.
 proc read_wire_rc {{single ""}} {
   set platform_rc $::env(PLATFORM_DIR)/setRC.tcl
   source $platform_rc
   set text [read [set handle [open $platform_rc]]]
   close $handle
+  set layer_factors [string map {: " " , " "} $::env(LAYER_CAP_SCALE)]
   set scaled 0
   foreach setting [split $::env(WIRE_CAP_SCALE) ,] {
     lassign [split $setting :] corner factor
     if {$single ne "" && $corner ne $single} continue
     foreach line [split $text \n] {
       if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s+(\S+)} $line -> command capacitance]} continue
-      regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $factor}]" line
+      set line_factor $factor
+      if {[regexp {\-layer\s+(\S+)} $line -> layer] && [dict exists $layer_factors $layer]} {
+        set line_factor [expr {$factor * [dict get $layer_factors $layer]}]
+      }
+      regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$capacitance * $line_factor}]" line
       if {$single eq ""} {
         eval $line -corner $corner
       } else {
