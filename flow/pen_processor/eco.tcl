@@ -59,6 +59,45 @@ proc mend_far_clock_sinks {} {
   utl::info FLW 131 "$count clock sinks got a buffer of their own"
 }
 
+# Repair buffer chains
+# Setup repair strung up to 17 rebuffer buf_1 cells in series on one net of
+# the profile writer (about 2 ns at the slow corner), with 0.93 ns of hold
+# slack through them. Chains of three or more such single-fanout buffers are
+# removed before repair. remove_buffers strips every buffer when given no
+# name, so an empty list skips it.
+proc remove_buffer_chains {} {
+  set next [dict create]
+  set chained [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [string match *rebuffer* [$load getName]] \
+            && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set chained [$load getName] 1
+      }
+    }
+  }
+  set names {}
+  dict for {head successor} $next {
+    if {[dict exists $chained $head]} continue
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend names {*}$chain
+    }
+  }
+  utl::info FLW 132 "[llength $names] buffers in chains of three or more rebuffer cells removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 # Repairs
 # Hold is repaired with the scan enable free, as in the earlier stages, so that
 # shift paths and the scan outputs are seen too.
@@ -67,6 +106,7 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fa
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_before_hold.rpt
 lassign [eco_snapshot] before_insts before_nets
 mend_far_clock_sinks
+remove_buffer_chains
 set_max_transition $::env(MAX_TRANSITION) [current_design]
 repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
