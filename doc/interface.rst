@@ -227,6 +227,63 @@ ports act directly.
 No port accepts a transfer while the logic behind it is in reset. When several
 resets overlap, each acts as above.
 
+Reset entry
+~~~~~~~~~~~
+
+The core reset is taken in as data, so the outputs of the core domain do not
+all reach their reset values at the same moment. The table counts ``clk``
+rising edges after ``rst_n`` falls: an output with count n holds its reset
+value from the n-th edge on, for as long as ``rst_n`` stays low, and count 0
+means at once, before any edge. At power-up, with ``rst_n`` low from the
+start, there is no fall to count from, and the same counts hold from the
+first ``clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Output
+     - Reset
+     - Cycles
+     - Why
+   * - ``afe<g>_ctrl_run``, ``afe<g>_ctrl_slot``, ``afe<g>_ctrl_type``,
+       ``afe<g>_ctrl_intrst``, ``afe<g>_ctrl_gain``
+     - 0
+     - 0
+     - The top gates them with an output enable that a reset synchronizer on
+       ``clk`` clears asynchronously. The partitions behind the gate enter
+       reset only at the eighth edge.
+   * - ``rpt_valid``
+     - 0
+     - 0
+     - Gated with the same output enable. The report stream behind it enters
+       reset at the sixth edge.
+   * - ``rpt_data``, ``rpt_last``
+     - 0
+     - 6
+     - Not gated. They come from the report stream's output flops, which the
+       core reset clears after two synchronizer flops and four delay flops.
+       They carry no transfer while ``rpt_valid`` is low.
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 0
+     - 4
+     - The reset request leaves the synchronizer at the second edge, and the
+       AXI front end takes it at the next ``axi_aclk`` edge, which comes with
+       the third or the fourth. The readies fall up to 0.6 ns after that
+       edge, as ``axi_aclk`` arrives.
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 0
+     - none
+     - The AXI front end is not reset by ``rst_n``. It gives the response of
+       every transfer that it accepted before its readies fell, with SLVERR
+       where the core did not answer, and holds it until it is taken. Once
+       those responses are taken both stay low, since nothing new is
+       accepted. Only ``axi_aresetn`` clears them at once.
+
+So no AFE control rises and no report word is transferred while ``rst_n`` is
+low, whatever state the core was in when it fell (in mid slot, with a report
+word waiting, or from a random start).
+
 Display strobes and slot placement
 ----------------------------------
 

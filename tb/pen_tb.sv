@@ -14,8 +14,13 @@ module pen_tb;
   localparam int RESET_AXI = 2;
   localparam int RESET_DISPLAY = 4;
 
+  // Good packets of the long run, enough to set bit 11 of PACKET_COUNT
+  localparam int LONG_PACKETS = 2050;
+
   // Run settings
+  string test_list;
   string test_name;
+  string run_names [$];
   int seed;
   real clk_period;
   int axi_delay_ps;
@@ -612,6 +617,76 @@ module pen_tb;
     join
   endtask
 
+  // Outputs on reset entry
+  // Cycle n is checked at the falling clk edge after the n-th rising edge that
+  // follows the fall of rst_n, and cycle 0 just after the fall. The AFE
+  // controls and rpt_valid are held low from the fall itself.
+  localparam int ENTRY_READY_CYCLES = 4;
+  localparam int ENTRY_DATA_CYCLES = 6;
+
+  int entry_falls;
+
+  function automatic void check_entry(int cycle, string after);
+    logic [7:0] controls;
+    for (int g = 0; g < GROUPS; g++) begin
+      controls = {afe_ctrl_run[g], afe_ctrl_slot[g], afe_ctrl_type[g], afe_ctrl_intrst[g], afe_ctrl_gain[g]};
+      if (controls !== '0)
+        bench_fail($sformatf("afe%0d controls %b in cycle %0d %s", g, controls, cycle, after));
+    end
+    if (rpt_valid !== 1'b0)
+      bench_fail($sformatf("rpt_valid is %b in cycle %0d %s", rpt_valid, cycle, after));
+    if (cycle >= ENTRY_DATA_CYCLES && (rpt_data !== '0 || rpt_last !== 1'b0))
+      bench_fail($sformatf("rpt_data %h, rpt_last %b in cycle %0d %s", rpt_data, rpt_last, cycle, after));
+    if (cycle >= ENTRY_READY_CYCLES) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        bench_fail($sformatf("AXI readies aw %b w %b ar %b in cycle %0d %s", s_axi_awready, s_axi_wready,
+                             s_axi_arready, cycle, after));
+      if (s_axi_bvalid !== 1'b0 && u_axi.write_stage != 2)
+        bench_fail($sformatf("s_axi_bvalid high with no write response owed in cycle %0d %s", cycle, after));
+      if (s_axi_rvalid !== 1'b0 && u_axi.read_stage != 2)
+        bench_fail($sformatf("s_axi_rvalid high with no read response owed in cycle %0d %s", cycle, after));
+    end
+  endfunction
+
+  task automatic entry_watch(int fall);
+    fork
+      begin
+        #0.1;
+        if (!rst_n && fall == entry_falls)
+          check_entry(0, "after rst_n fell");
+      end
+    join_none
+    for (int cycle = 1; ; cycle++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n || fall != entry_falls)
+        return;
+      check_entry(cycle, "after rst_n fell");
+    end
+  endtask
+
+  always @(negedge rst_n) begin
+    if (checking) begin
+      entry_falls++;
+      fork
+        entry_watch(entry_falls);
+      join_none
+    end
+  end
+
+  // From a random start rst_n is low from time zero, so no fall starts the
+  // count, and a flop whose reset never rose clears only at its first clock
+  // edge. We count from the first clk edge instead.
+  task automatic power_up_watch();
+    for (int cycle = 1; ; cycle++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n)
+        return;
+      check_entry(cycle, "after power-up");
+    end
+  endtask
+
   // Display qualification: running, and a vsync since it started running
 
   function automatic void display_down();
@@ -1080,6 +1155,7 @@ module pen_tb;
 
   task automatic check_counters();
     logic [31:0] skip;
+    int beyond;
     int outcome;
 
     reg_check(ADDR_SLOT_COUNT, 32'(slots_done % 65536), "SLOT_COUNT");
@@ -1096,10 +1172,12 @@ module pen_tb;
       reg_check(ADDR_LINE, 32'(u_display.line_count), "LINE");
     check_status();
 
+    // The counter wraps at 65536, which the long packet run passes
     reg_read(ADDR_SKIP_COUNT, skip, outcome);
-    if (skips_uncertain == 0 && skip !== 32'(skips_allowed))
+    beyond = (int'(skip) - skips_allowed % 65536 + 65536) % 65536;
+    if (skips_uncertain == 0 && skip !== 32'(skips_allowed % 65536))
       bench_fail($sformatf("SKIP_COUNT reads %0d, the bench counted %0d skipped windows", skip, skips_allowed));
-    if (skips_uncertain > 0 && (skip < 32'(skips_allowed) || skip > 32'(skips_allowed + skips_uncertain)))
+    if (skips_uncertain > 0 && (skip > 32'hFFFF || beyond > skips_uncertain))
       bench_fail($sformatf("SKIP_COUNT reads %0d, the bench counted %0d to %0d skipped windows", skip,
                            skips_allowed, skips_allowed + skips_uncertain));
   endtask
@@ -1271,40 +1349,99 @@ module pen_tb;
   realtime watchdog_us;
 
   function automatic realtime watchdog_default(string name);
+    int count;
     case (name)
+      "long_packets": begin
+        if (!$value$plusargs("packets=%d", count))
+          count = LONG_PACKETS;
+        return 200.0 + 800.0 * count;
+      end
       "packets": return 2500.0;
-      "reset_traffic", "reset_minimum", "display": return 700.0;
+      "reset_traffic", "reset_minimum", "display", "reset_entry": return 700.0;
       "strobes", "registers", "workload", "backpressure": return 500.0;
       default: return 350.0;
     endcase
   endfunction
 
   task automatic watchdog();
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = watchdog_default(test_name);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 0.0;
+      foreach (run_names[n])
+        watchdog_us += watchdog_default(run_names[n]);
+    end
     #(watchdog_us * 1000.0);
     bench_fail($sformatf("watchdog: the run did not finish within %.0f us", watchdog_us));
     $finish;
   endtask
 
+  // A comma-separated list of runs goes one after the other, each from its
+  // own power-on and with the random numbers reseeded
+  function automatic void split_runs(string list);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        run_names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  function automatic void restart_models();
+    u_report.forget();
+    u_report.drops_allowed = 1'b0;
+    u_report.received = 0;
+    u_report.dropped = 0;
+    u_display.pixel_checked = 0;
+    u_display.core_listening = 1'b0;
+    u_display.forget_line();
+    u_display.windows.delete();
+    u_display.vsyncs.delete();
+    u_axi.max_delay = 3;
+    results.delete();
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_runs(test_list);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
     fork
       watchdog();
     join_none
     failures = 0;
-    default_scene();
-    set_plans(default_plan());
-    u_report.ready_mode = 0;
+    entry_falls = 0;
+    if (run_names[0] == "reset_entry")
+      fork
+        power_up_watch();
+      join_none
 
-    power_on();
-    $display("run %s, seed %0d, clk %.3f ns, axi_aclk delay %0d ps, disp_clk phase %0d ps, %0d tones",
-             test_name, seed, clk_period, axi_delay_ps, disp_phase_ps, NUM_TONES);
+    foreach (run_names[n]) begin
+      test_name = run_names[n];
+      void'($urandom(seed));
+      default_scene();
+      set_plans(default_plan());
+      u_report.ready_mode = 0;
+      if (n > 0)
+        restart_models();
 
+      power_on();
+      $display("run %s, seed %0d, clk %.3f ns, axi_aclk delay %0d ps, disp_clk phase %0d ps, %0d tones",
+               test_name, seed, clk_period, axi_delay_ps, disp_phase_ps, NUM_TONES);
+      run_one();
+      $display("slots %0d, reports %0d, dropped %0d, slot latency %.1f to %.1f ns, AXI %0d writes %0d reads, pixels %0d",
+               slots_done, u_report.received, u_report.dropped, latency_min, latency_max, u_axi.writes_done,
+               u_axi.reads_done, u_display.pixel_checked);
+    end
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic run_one();
     case (test_name)
       "workload": run_workload();
       "registers": run_registers();
@@ -1318,17 +1455,10 @@ module pen_tb;
       "reset_axi": run_reset_axi();
       "display": run_display();
       "packets": run_packets();
+      "reset_entry": run_reset_entry();
+      "long_packets": run_long_packets();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
-
-    $display("slots %0d, reports %0d, dropped %0d, slot latency %.1f to %.1f ns, AXI %0d writes %0d reads, pixels %0d",
-             slots_done, u_report.received, u_report.dropped, latency_min, latency_max, u_axi.writes_done,
-             u_axi.reads_done, u_display.pixel_checked);
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  end
+  endtask
 
 endmodule

@@ -896,3 +896,125 @@
       bench_fail($sformatf("the pen's bits decoded as %0d good packets (slot %0d) and %0d CRC errors (slot %0d)",
                            packets, good_at, crc_errors, crc_at));
   endtask
+
+  // Core resets in mid slot, in mid report and at random points, with AXI
+  // reads going on. The entry monitor checks the outputs after every fall.
+  int entry_second_word;
+
+  task automatic reset_entry_point(int kind);
+    int limit;
+    int waited;
+    case (kind)
+      0: begin
+        @(slot_opened);
+        limit = $urandom_range(1) ? 16 : 140;
+        repeat ($urandom_range(limit, 1)) @(posedge clk);
+      end
+      1: begin
+        u_report.ready_mode = 1;
+        u_report.ready_percent = 15;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+        end while (!(rpt_valid === 1'b1 && u_report.have_first == entry_second_word) && waited < 20000);
+        if (waited >= 20000)
+          bench_fail("no report word waited on the stream for the reset");
+        entry_second_word = !entry_second_word;
+      end
+      default: repeat ($urandom_range(1500, 50)) @(posedge clk);
+    endcase
+  endtask
+
+  task automatic run_reset_entry();
+    int length;
+    set_plans(default_plan());
+    u_report.ready_mode = 1;
+    u_report.ready_percent = 60;
+    entry_second_word = 0;
+    write_floors(40);
+    configure(2, 1, 2, 256);
+    set_enable(1'b1);
+    u_display.start();
+
+    for (int n = 0; n < 12; n++) begin
+      start_background(1'b1);
+      reset_entry_point(n % 3);
+      #($urandom_range(7170, 100) / 1000.0);
+      length = $urandom_range(40, 16);
+      rst_n = 1'b0;
+      #(length * clk_period);
+      rst_n = 1'b1;
+      stop_background();
+      wait (core_up);
+      u_report.ready_mode = 1;
+      u_report.ready_percent = 60;
+      configure(2, 1, 2, 256);
+      set_enable(1'b1);
+    end
+    wait_slots(1, 12000);
+    settle();
+    if (entry_falls < 12)
+      bench_fail($sformatf("the entry monitor saw %0d falls of rst_n, the run made 12", entry_falls));
+  endtask
+
+  // Back-to-back packets, 40 slots each, until PACKET_COUNT has passed 2048.
+  // The bits go out from a process of their own, so that no slot is missed
+  // while the main thread reads the counters.
+  bit packet_stream [$];
+
+  task automatic send_packet_bits();
+    while (packet_stream.size() > 0) begin
+      @(slot_closed);
+      if (packet_stream.pop_front())
+        scene.data_offset = (scene.data_offset + 32768) % 65536;
+    end
+  endtask
+
+  task automatic run_long_packets();
+    int wanted;
+    int total;
+    logic [11:0] pressure;
+    logic [3:0] buttons;
+    logic [39:0] packet;
+
+    if (!$value$plusargs("packets=%d", wanted))
+      wanted = LONG_PACKETS;
+    for (int p = 0; p < wanted; p++) begin
+      pressure = 12'(37 * p + 5);
+      buttons = 4'(p);
+      packet = {PACKET_SYNC, pressure, buttons, crc16({pressure, buttons})};
+      for (int b = PACKET_BITS - 1; b >= 0; b--)
+        packet_stream.push_back(packet[b]);
+    end
+    total = packet_stream.size();
+
+    set_plans(default_plan());
+    scene.tip_x = 30.4;
+    scene.tip_y = 12.7;
+    scene.ring_x = 33.0;
+    scene.ring_y = 15.1;
+    write_floors(30);
+    write_gain_trims(100, 156);
+    configure(8, 3, 2, 256);
+    set_enable(1'b1);
+    u_display.start();
+    fork
+      send_packet_bits();
+    join_none
+
+    // Counters on the way, every 512 packets
+    for (int p = 512; p < wanted; p += 512) begin
+      wait (packet_stream.size() <= total - p * PACKET_BITS);
+      settle();
+      $display("%0d packets sent, %0d decoded, %0d slots", p, packets, slots_done);
+    end
+    wait (packet_stream.size() == 0);
+    wait_slots(total + 1, 40000);
+    settle();
+
+    $display("good packets %0d, CRC errors %0d, slots %0d", packets, crc_errors, slots_done);
+    if (packets != wanted || crc_errors != 0 || decoder.pressure != pressure || decoder.buttons != buttons)
+      bench_fail($sformatf("%0d packets sent, %0d decoded with %0d CRC errors, last pressure %h buttons %h",
+                           wanted, packets, crc_errors, decoder.pressure, decoder.buttons));
+  endtask

@@ -189,4 +189,36 @@ module axi_frontend (
     end
   end
 
+`ifndef SYNTHESIS
+  // Responses held until taken
+  // Checked only once an AXI reset has reached the port flops, because
+  // gate-level runs start them from arbitrary states.
+  logic reset_seen = 1'b0;
+  logic write_waiting;
+  logic read_waiting;
+
+  always @(posedge axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_waiting <= 1'b0;
+      read_waiting <= 1'b0;
+    end else begin
+      write_waiting <= s_axi_bvalid && !s_axi_bready;
+      read_waiting <= s_axi_rvalid && !s_axi_rready;
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if (!axi_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!write_waiting || s_axi_bvalid)
+        else $error("axi_frontend: write response withdrawn before BREADY");
+      assert (!read_waiting || s_axi_rvalid)
+        else $error("axi_frontend: read response withdrawn before RREADY");
+      assert (!((bvalid || rvalid) && (answer_write || answer_read)))
+        else $error("axi_frontend: new answer while a response waits");
+    end
+  end
+`endif
+
 endmodule

@@ -95,4 +95,21 @@ module link_receiver (
   end
   assign {head_channel, head_tone, head_magnitude, head_phase} = entry[read_pointer];
 
+`ifndef SYNTHESIS
+  // Checked only once the core reset has reached this unit, which starts
+  // from an arbitrary state in gate-level runs.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(res_valid && count == 3'(DEPTH) && !pop))
+        else $error("link_receiver: result arrived with the queue full");
+      assert (!(pop && !head_valid))
+        else $error("link_receiver: pop from an empty queue");
+    end
+  end
+`endif
+
 endmodule

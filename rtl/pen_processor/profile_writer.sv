@@ -177,4 +177,18 @@ module profile_writer
 
   assign busy = |pending_valid || result_valid || phase_valid;
 
+`ifndef SYNTHESIS
+  // Checked only once the core reset has reached this unit
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(result_valid && phase_valid))
+        else $error("profile_writer: magnitude and phase write in one cycle");
+    end
+  end
+`endif
+
 endmodule

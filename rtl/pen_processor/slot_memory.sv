@@ -198,4 +198,22 @@ module slot_memory (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checked only once the core reset has reached this unit
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(reserved && |hw_request))
+        else $error("slot_memory: hardware access in the reserved cycle");
+      assert (!(write_request && read_request))
+        else $error("slot_memory: profile writer and peak search at once");
+      assert (!(mem_request && mem_select == 2'd3))
+        else $error("slot_memory: AXI request without an SRAM");
+    end
+  end
+`endif
+
 endmodule
