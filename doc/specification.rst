@@ -453,6 +453,20 @@ gates, and the 16x inverter and buffer. Synthesis, placement, the tree, every
 repair and the ECOs read the same filtered Liberty, and a short script shows
 that no instance at either level is off the list.
 
+Library views
+-------------
+
+The flow reads the kit's own Liberty at every stage from synthesis to the ECO
+(revision 0.1.4 of the standard cells, filtered to the approved list, and the
+kit's SRAM views). The sign-off command reads, by default for this kit, the
+OpenROAD platform's copy of the standard cells (revision 0.1.3) and that
+copy's view of the single-port SRAM. On the top's longest paths the older
+copy is about 0.1 ns faster at the slow corner. We build against the newer,
+slower views, so that the layout meets both, and ``make flat-timing`` times
+the whole hierarchy on each revision, in both modes, at the slow and fast
+corners, and fails where either misses. Sign-off's own figures in the run
+records are therefore on the older copy, and the flat run's figures on both.
+
 Verification
 ------------
 

@@ -108,10 +108,19 @@ scan-shift: tests/scan_shift_tb.sv $(SCAN_NETLISTS) $(ICARUS_MODELS) flow/script
 # parasitics, and until then the layout netlists with placement parasitics.
 FLAT := $(CHECKS)/flat
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-FLAT_LIBS_slow_1p08V_125C := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(call sram_lib_slow,$(macro)))
-FLAT_LIBS_fast_1p32V_m40C := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(call sram_lib_fast,$(macro)))
+FLAT_SRAM_CORNER_slow_1p08V_125C := slow_1p08V_125C
+FLAT_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+
+# Both Liberty revisions
+# The flow builds on the kit's views (revision 0.1.4). Sign-off reads the
+# platform's copy (revision 0.1.3) and that copy's single-port SRAM view, so
+# the flat run is made on each, and both must pass.
+FLAT_REVISIONS := kit platform
+flat_libs_kit = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(SRAM_DIR)/lib/$(macro)_$(FLAT_SRAM_CORNER_$(1)).lib)
+flat_libs_platform = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(pen_processor_MACROS),$(PLATFORM_DIR)/lib/$(macro)_$(FLAT_SRAM_CORNER_$(1)).lib) \
+  $(foreach macro,$(channel_group_MACROS),$(SRAM_DIR)/lib/$(macro)_$(FLAT_SRAM_CORNER_$(1)).lib)
 FLAT_SDC_func ?= constraints/pen_processor_func.sdc
 FLAT_SDC_shift ?= constraints/pen_processor_shift.sdc
 
@@ -132,23 +141,23 @@ flat_partition_spef = $(CHECKS)/channel_group/estimated.spef
 FLAT_CLOCK_TREE_BUILT := $(if $(filter %/final.odb,$(CHECK_ODB_pen_processor)),1,0)
 endif
 
-# One sta session for each mode and corner
+# One sta session for each revision, mode and corner
 define flat_run
-$(FLAT)/$(1)_$(2).log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(2)) $(call flat_partition_spef,$(2)) \
-  $(FLAT_LIBS_$(2)) $(FLAT_SDC_$(1)) flow/scripts/flat_timing.tcl FORCE
-	@mkdir -p $(FLAT)/$(1)_$(2)
-	@echo "flat timing, $(1) mode, $(2)"
-	@env LIBS="$(FLAT_LIBS_$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+$(FLAT)/$(3)/$(1)_$(2).log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(2)) $(call flat_partition_spef,$(2)) \
+  $(call flat_libs_$(3),$(2)) $(FLAT_SDC_$(1)) flow/scripts/flat_timing.tcl FORCE
+	@mkdir -p $(FLAT)/$(3)/$(1)_$(2)
+	@echo "flat timing, $(3) Liberty, $(1) mode, $(2)"
+	@env LIBS="$(call flat_libs_$(3),$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  TOP_SPEF=$(call flat_top_spef,$(2)) PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
-	  SDC=$(FLAT_SDC_$(1)) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) REPORT_DIR=$(FLAT)/$(1)_$(2) \
+	  SDC=$(FLAT_SDC_$(1)) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) REPORT_DIR=$(FLAT)/$(3)/$(1)_$(2) \
 	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl > $$@ 2>&1; \
 	  echo "exit $$$$?" >> $$@
 	@grep "slack\|tns\|parasitics\|FAIL" $$@ || true
 endef
 
-$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+$(foreach revision,$(FLAT_REVISIONS),$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(revision))))))
 
-FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
+FLAT_LOGS := $(foreach revision,$(FLAT_REVISIONS),$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(revision)/$(mode)_$(corner).log)))
 
 flat-timing: $(FLAT_LOGS)
 	@echo "flat timing of $(FLAT_TOP_NETLIST) with $(FLAT_PARTITION_NETLIST)"
@@ -188,16 +197,21 @@ test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(CHECKS)/channe
 	@mkdir -p $(FLAT)/test
 	awk '/^\*D_NET/ { count++; skip = (count % 100 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(CHECKS)/channel_group/estimated.spef > $(FLAT)/test/partition.spef
-	@$(call expect_failure,env LIBS="$(FLAT_LIBS_slow_1p08V_125C)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	@$(call expect_failure,env LIBS="$(call flat_libs_kit,slow_1p08V_125C)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(call flat_top_spef,slow_1p08V_125C) \
 	  PARTITION_SPEF=$(FLAT)/test/partition.spef SDC=$(FLAT_SDC_func) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
 	  REPORT_DIR=$(FLAT)/test sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl,$(FLAT)/test/run,the partition SPEF without every hundredth net,nets have no parasitics)
 
 # Congestion maps
-# Routing demand from each level's global-route guides, for the run records.
-.PHONY: congestion
-CONGESTION_ADJUST_channel_group := Metal2:0.3,Metal3:0.3,Metal4:0.15,Metal5:0.15
-CONGESTION_ADJUST_pen_processor := Metal2:0.65,Metal3:0.5,Metal4:0.15,Metal5:0.15
+# Each gcell's used tracks over the tracks that blockages and the stage's
+# layer adjustments leave, as the global router stored them, for the run
+# records. The adjustments are read from the stage settings, since the map
+# must derate each layer exactly as the router did.
+.PHONY: congestion test-congestion
+pp_route_setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(PP_ROUTE)))
+CONGESTION_ADJUST_channel_group := $(patsubst ROUTING_ADJUSTMENTS=%,%,$(filter ROUTING_ADJUSTMENTS=%,$(CG_ROUTING)))
+CONGESTION_ADJUST_pen_processor := Metal2:$(call pp_route_setting,ADJUST_METAL2),Metal3:$(call pp_route_setting,ADJUST_METAL3),$\
+  Metal4:$(call pp_route_setting,ADJUST_UPPER),Metal5:$(call pp_route_setting,ADJUST_UPPER)
 CONGESTION_ODB_channel_group := $(BUILD)/channel_group/11_global_route.odb
 CONGESTION_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
 
@@ -211,3 +225,161 @@ endef
 $(foreach level,channel_group pen_processor,$(eval $(call congestion_map,$(level))))
 
 congestion: $(BUILD)/channel_group/reports/congestion.png $(BUILD)/pen_processor/reports/congestion.png
+
+# The placed partition has no global routes, and the routed one read with
+# the top's Metal2 and Metal3 adjustments shows more free tracks than capacity.
+CONGESTION_TEST := $(CHECKS)/congestion_test
+CONGESTION_BAD_ODB ?= $(BUILD)/channel_group/10_clock_tree.odb
+test-checks: test-congestion
+
+test-congestion: flow/scripts/congestion_map.py $(CONGESTION_BAD_ODB) $(CONGESTION_ODB_channel_group)
+	@mkdir -p $(CONGESTION_TEST)
+	@$(call expect_failure,$(OPENROAD_PYTHON) flow/scripts/congestion_map.py --odb $(CONGESTION_BAD_ODB) \
+	  --png $(CONGESTION_TEST)/placed.png --summary $(CONGESTION_TEST)/placed.txt \
+	  --adjust $(CONGESTION_ADJUST_channel_group),$(CONGESTION_TEST)/placed,the map of a placed database,holds no global routes)
+	@$(call expect_failure,$(OPENROAD_PYTHON) flow/scripts/congestion_map.py --odb $(CONGESTION_ODB_channel_group) \
+	  --png $(CONGESTION_TEST)/adjust.png --summary $(CONGESTION_TEST)/adjust.txt \
+	  --adjust $(CONGESTION_ADJUST_pen_processor),$(CONGESTION_TEST)/adjust,the map with the wrong adjustments,other adjustments than)
+
+# Cell breakdown
+# Each level's routed cells by function, from instance names and masters. An
+# instance that fits no class stops the count.
+.PHONY: cell-breakdown test-cell-breakdown
+CELL_BREAKDOWN_ODB_channel_group := $(BUILD)/channel_group/final.odb
+CELL_BREAKDOWN_ODB_pen_processor := $(BUILD)/pen_processor/final.odb
+
+define cell_breakdown
+$(BUILD)/$(1)/reports/cell_breakdown.txt: flow/scripts/cell_breakdown.py $(CELL_BREAKDOWN_ODB_$(1))
+	@mkdir -p $$(@D)
+	$(OPENROAD_PYTHON) flow/scripts/cell_breakdown.py --odb $(CELL_BREAKDOWN_ODB_$(1)) --out $$@ \
+	  --title "$(1) cells in $(notdir $(CELL_BREAKDOWN_ODB_$(1)))"
+endef
+
+$(foreach level,channel_group pen_processor,$(eval $(call cell_breakdown,$(level))))
+
+cell-breakdown: $(BUILD)/channel_group/reports/cell_breakdown.txt $(BUILD)/pen_processor/reports/cell_breakdown.txt
+
+CELL_BREAKDOWN_TEST := $(CHECKS)/cell_breakdown_test
+test-checks: test-cell-breakdown
+
+test-cell-breakdown: flow/scripts/cell_breakdown.py tests/cases/unnamed_buffer.tcl $(CELL_BREAKDOWN_ODB_channel_group)
+	@mkdir -p $(CELL_BREAKDOWN_TEST)
+	env ODB=$(CELL_BREAKDOWN_ODB_channel_group) OUT=$(CELL_BREAKDOWN_TEST)/unnamed_buffer.odb \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) tests/cases/unnamed_buffer.tcl > $(CELL_BREAKDOWN_TEST)/add.log 2>&1
+	@$(call expect_failure,$(OPENROAD_PYTHON) flow/scripts/cell_breakdown.py --odb $(CELL_BREAKDOWN_TEST)/unnamed_buffer.odb \
+	  --out $(CELL_BREAKDOWN_TEST)/cells.txt,$(CELL_BREAKDOWN_TEST)/run,the partition with an unnamed buffer,spare_buffer_0)
+
+# Correlation of estimate and extraction
+# The global-route database is routed again and timed on global-route
+# parasitics, the detailed-route database on extracted wires, each as its own
+# stage sets up libraries, constraints and wire RC. Both are compared on the
+# worst setup endpoints at the slow corner and hold endpoints at the fast one.
+.PHONY: correlation
+CORRELATION := $(CHECKS)/correlation
+CORRELATION_ENDPOINTS := 100
+CORRELATION_GR_ODB_channel_group := $(BUILD)/channel_group/11_global_route.odb
+CORRELATION_DR_ODB_channel_group := $(BUILD)/channel_group/12_detail_route.odb
+CORRELATION_GR_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
+CORRELATION_DR_ODB_pen_processor := $(BUILD)/pen_processor/11_detail_route.odb
+CORRELATION_ENV_channel_group = $(CG_ENV)
+CORRELATION_ENV_pen_processor = $(PP_ENV)
+
+define correlation
+$(CORRELATION)/$(1)/estimate.txt: flow/scripts/correlation.tcl $(CORRELATION_GR_ODB_$(1))
+	@mkdir -p $$(@D)
+	env $(CORRELATION_ENV_$(1)) THREADS=$(CHECK_THREADS) OMP_NUM_THREADS=$(CHECK_THREADS) LEVEL=$(1) STEP=estimate \
+	  STAGE_IN=$(CORRELATION_GR_ODB_$(1)) WORK_DIR=$$(@D) ENDPOINT_COUNT=$(CORRELATION_ENDPOINTS) ESTIMATE=$$@.partial \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) flow/scripts/correlation.tcl > $$(@D)/estimate.log 2>&1 \
+	  || { tail -5 $$(@D)/estimate.log; exit 1; }
+	@mv $$@.partial $$@
+
+$(CORRELATION)/$(1)/correlation.txt: $(CORRELATION)/$(1)/estimate.txt $(CORRELATION_DR_ODB_$(1))
+	env $(CORRELATION_ENV_$(1)) THREADS=$(CHECK_THREADS) OMP_NUM_THREADS=$(CHECK_THREADS) LEVEL=$(1) STEP=extract \
+	  STAGE_IN=$(CORRELATION_DR_ODB_$(1)) WORK_DIR=$$(@D) ENDPOINT_COUNT=$(CORRELATION_ENDPOINTS) ESTIMATE=$$< REPORT=$$@.partial \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) flow/scripts/correlation.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -5 $$(@D)/extract.log; exit 1; }
+	@mv $$@.partial $$@
+	@sed -n '/^check /,$$$$p' $$@
+endef
+
+$(foreach level,channel_group pen_processor,$(eval $(call correlation,$(level))))
+
+correlation: $(CORRELATION)/channel_group/correlation.txt $(CORRELATION)/pen_processor/correlation.txt
+
+# The partition's global-route database in place of the detailed-route one
+.PHONY: test-correlation
+test-checks: test-correlation
+
+test-correlation: $(CORRELATION)/channel_group/estimate.txt $(CORRELATION_GR_ODB_channel_group)
+	@mkdir -p $(CORRELATION)/test
+	@$(call expect_failure,env $(CORRELATION_ENV_channel_group) THREADS=$(CHECK_THREADS) OMP_NUM_THREADS=$(CHECK_THREADS) \
+	  LEVEL=channel_group STEP=extract STAGE_IN=$(CORRELATION_GR_ODB_channel_group) WORK_DIR=$(CORRELATION)/test \
+	  ENDPOINT_COUNT=$(CORRELATION_ENDPOINTS) ESTIMATE=$< REPORT=$(CORRELATION)/test/correlation.txt \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) flow/scripts/correlation.tcl,$(CORRELATION)/test/run,the unrouted partition,Nothing is extracted)
+
+# Own benches on a copy of the RTL
+# Built as the six-tone bench is, with the RTL files given as the second argument.
+define check_bench
+$(1)/obj/bench: $(2) $(TONES6_BENCH) $(TONES6_MODELS) tb/pen_tb_runs.svh
+	@rm -rf $(1)/obj && mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(call rtl_defines,pen_processor)) \
+	  --x-initial unique --x-assign unique -j $(CHECK_THREADS) -Itb --top-module pen_tb -o bench \
+	  --Mdir $(1)/obj $(2) $(TONES6_MODELS) $(TONES6_BENCH) \
+	  > $(1)/build.log 2>&1 || { grep -m5 "%Error" $(1)/build.log; exit 1; }
+endef
+
+# Reset entry without the output gating
+# The top's AFE controls and rpt_valid lose their output enable, so the
+# reset_entry run must see them after rst_n has fallen.
+.PHONY: test-reset-entry
+RESET_ENTRY := $(CHECKS)/reset_entry
+RESET_ENTRY_RTL := $(filter-out rtl/pen_processor/pen_processor.sv,$(call rtl_files,pen_processor)) $(RESET_ENTRY)/pen_processor.sv
+
+$(RESET_ENTRY)/pen_processor.sv: rtl/pen_processor/pen_processor.sv
+	@mkdir -p $(@D)
+	sed -e "s/= output_enable ?/= 1'b1 ?/" -e "s/report_valid && output_enable/report_valid/" $< > $@
+	@test $$(grep -c "output_enable" $@) -eq 2 || { echo "error: the output gating is still in $@"; exit 1; }
+
+$(eval $(call check_bench,$(RESET_ENTRY),$(RESET_ENTRY_RTL)))
+
+test-reset-entry: $(RESET_ENTRY)/obj/bench
+	@$(call expect_failure,timeout 600 $< +test=reset_entry +seed=9 +axi_delay_ps=250 +disp_phase_ps=5200 +period_ns=7.27,$(RESET_ENTRY)/run,the reset_entry run without the output gating,in cycle [0-9]* after)
+
+test-checks: test-reset-entry
+
+# Long packet run
+# Bit 11 of PACKET_COUNT first sets at the 2,048th good packet. At 40 slots a
+# packet that is about 82,000 slots, far beyond the sign-off bench, so this
+# run sends 2,050 packets back to back and reads the counters every 512
+# packets and at the end. It takes about half an hour.
+.PHONY: long-packets test-long-packets
+LONG_PACKETS := $(CHECKS)/long_packets
+LONG_PACKETS_RUN ?= +test=long_packets +seed=13 +axi_delay_ps=300 +disp_phase_ps=2900
+LONG_PACKETS_BENCH ?= $(LONG_PACKETS)/obj/bench
+LONG_PACKETS_LOG ?= $(LONG_PACKETS)/run.log
+
+$(eval $(call check_bench,$(LONG_PACKETS),$(call rtl_files,pen_processor)))
+
+long-packets: $(LONG_PACKETS_BENCH)
+	@mkdir -p $(dir $(LONG_PACKETS_LOG))
+	timeout 5400 $< $(LONG_PACKETS_RUN) +period_ns=7.27 > $(LONG_PACKETS_LOG) 2>&1; echo "exit $$?" >> $(LONG_PACKETS_LOG)
+	@grep "packets sent\|^good packets" $(LONG_PACKETS_LOG) || true
+	$(PYTHON) flow/scripts/run_verdict.py --expect "BENCH PASS" --require "^good packets 2050," $(LONG_PACKETS_LOG)
+
+# The same run with bit 11 of the packet count dropped at every increment.
+# It takes as long as the run itself, so it stays out of test-checks.
+LONG_PACKETS_MUTANT := $(LONG_PACKETS)/mutant
+LONG_PACKETS_MUTANT_RTL := $(filter-out rtl/pen_processor/register_file.sv,$(call rtl_files,pen_processor)) \
+  $(LONG_PACKETS_MUTANT)/register_file.sv
+
+$(LONG_PACKETS_MUTANT)/register_file.sv: rtl/pen_processor/register_file.sv
+	@mkdir -p $(@D)
+	sed "s/packet_count <= packet_count + 16'd1;/packet_count <= (packet_count + 16'd1) \& 16'hF7FF;/" $< > $@
+	@test $$(grep -c "16'hF7FF" $@) -eq 1 || { echo "error: the packet count mutant was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(LONG_PACKETS_MUTANT),$(LONG_PACKETS_MUTANT_RTL)))
+
+test-long-packets: $(LONG_PACKETS_MUTANT)/obj/bench
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) long-packets \
+	  LONG_PACKETS_BENCH=$< LONG_PACKETS_LOG=$(LONG_PACKETS_MUTANT)/run.log,$(LONG_PACKETS_MUTANT)/test,the long packet run with PACKET_COUNT bit 11 dropped,PACKET_COUNT (0054) reads)
