@@ -383,3 +383,27 @@ $(eval $(call check_bench,$(LONG_PACKETS_MUTANT),$(LONG_PACKETS_MUTANT_RTL)))
 test-long-packets: $(LONG_PACKETS_MUTANT)/obj/bench
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) long-packets \
 	  LONG_PACKETS_BENCH=$< LONG_PACKETS_LOG=$(LONG_PACKETS_MUTANT)/run.log,$(LONG_PACKETS_MUTANT)/test,the long packet run with PACKET_COUNT bit 11 dropped,PACKET_COUNT (0054) reads)
+
+# Mutant proofs
+# Sign-off's proof on the whole top stops undecided on two mutants that change
+# no output, so each is proved here on its own module, against a copy of the
+# RTL with the mutation, by induction from an all-zero start.
+.PHONY: mutant-proofs test-mutant-proofs
+MUTANT_PROOFS := $(CHECKS)/mutant_proofs
+MUTANT_PROOF = $(PYTHON) flow/scripts/mutant_proof.py
+
+mutant-proofs:
+	$(MUTANT_PROOF) --rtl rtl/pen_processor/strobe_capture.sv --top strobe_capture \
+	  --find "hold <= hold - 2'd1;" --replace "hold <= (hold - 2'd1) ^ 2'b10;" --out $(MUTANT_PROOFS)/hold_decrement
+	$(MUTANT_PROOF) --rtl rtl/channel_group/quadrature_mixer.sv --top quadrature_mixer \
+	  --find "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(partial_low[n]);" \
+	  --replace "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(n == 0 ? partial_low[n] & ~20'sd1 : partial_low[n]);" \
+	  --out $(MUTANT_PROOFS)/mixer_partial_low
+
+# Bit 0 of the decrement ends the hold a cycle early, which shows.
+test-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOFS)/test
+	@$(call expect_failure,$(MUTANT_PROOF) --rtl rtl/pen_processor/strobe_capture.sv --top strobe_capture \
+	  --find "hold <= hold - 2'd1;" --replace "hold <= (hold - 2'd1) ^ 2'b01;" --out $(MUTANT_PROOFS)/test,$(MUTANT_PROOFS)/test/run,the hold decrement with bit 0 inverted,not proved equivalent)
+
+test-checks: test-mutant-proofs
