@@ -1,20 +1,20 @@
 Glandon-PEN integration notes
 =============================
 
-``pen_processor`` is a hard block of 3,627.36 x 1,451.52 um (5.27 mm2) on IHP
-SG13G2. It holds four hardened ``channel_group`` partitions along its south
-edge, three SRAMs along its north edge and the top's logic in the band between
-them. These notes are for the chip team that places it. The ports, registers
-and the behaviour of each reset are in the Glandon-PEN interface document, and
-the plan is in the Glandon-PEN specification.
+``pen_processor`` is a hard block of 3,627.36 x 1,451.52 um (5.27 mm2, the die
+area that sign-off measures on the current layout) on IHP SG13G2. It holds
+four hardened ``channel_group`` partitions along its south edge, three SRAMs
+along its north edge and the top's logic in the band between them. These notes
+are for the chip team that places it. The ports, registers and the behaviour
+of each reset are in the Glandon-PEN interface document, and the plan is in
+the Glandon-PEN specification.
 
-Both levels pass sign-off (the partition in run 007, the top in run 008 of the
-run records). The block is not yet signed off, because our own flat timing
-across the hierarchy fails with the kit's Liberty (see the README's open
-items). The layout is being rebuilt, so every measured figure below stands in
-a table of its own headed "Measured", with the report and run that it comes
-from. Those tables will be refreshed from the next sign-off runs, and the rest
-of the text should not change with them.
+The partition passes sign-off on its current layout. The top's sign-off run on
+its current layout passes every check but the mutant check, which is open with
+83.3% of the mutants caught against a bar of 85%. The block's release status
+is kept in the README. Every measured figure below names the report or run
+that it comes from. The current layouts are those of run 009 in the run
+records, the top's with its partition clock trunks.
 
 Clocks
 ------
@@ -52,15 +52,16 @@ Only the display strobe word, its toggle and the display heartbeat cross from
 ``disp_clk`` into the core domain, each bounded to one core period and
 synchronized in two flops.
 
-The partitions are clocked from the top's core tree. Their registers see the
-clock later than the top's own core registers, by the distance from the
-tree's nearest tap to each partition's clock pin plus the partition's own
-insertion delay.
+Each partition's clock pin has a trunk of its own from the ``clk`` port, with
+an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
+11 delay buffers at its root, so that the slowest trunk plus the partition's
+insertion delay meets the mean arrival at the top's core registers, and the
+nearer trunks have delay buffers at their start.
 
-Measured, from sign-off's ``clocks`` check on the routed layout with its own
-extraction (runs 007 and 008). Insertion delay is the mean clock arrival at
-the registers, counted from the clock port. Skew is over the registers that
-face the ports.
+Measured, from sign-off's ``clocks`` check of the current layouts, with
+sign-off's own extraction of the routed layout. Insertion delay is the mean
+clock arrival at the registers, counted from the clock port. Skew is over the
+registers that face the ports.
 
 .. list-table::
    :header-rows: 1
@@ -70,28 +71,32 @@ face the ports.
      - Typical insertion / skew (ns)
      - Fast insertion / skew (ns)
    * - top ``clk``
-     - 2.389 / 0.133
-     - 1.488 / 0.075
-     - 0.995 / 0.055
+     - 3.316 / 0.157
+     - 2.076 / 0.110
+     - 1.405 / 0.087
    * - top ``axi_aclk``
-     - 2.383 / 0.014
-     - 1.611 / 0.008
-     - 1.199 / 0.005
+     - 3.497 / 0.015
+     - 2.311 / 0.010
+     - 1.685 / 0.007
    * - top ``disp_clk``
-     - 0.833 / 0.011
-     - 0.517 / 0.007
-     - 0.336 / 0.006
+     - 0.834 / 0.008
+     - 0.518 / 0.006
+     - 0.337 / 0.005
    * - partition ``clk`` (its own tree)
-     - 1.726 / 0.260
-     - 1.067 / 0.154
-     - 0.702 / 0.089
+     - 1.727 / 0.253
+     - 1.068 / 0.148
+     - 0.703 / 0.085
 
-Sign-off's clock skew figure, over all registers, is 0.398 ns in the top and
-0.805 ns in the partition.
+Sign-off's clock skew figure, over all registers, is 0.516 ns in the top and
+0.775 ns in the partition. The worst clock pin slew at the typical corner is
+107 ps in the top and 132 ps in the partition.
 
 Measured, from the top's clock report (``make clock-pen_processor``) of the
-run 008 layout. It is taken after the clock tree stage with placement
-parasitics, covers every register of each tree, and has no typical corner.
+current layout. It is taken after the clock tree stage with placement
+parasitics, covers every register of each tree, and has no typical corner. A
+partition's clock is its pin's arrival plus the insertion delay of its timing
+view (1.953 ns at slow, 0.841 ns at fast), and the report fails if any
+partition is more than 0.3 ns off the core registers' mean.
 
 .. list-table::
    :header-rows: 1
@@ -99,27 +104,29 @@ parasitics, covers every register of each tree, and has no typical corner.
    * - Item
      - Slow
      - Fast
-   * - ``clk``, 3,007 registers, latency min / mean / max, skew
-     - 2.223 / 2.419 / 2.720, 0.497 ns
-     - 0.928 / 1.035 / 1.246, 0.319 ns
+   * - ``clk``, 3,009 registers, latency min / mean / max, skew
+     - 3.403 / 3.619 / 3.854, 0.451 ns
+     - 1.501 / 1.595 / 1.777, 0.276 ns
    * - ``axi_aclk``, 162 registers
-     - 2.434 / 2.445 / 2.459, 0.025 ns
-     - 1.113 / 1.120 / 1.127, 0.013 ns
+     - 3.595 / 3.605 / 3.618, 0.023 ns
+     - 1.614 / 1.619 / 1.627, 0.014 ns
    * - ``disp_clk``, 222 registers
-     - 1.017 / 1.025 / 1.031, 0.015 ns
-     - 0.480 / 0.485 / 0.489, 0.009 ns
-   * - partition registers against the top's core registers, ``u_group0`` to ``u_group3``
-     - +0.964, +0.283, +0.078, +0.656 ns
-     - +0.763, +0.255, +0.103, +0.532 ns
+     - 1.006 / 1.015 / 1.023, 0.016 ns
+     - 0.478 / 0.484 / 0.488, 0.010 ns
+   * - partition clocks against the top's core registers, ``u_group0`` to ``u_group3``
+     - -0.019, -0.023, -0.024, -0.012 ns
+     - -0.027, -0.038, -0.049, -0.035 ns
    * - ``axi_aclk`` 0.0 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 1.736 / 0.193 ns
-     - 0.664 / 0.054 ns
+     - 1.969 / 0.289 ns
+     - 0.729 / 0.089 ns
    * - ``axi_aclk`` 0.6 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 1.136 / 0.793 ns
-     - 0.064 / 0.654 ns
+     - 1.369 / 0.889 ns
+     - 0.129 / 0.689 ns
 
-The AXI window therefore closes at the fast corner with about 55 to 65 ps of
-hold margin at each end.
+The AXI window therefore closes at the fast corner with about 90 to 130 ps of
+hold margin at each end. The flat timing run on sign-off's extraction of both
+levels gives 62 and 142 ps for the same two ends at the fast corner with the
+kit's Liberty, and 97 and 186 ps with the platform's copy.
 
 Port budgets
 ------------
@@ -168,7 +175,8 @@ and 0.40 ns on ``disp_clk`` (1.2 ns in shift), hold uncertainty 0.05 ns, and
 cell and net delays are derated by 5% early and late.
 
 Measured, the reference registers that the hand-off SDC names (``make
-handoff`` on the run 008 layout):
+handoff`` on the run 008 layout). The hand-off views have not been written
+from the current layout, so this table names registers of the old trees.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +207,11 @@ timed against a clock edge outside the block.
      - What it does alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - The AXI ready outputs fall within four ``clk`` cycles, the top's core
-       logic enters reset six cycles after ``rst_n`` falls and the
-       partitions two cycles later. Reports, an open slot and a drain are
-       dropped, SRAM contents are kept. The AXI front end answers a transfer
+     - ``rpt_valid`` and the AFE control outputs go low at once. The AXI
+       ready outputs fall within four ``clk`` cycles, the top's core logic
+       enters reset six cycles after ``rst_n`` falls and the partitions two
+       cycles later. Reports, an open slot and a drain are dropped, SRAM
+       contents are kept. The AXI front end answers a transfer
        that it had accepted with SLVERR. The display domain runs on.
    * - ``axi_aresetn``
      - 8 ``axi_aclk`` cycles
@@ -255,7 +264,7 @@ The static drop of 3% of the supply is shared out as 1.5% inside the
 partition and 1.5% in the top, because the drops of the two levels add. The
 chip must deliver the supply to the straps within its own share.
 
-Measured, from sign-off's ``ir`` and ``power`` checks (runs 007 and 008),
+Measured, from sign-off's ``ir`` and ``power`` checks of the current layouts,
 static, with ideal supplies at the pins:
 
 .. list-table::
@@ -269,10 +278,17 @@ static, with ideal supplies at the pins:
      - 24 VDD, 24 VSS, TopMetal2
    * - worst static drop, VDD / VSS
      - 0.080% / 0.089% (1.07 mV)
-     - 0.106% / 0.140% (1.68 mV)
+     - 0.129% / 0.131% (1.57 mV)
+   * - share of the 1.5% budget used
+     - 6%
+     - 9%
    * - power, bench workload, typical corner (estimate)
-     - 12.75 mW
-     - 80.17 mW with the four partitions, 55.2 mW of it in the SRAMs
+     - 12.77 mW
+     - 79.76 mW with the four partitions at 12.77 mW each, and 4.24 mW of it
+       in the three SRAMs (sign-off's macro power less the partitions)
+
+The two levels together drop at most 0.22% of the supply (2.64 mV), against
+the 3% that they share.
 
 Keep-outs
 ---------
@@ -313,7 +329,8 @@ clock domains, because the approved list has no lockup latch.
      - ``disp_clk``
      - display pipeline and strobe capture
 
-Measured, from the scan stitching logs of both levels (runs 007 and 008):
+Measured, from the partition's scan chain list and the top's scan stitching
+log of the current layouts:
 
 .. list-table::
    :header-rows: 1
@@ -324,16 +341,16 @@ Measured, from the scan stitching logs of both levels (runs 007 and 008):
      - Length
    * - 0
      - 4 x 375
-     - 752
-     - 2,252
+     - 753
+     - 2,253
    * - 1, 2
      - 4 x 374
-     - 752
-     - 2,248
+     - 753
+     - 2,249
    * - 3
      - 4 x 374
-     - 751
-     - 2,247
+     - 750
+     - 2,246
    * - 4
      -
      - 162
@@ -343,7 +360,7 @@ Measured, from the scan stitching logs of both levels (runs 007 and 008):
      - 222
      - 222
 
-The 9,379 flops equal the registers that sign-off counts (3,391 in the top,
+The 9,381 flops equal the registers that sign-off counts (3,393 in the top,
 1,497 in each partition). ``make scan-shift`` shifts a pattern through every
 chain of each level in gate-level simulation.
 
@@ -360,8 +377,10 @@ shows that no instance at either level is off the list. An ECO by the chip
 team inside the block must use the same list.
 
 Measured, from the list's build log: 63 of the kit's 84 cells are approved and
-21 removed. The list check passes on both levels' final netlists of runs 007
-and 008, and on both hand-off netlists with their physical cells.
+21 removed. The list check passes on both levels' final netlists of the
+current layouts (36,240 instances in the partition, 20,999 in the top). In
+runs 007 and 008 it also passed on both hand-off netlists with their physical
+cells.
 
 Estimates
 ---------
@@ -375,18 +394,23 @@ should be read as estimates:
 * The clock-pin slew limit (150 ps) is checked at the typical corner only.
 * The top's timing, its Liberty views and its SDC time each partition
   through the partition's abstract Liberty, one view per corner, and not
-  through its netlist. Our flat timing of the two levels together fails by
-  0.148 ns setup and 0.015 ns hold with the kit's Liberty.
+  through its netlist. Our flat timing of the two levels together, on
+  sign-off's extraction of the current layouts, passes in both modes at the
+  slow and fast corners. Its worst slacks are 0.094 ns setup and 0.016 ns
+  hold with the kit's Liberty, and 0.202 ns and 0.044 ns with the platform's
+  copy.
 * The SRAMs are timed with the kit's Liberty, whose fast view is
   characterized at -55 C while the cells' fast view is at -40 C. Gate-level
   simulation uses the kit's behavioral SRAM models.
 * The block's views use the kit's cell Liberty (revision 0.1.4), and
-  sign-off times with the platform's older copy (revision 0.1.3), which is
-  about 0.14 ns faster on the top's worst path.
+  sign-off times with the platform's older copy (revision 0.1.3). In the
+  flat timing run the older copy is 0.108 ns faster on the worst path, which
+  lies inside the partition's accumulator.
 * The clock tree path arcs of the top's Liberty views come from
   ``write_timing_model`` and span the earliest to the latest clock sink
-  (0.33 to 2.48 ns on ``clk`` at the slow corner). The chip should balance
-  on the mean insertion delay in the Clocks section.
+  (0.33 to 2.48 ns on ``clk`` at the slow corner in the views of the run 008
+  layout). The chip should balance on the mean insertion delay in the Clocks
+  section.
 
 Display bus pin order
 ---------------------
@@ -408,7 +432,8 @@ writes it for both levels and checks the display bus order against the
 placement rule, and ``make doc-pin-table`` refreshes the committed copy.
 
 Measured, from the pin table of the run 008 layout (positions in um from the
-south edge):
+south edge). The pin placement stage of the current layout puts these ports
+at the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -479,16 +504,26 @@ these checks failing on a bad input.
 What was run
 ------------
 
-On the layouts of runs 007 and 008, ``make handoff`` wrote both levels'
-views, and every check above passed. ``make check-partition-abstract`` passed,
-``make pin-table`` passed its display order check, and ``make test-handoff``
-saw each check fail on its bad input (a moved partition pin, two swapped
-display strobes, an SDC that sources a file, an abstract without ``VDD``, a
-build without sign-off's files).
+On the current layouts, the sign-off of both levels, the top's clock report,
+our flat timing on both Liberty revisions in both modes at the slow and fast
+corners, the approved-cell check and the partition abstract check (``make
+check-partition-abstract``, which passed) were run. Their results are given
+above.
 
-Not run: sign-off on the hand-off views themselves, a timing run that reads
-the hand-off SDC back with the hand-off netlist and SPEF, a comparison of the
-top's Liberty views with flat timing, and any trial placement of the block in
-a chip. The partition's Liberty views are those that the top was built on,
-written from the flow's own extraction, and were not written again from
-sign-off's.
+On the layouts of runs 007 and 008, ``make handoff`` wrote both levels'
+views, and every hand-off check passed. ``make pin-table`` passed its
+display order check, and ``make test-handoff`` saw each check fail on its bad input
+(a moved partition pin, two swapped display strobes, an SDC that sources a
+file, an abstract without ``VDD``, a build without sign-off's files).
+
+Not run on the current layouts: ``make handoff`` with its checks,
+``make pin-table`` and ``make scan-shift``. The hand-off views, the committed
+pin table and the reference registers above therefore still belong to runs
+007 and 008.
+
+Not run on any layout: sign-off on the hand-off views themselves, a timing run
+that reads the hand-off SDC back with the hand-off netlist and SPEF, a
+comparison of the top's Liberty views with flat timing, and any trial
+placement of the block in a chip. The partition's Liberty views are those that
+the top was built on, written from the flow's own extraction, and were not
+written again from sign-off's.

@@ -383,13 +383,28 @@ Clock trees
 
 IHP's fanout limit of 8 binds the tree, and the 16x buffers are not on the
 approved list, so the trees use ``sg13g2_buf_8`` and smaller in clusters of at
-most 8. The partition builds its own tree. The top's core tree drives the four
-partition clock pins, its own flops and its SRAMs, and allows for the
-partition's insertion delay from its timing views, so that the partitions' port
-flops and the top's flops see the clock at about the same time. An SRAM's clock
-must not arrive later than its DOUT flops. The AXI tree's insertion delay is
-matched to the core tree's so that hold repair between the two stays small. The
-display tree spans the die from the west to the east stage.
+most 8. The partition builds its own tree. The top's core tree drives its own
+flops and its SRAMs, and each of the four partition clock pins gets a buffered
+trunk of its own from the ``clk`` port, with an ``sg13g2_buf_8`` every 300 um.
+A partition's port flops see the clock at its pin's arrival plus the
+partition's insertion delay, which the top takes from the partition's timing
+view (its latest clock tree path, 1.953 ns at slow). The register tree's root
+is therefore delayed by 11 ``sg13g2_buf_8`` until the slowest trunk plus that
+insertion delay meets the mean arrival at the top's core registers, and each
+nearer trunk gets delay buffers at its start. An SRAM's clock must not arrive
+later than its DOUT flops. The AXI tree gets 26 root buffers, so that its
+insertion delay matches the core tree's and hold repair between the two stays
+small. The display tree spans the die from the west to the east stage.
+
+Measured after the clock tree stage with placement parasitics (the top's clock
+report), the core registers' mean clock latency is 3.619 ns at slow and
+1.595 ns at fast. Each partition's pin arrival plus the view's insertion delay
+comes 0.012 to 0.024 ns ahead of it at slow and 0.027 to 0.049 ns ahead at
+fast, and the report fails a partition that is more than 0.3 ns off. Note that
+the view's figure is the partition's latest sink. Its mean register arrival is
+1.727 ns at slow in its own sign-off, so on average the partition's registers
+see the clock about 0.2 ns before the top's. The timing views carry each
+output's own clock path, so the top's timing already counts this.
 
 Timing budgets
 --------------
@@ -428,11 +443,22 @@ the chip's to balance (see the integration notes). The budgets that bind:
      - 13.33 - 0.40 = 12.9 ns for about 3.2 mm
      - buffered wire
    * - partition link, flop to flop across the boundary
-     - one cycle, shared between the two levels
+     - one cycle less the uncertainty, 7.27 - 0.22 = 7.05 ns
      - flops at both pins
    * - CORDIC drain after a slot
      - until every partition reports its drain done
      - 64 words an engine at 18 cycles, 1,152 cycles (8.4 us)
+
+The trunks clock both ends of the partition link within 0.05 ns of each other,
+so the link has a whole cycle less the uncertainty. Measured in the top's
+sign-off at the slow corner, the worst path from a partition's result pins into
+the top's link registers (``u_group2/res_magnitude[4]`` into
+``g_link[2].u_link``) has 4.51 ns of slack, and the worst path from those
+registers on to the receivers in ``u_profile_unit`` has 3.84 ns. The worst
+path into a partition is its timed reset (``g_link[0].u_link`` to
+``u_group0/rst_n``) at 1.32 ns. The flat timing run's report at the same corner
+(kit Liberty) lists no link path, because its worst ``clk`` paths are inside
+the partitions' accumulators.
 
 Long paths are pipelined in the RTL before placement. The sequencer starts a
 slot only when every partition reports its drain done, so no timed gap can cut

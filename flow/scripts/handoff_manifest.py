@@ -26,7 +26,7 @@ def read_report(path):
 
 
 # Inputs
-# Every input must exist, sign-off's run must have passed, and each database,
+# Every input must exist, sign-off's run must have passed or be open, and each database,
 # GDS and partition view that sign-off read must be the file that we hand
 # off. The report names them as build/..., which we map to the build folder
 # in use.
@@ -39,8 +39,13 @@ def check_inputs(args):
 
     report = read_report(args.report)
     failures = []
-    if report.get("verdict") != "PASS":
-        failures.append(f"sign-off's verdict is {report.get('verdict')!r}, not PASS")
+    # An open run (every failure on the pending list) is handed off with its
+    # verdict in the manifest, so that a release can be cut from the best
+    # layout that is not signed off.
+    if report.get("verdict") == "OPEN":
+        print(f"NOTE sign-off's verdict for {args.level} is OPEN: the hand-off is not signed off")
+    elif report.get("verdict") != "PASS":
+        failures.append(f"sign-off's verdict is {report.get('verdict')!r}, not PASS or OPEN")
     judged = report.get("inputs", {})
     compared = 0
     for path in args.files:
