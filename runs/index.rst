@@ -111,3 +111,23 @@ the SRAMs.
      - 0
      - 0
      - 406,206
+   * - :doc:`009_closure`
+     - 458c7b8
+     - channel_group
+     - ECO hold margin 0.08 ns, whole sign-off PASS
+     - +0.202
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 242,979
+   * - :doc:`009_closure`
+     - c98cc3e
+     - pen_processor
+     - partition trunks, slew limit, Metal5 calibration, ECO, whole sign-off OPEN on mutants only
+     - +0.409
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 424,361
