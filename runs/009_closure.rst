@@ -435,9 +435,14 @@ Our own checks on this layout: ``make flat-timing`` (eight sessions, above),
 2,247, 162 and 222 flops with the partitions' inside, and the partition's four
 chains, every pattern out intact), ``make fourstate``, ``make
 clock-pen_processor``, ``make mutant-proofs``, the floorplan checks of both
-levels and the approved list on both final netlists all passed.
-``make handoff`` wrote both levels' hand-off sets from these databases; the
-top's manifest carries its OPEN verdict.
+levels, the approved list on both final netlists and ``make tones6`` (the
+bench at six tones, 96 cycles a frame) all passed, and ``make test-checks``
+showed each of our checks failing on its bad input.
+``make handoff`` wrote both levels' hand-off sets from these databases at
+commit ``46d9f77``, 13 files a level with their manifest::
+
+    wrote build/handoff/channel_group/manifest.tsv: 13 files, commit 46d9f77c16c9, build/signoff/channel_group/report.json PASS, signoff 1.6d
+    wrote build/handoff/pen_processor/manifest.tsv: 13 files, commit 46d9f77c16c9, build/signoff/pen_processor/report.json OPEN, signoff 1.6d
 
 Not run or open
 ---------------
