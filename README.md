@@ -57,9 +57,13 @@ RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
-through global placement with its constraint and supply checks,
-`signoff run --early` on both levels, and the floorplan and scan target check.
-It took 27 minutes here on a machine busy with sign-off runs, most of it in compiling the testbench, and about 4 minutes on an idle one before the reset-entry checks were added.
+through global placement with its constraint and supply checks, `signoff run
+--early` on both levels, and the floorplan and scan target check. `.ci/run` on
+a clean clone of commit `f921456` passed in 26.5 minutes here, most of it in
+compiling the testbench, whose main process Verilator now writes as one
+function of about 313,000 lines (sign-off's bench check took 2.5 minutes
+before the reset-entry checks and the long packet run were added, and 22
+minutes now).
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
 sign-off of each, then our own checks: `make tones6` (the bench at six tones),
@@ -131,6 +135,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   scan enable and the resets and repeaters every 500 um (run 009). Dedicated
   trees for those nets and a longer wire limit would reduce it; neither was
   tried.
+- The testbench's main process compiles to one function of about 313,000
+  lines, and its compile now takes most of CI's 26.5 minutes. Splitting the
+  runs into processes of their own, or building the long packet run only
+  where it is used, would shorten it; neither was tried.
 - The ECO routes the whole level again in detail, because the detailed router
   does not take up stored wires in a new session (run 009). One round closed
   this layout.
