@@ -160,4 +160,26 @@ own-checks: tones6 fourstate flat-timing mutant-proofs
 	$(MAKE) check-floorplan-pen_processor check-route-pen_processor clock-pen_processor
 	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 
-signoff: signoff-channel_group signoff-pen_processor own-checks
+# Three passes, each a make of its own: the partition's sign-off runs beside
+# the top's flow, the top's sign-off then reads the partition's verdict, and the
+# own checks are read in after both, since flat timing picks the sign-off
+# parasitics only where they exist when make reads its files.
+signoff:
+	$(MAKE) signoff-channel_group route-pen_processor gds-pen_processor
+	$(MAKE) signoff-pen_processor
+	$(MAKE) own-checks
+
+# Release runs
+# Both levels' sign-off with the release bars, side by side, then the hand-off
+# views. Every step runs, and the target fails where any of them failed.
+.PHONY: release
+release:
+	@status=0; \
+	$(SIGNOFF) run signoff/channel_group.toml --release --out $(BUILD)/signoff/release_channel_group \
+	  > $(BUILD)/release_channel_group.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/pen_processor.toml --release --out $(BUILD)/signoff/release_pen_processor \
+	  > $(BUILD)/release_pen_processor.log 2>&1 || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 $(BUILD)/release_channel_group.log $(BUILD)/release_pen_processor.log; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
