@@ -153,7 +153,7 @@ ci: $(addprefix ci-,$(CI_STEPS))
 # floorplan check reads the placed database; the routed one holds the tree,
 # hold buffers and diodes besides.
 .PHONY: signoff own-checks
-own-checks: tones6 fourstate flat-timing mutant-proofs
+own-checks: tones6 fourstate flat-timing mutant-proofs antenna-strict
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
 	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb

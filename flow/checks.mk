@@ -407,3 +407,47 @@ test-mutant-proofs:
 	  --find "hold <= hold - 2'd1;" --replace "hold <= (hold - 2'd1) ^ 2'b01;" --out $(MUTANT_PROOFS)/test,$(MUTANT_PROOFS)/test/run,the hold decrement with bit 0 inverted,not proved equivalent)
 
 test-checks: test-mutant-proofs
+
+# Antennas by process step
+# The kit's antenna deck counts a gate as protected when a diode joins its net
+# at any metal, so a net that a diode reaches only on a higher layer passes.
+# We derive a stricter copy at run time in which a layer's area counts against
+# the gate unless the diode is already joined at that layer. Both levels' GDS
+# must come out without markers. Sign-off reads no antenna values at the
+# partition's edge, so this is our only check of the nets that cross it.
+.PHONY: antenna-strict test-antenna-strict
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RULES := Ant.a,Ant.b_Metal1,Ant.b_Metal5,Ant.b_TopMetal2,Ant.d_Via1,Ant.d_TopVia2,Ant.g
+ANTENNA_GDS_channel_group ?= $(BUILD)/channel_group/final.gds
+ANTENNA_GDS_pen_processor ?= $(BUILD)/pen_processor/final.gds
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc FORCE
+	@mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "error: the antenna deck did not take the four edits"; exit 1; }
+	@mv $@.new $@
+
+define antenna_level
+antenna-$(1): $(ANTENNA)/strict.drc
+	@mkdir -p $(ANTENNA)/$(1)
+	@echo "antennas by process step, $(1), $(ANTENNA_GDS_$(1))"
+	timeout 7200 klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA_GDS_$(1))) -rd topcell=$(1) \
+	  -rd report=$(abspath $(ANTENNA)/$(1)/antenna.lyrdb) -rd threads=$(CHECK_THREADS) > $(ANTENNA)/$(1)/antenna.log 2>&1; \
+	  echo "exit $$$$?" >> $(ANTENNA)/$(1)/antenna.log
+	$(PYTHON) flow/scripts/antenna_report.py --log $(ANTENNA)/$(1)/antenna.log --rules $(ANTENNA_RULES) \
+	  $(ANTENNA)/$(1)/antenna.lyrdb
+endef
+$(foreach level,channel_group pen_processor,$(eval $(call antenna_level,$(level))))
+
+antenna-strict: antenna-channel_group antenna-pen_processor
+
+# The partition without its antenna diodes
+test-checks: test-antenna-strict
+test-antenna-strict: $(ANTENNA_GDS_channel_group) tests/cases/gds_without_diodes.py
+	@mkdir -p $(ANTENNA)/test
+	klayout -b -r tests/cases/gds_without_diodes.py -rd input=$(ANTENNA_GDS_channel_group) \
+	  -rd output=$(ANTENNA)/test/channel_group.gds > $(ANTENNA)/test/strip.log 2>&1
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-channel_group \
+	  ANTENNA=$(ANTENNA)/test ANTENNA_GDS_channel_group=$(ANTENNA)/test/channel_group.gds,$(ANTENNA)/test/run,the partition without diodes,markers of Ant)
