@@ -324,7 +324,11 @@ module pen_tb;
   int enable_state;
   longint unsigned enable_on_edge;
 
+  // Every register access calls this, and by default Verilator copies a
+  // function into each place that calls it. It reads only its arguments and
+  // constants, which is what no_inline_task asks of a function.
   function automatic int map_kind(logic [13:0] address, output logic [31:0] mask, output logic [31:0] reset_value);
+    /* verilator no_inline_task */
     logic [13:0] aligned;
     aligned = {address[13:2], 2'b00};
     mask = 32'hFFFFFFFF;
@@ -1153,23 +1157,47 @@ module pen_tb;
     reg_check(ADDR_STATUS, expected, "STATUS", mask);
   endtask
 
+  // Counters and the fields of the last report, in the order they are read.
+  // Each expected value is taken just before its own read, since the block
+  // may still be counting. We go through them in a loop because Verilator
+  // copies the whole register read into every place that calls reg_check,
+  // and settle, which holds these reads, is called many times in each run.
+  localparam int COUNTER_CHECKS = 11;
+
+  typedef struct {
+    logic [13:0] address;
+    logic [31:0] expected;
+    string name;
+  } register_check_t;
+
+  function automatic register_check_t counter_check(int index);
+    case (index)
+      0: return '{ADDR_SLOT_COUNT, 32'(slots_done % 65536), "SLOT_COUNT"};
+      1: return '{ADDR_DROP_COUNT, 32'(u_report.dropped), "DROP_COUNT"};
+      2: return '{ADDR_TIMEOUT_COUNT, 32'(timeouts), "TIMEOUT_COUNT"};
+      3: return '{ADDR_OVERRUN_COUNT, {8'(overruns[3]), 8'(overruns[2]), 8'(overruns[1]), 8'(overruns[0])},
+                  "OVERRUN_COUNT"};
+      4: return '{ADDR_PACKET_COUNT, 32'(packets), "PACKET_COUNT"};
+      5: return '{ADDR_CRC_ERROR_COUNT, 32'(crc_errors), "CRC_ERROR_COUNT"};
+      6: return '{ADDR_TIP_POS, {4'd0, last_words[0][51:40], 4'd0, last_words[0][63:52]}, "TIP_POS"};
+      7: return '{ADDR_RING_POS, {4'd0, last_words[0][27:16], 4'd0, last_words[0][39:28]}, "RING_POS"};
+      8: return '{ADDR_PEN_DATA, {12'd0, last_words[1][35:32], 4'd0, last_words[1][47:36]}, "PEN_DATA"};
+      9: return '{ADDR_LAST_FLAGS, {27'd0, last_words[1][15:11]}, "LAST_FLAGS"};
+      default: return '{ADDR_LINE, 32'(u_display.line_count), "LINE"};
+    endcase
+  endfunction
+
   task automatic check_counters();
+    register_check_t check;
     logic [31:0] skip;
     int beyond;
     int outcome;
 
-    reg_check(ADDR_SLOT_COUNT, 32'(slots_done % 65536), "SLOT_COUNT");
-    reg_check(ADDR_DROP_COUNT, 32'(u_report.dropped), "DROP_COUNT");
-    reg_check(ADDR_TIMEOUT_COUNT, 32'(timeouts), "TIMEOUT_COUNT");
-    reg_check(ADDR_OVERRUN_COUNT, {8'(overruns[3]), 8'(overruns[2]), 8'(overruns[1]), 8'(overruns[0])}, "OVERRUN_COUNT");
-    reg_check(ADDR_PACKET_COUNT, 32'(packets), "PACKET_COUNT");
-    reg_check(ADDR_CRC_ERROR_COUNT, 32'(crc_errors), "CRC_ERROR_COUNT");
-    reg_check(ADDR_TIP_POS, {4'd0, last_words[0][51:40], 4'd0, last_words[0][63:52]}, "TIP_POS");
-    reg_check(ADDR_RING_POS, {4'd0, last_words[0][27:16], 4'd0, last_words[0][39:28]}, "RING_POS");
-    reg_check(ADDR_PEN_DATA, {12'd0, last_words[1][35:32], 4'd0, last_words[1][47:36]}, "PEN_DATA");
-    reg_check(ADDR_LAST_FLAGS, {27'd0, last_words[1][15:11]}, "LAST_FLAGS");
-    if (u_display.line_known)
-      reg_check(ADDR_LINE, 32'(u_display.line_count), "LINE");
+    for (int index = 0; index < COUNTER_CHECKS; index++) begin
+      check = counter_check(index);
+      if (check.address != ADDR_LINE || u_display.line_known)
+        reg_check(check.address, check.expected, check.name);
+    end
     check_status();
 
     // The counter wraps at 65536, which the long packet run passes
@@ -1441,22 +1469,27 @@ module pen_tb;
     $finish;
   end
 
+  // Each run goes in a fork of its own, which Verilator writes as a C++
+  // function of its own. With every run inlined into this process, the C++
+  // compiler took some 20 minutes over the one function. A fork with a
+  // single branch starts at once and hands back at its end, so everything
+  // happens in the order it would with a plain call.
   task automatic run_one();
     case (test_name)
-      "workload": run_workload();
-      "registers": run_registers();
-      "accumulate": run_accumulate();
-      "overrun": run_overrun();
-      "skip": run_skip();
-      "backpressure": run_backpressure();
-      "strobes": run_strobes();
-      "reset_traffic": run_reset_traffic();
-      "reset_minimum": run_reset_minimum();
-      "reset_axi": run_reset_axi();
-      "display": run_display();
-      "packets": run_packets();
-      "reset_entry": run_reset_entry();
-      "long_packets": run_long_packets();
+      "workload": fork run_workload(); join
+      "registers": fork run_registers(); join
+      "accumulate": fork run_accumulate(); join
+      "overrun": fork run_overrun(); join
+      "skip": fork run_skip(); join
+      "backpressure": fork run_backpressure(); join
+      "strobes": fork run_strobes(); join
+      "reset_traffic": fork run_reset_traffic(); join
+      "reset_minimum": fork run_reset_minimum(); join
+      "reset_axi": fork run_reset_axi(); join
+      "display": fork run_display(); join
+      "packets": fork run_packets(); join
+      "reset_entry": fork run_reset_entry(); join
+      "long_packets": fork run_long_packets(); join
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
   endtask
