@@ -141,6 +141,9 @@ flat_partition_spef = $(CHECKS)/channel_group/estimated.spef
 FLAT_CLOCK_TREE_BUILT := $(if $(filter %/final.odb,$(CHECK_ODB_pen_processor)),1,0)
 endif
 
+# Each partition's port registers within 0.3 ns of the top's core registers
+FLAT_CLOCK_BOUND := 0.3
+
 # One sta session for each revision, mode and corner
 define flat_run
 $(FLAT)/$(3)/$(1)_$(2).log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(2)) $(call flat_partition_spef,$(2)) \
@@ -150,6 +153,7 @@ $(FLAT)/$(3)/$(1)_$(2).log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call
 	@env LIBS="$(call flat_libs_$(3),$(2))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  TOP_SPEF=$(call flat_top_spef,$(2)) PARTITION_SPEF=$(call flat_partition_spef,$(2)) \
 	  SDC=$(FLAT_SDC_$(1)) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) REPORT_DIR=$(FLAT)/$(3)/$(1)_$(2) \
+	  CLOCK_SKIP_PORTS="$(CG_CLOCK_SKIP_PORTS)" PARTITION_CLOCK_BOUND=$(FLAT_CLOCK_BOUND) \
 	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl > $$@ 2>&1; \
 	  echo "exit $$$$?" >> $$@
 	@grep "slack\|tns\|parasitics\|FAIL" $$@ || true
@@ -168,7 +172,7 @@ flat-timing: $(FLAT_LOGS)
 # Bad inputs
 # Each check must fail on an input that is known to be wrong, and for the
 # reason that we expect.
-.PHONY: test-checks test-tones6 test-fourstate test-scan-shift test-flat-timing
+.PHONY: test-checks test-tones6 test-fourstate test-scan-shift test-flat-timing test-flat-clock test-clock-report
 
 test-checks: test-tones6 test-fourstate test-scan-shift test-flat-timing
 
@@ -200,7 +204,25 @@ test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(CHECKS)/channe
 	@$(call expect_failure,env LIBS="$(call flat_libs_kit,slow_1p08V_125C)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(call flat_top_spef,slow_1p08V_125C) \
 	  PARTITION_SPEF=$(FLAT)/test/partition.spef SDC=$(FLAT_SDC_func) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
+	  CLOCK_SKIP_PORTS="$(CG_CLOCK_SKIP_PORTS)" PARTITION_CLOCK_BOUND=$(FLAT_CLOCK_BOUND) \
 	  REPORT_DIR=$(FLAT)/test sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl,$(FLAT)/test/run,the partition SPEF without every hundredth net,nets have no parasitics)
+
+# A bound of 10 ps on the partitions' clocks
+test-checks: test-flat-clock
+test-flat-clock: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) flow/scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)/test_clock
+	@$(call expect_failure,env LIBS="$(call flat_libs_kit,fast_1p32V_m40C)" TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF=$(call flat_top_spef,fast_1p32V_m40C) \
+	  PARTITION_SPEF=$(call flat_partition_spef,fast_1p32V_m40C) SDC=$(FLAT_SDC_func) CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) \
+	  CLOCK_SKIP_PORTS="$(CG_CLOCK_SKIP_PORTS)" PARTITION_CLOCK_BOUND=0.01 \
+	  REPORT_DIR=$(FLAT)/test_clock sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/flat_timing.tcl,$(FLAT)/test_clock/run,flat timing with a 10 ps clock bound,clocked more than)
+
+# The top's clock report with a bound of 1 ps
+test-checks: test-clock-report
+test-clock-report: $(BUILD)/pen_processor/9_clock_tree.odb
+	@mkdir -p $(CHECKS)/clock_test
+	@$(call expect_failure,env $(PP_ENV) CORNER=slow PARASITICS=-placement STAGE_IN=$< PARTITION_CLOCK_BOUND=0.001 \
+	  REPORT_DIR=$(CHECKS)/clock_test $(OPENROAD) $(PP_FLOW)/clock_report.tcl,$(CHECKS)/clock_test/run,the clock report with a 1 ps bound,partition clock pins out of the)
 
 # Congestion maps
 # Each gcell's used tracks over the tracks that blockages and the stage's

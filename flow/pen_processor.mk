@@ -28,7 +28,8 @@ CG_ABSTRACT_SPEF_FAST ?=
 CG_ABSTRACT_VIEWS := $(CG_ABSTRACT_DIR)/channel_group.lef \
   $(foreach corner,slow typ fast,$(CG_ABSTRACT_DIR)/channel_group_$(corner).lib)
 
-CG_ABSTRACT_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+CG_CLOCK_SKIP_PORTS := rst_n scan_en test_mode scan_in* scan_out*
+CG_ABSTRACT_ENV := DESIGN=channel_group CLOCK_SKIP_PORTS="$(CG_CLOCK_SKIP_PORTS)" THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   ABSTRACT_DIR=$(CG_ABSTRACT_DIR) ABSTRACT_ODB=$(CG_ABSTRACT_SOURCE) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) \
   SDC=$(CG_ABSTRACT_SDC) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE) ABSTRACT_SPEF_SLOW=$(CG_ABSTRACT_SPEF_SLOW) \
   ABSTRACT_SPEF_TYP=$(CG_ABSTRACT_SPEF_TYP) ABSTRACT_SPEF_FAST=$(CG_ABSTRACT_SPEF_FAST) \
@@ -38,7 +39,8 @@ CG_ABSTRACT_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PL
 
 $(CG_ABSTRACT_DIR)/abstract.sha256: flow/scripts/abstract.tcl $(CG_ABSTRACT_SOURCE) $(CG_ABSTRACT_SDC) $(KIT_OUTPUTS) \
   $(CG_ABSTRACT_SPEF_SLOW) $(CG_ABSTRACT_SPEF_TYP) $(CG_ABSTRACT_SPEF_FAST) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE)
+	@$(STAMP) $@ $(filter-out FORCE,$^) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE) \
+	  "CLOCK_SKIP_PORTS=$(CG_CLOCK_SKIP_PORTS)"
 
 # One OpenROAD session for each view
 $(CG_ABSTRACT_DIR)/channel_group.lef: $(CG_ABSTRACT_DIR)/abstract.sha256
@@ -48,6 +50,11 @@ $(CG_ABSTRACT_DIR)/channel_group.lef: $(CG_ABSTRACT_DIR)/abstract.sha256
 $(CG_ABSTRACT_DIR)/channel_group_%.lib: $(CG_ABSTRACT_DIR)/abstract.sha256
 	@mkdir -p $(CG_ABSTRACT_DIR)/logs
 	env $(CG_ABSTRACT_ENV) ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(CG_ABSTRACT_DIR)/logs/abstract_$*.log
+
+# Each Liberty session also writes the latency of the registers behind the
+# partition's ports.
+$(CG_ABSTRACT_DIR)/channel_group_%.clock: $(CG_ABSTRACT_DIR)/channel_group_%.lib
+	@test -f $@ || { echo "error: the $* view's session wrote no $@"; exit 1; }
 
 abstract-channel_group: $(CG_ABSTRACT_VIEWS)
 
@@ -128,9 +135,10 @@ report-pen_processor: $(PP)/reports/func.log $(PP)/reports/shift.log $(PP)/repor
 .PHONY: clock-pen_processor route-pen_processor check-route-pen_processor gds-pen_processor signoff-pen_processor
 
 # The placed abstract is timed with ideal clocks, so its arcs carry no latency
-# and the partitions are clocked with the top's flops. A routed view brings its
-# insertion delay in max_clock_tree_path.
-PP_PARTITION_INSERTION := $(if $(filter place,$(CG_ABSTRACT_STAGE)),0,liberty)
+# and the partitions are clocked with the top's flops. A routed partition's
+# port registers see the clock the latency that its view's session wrote.
+PP_PARTITION_INSERTION := $(if $(filter place,$(CG_ABSTRACT_STAGE)),0,view)
+PP_PARTITION_CLOCK = $(CG_ABSTRACT_DIR)/channel_group_$(1).clock
 
 # Settings by stage
 # Both repair stages aim 0.3 ns over setup and 0.1 ns over hold, because the
@@ -158,11 +166,12 @@ PP_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 EXTRACTION_RULES=$(PLATFORM
   CLOCK_SINK_REACH=300 CLOCK_SINK_BUFFER=sg13g2_buf_4
 PP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
-PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_LIB=$(CG_ABSTRACT_DIR)/channel_group_slow.lib \
+PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_CLOCK_DIR=$(CG_ABSTRACT_DIR) \
   REPORT_DIR=$(PP)/reports FINAL_DEF=$(PP)/final.def FINAL_NETLIST=$(PP)/final.v \
   $(PP_CLOCK) $(PP_ROUTE) $(PP_ECO) $(PP_FINISH)
 
 $(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP_CLOCK)))
+$(PP)/9_clock_tree.sha256: $(call PP_PARTITION_CLOCK,slow)
 $(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
 $(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE)))
 # The ECO routes the whole top again, on eight threads.
@@ -173,7 +182,7 @@ $(PP)/final.def $(PP)/final.v: $(PP)/final.odb
 
 # Clock reports, one corner a session
 
-$(PP)/reports/clock_%.rpt: $(PP)/9_clock_tree.odb $(PP_FLOW)/clock_report.tcl
+$(PP)/reports/clock_%.rpt: $(PP)/9_clock_tree.odb $(PP_FLOW)/clock_report.tcl $(call PP_PARTITION_CLOCK,%)
 	@mkdir -p $(PP)/reports
 	env $(PP_ENV) CORNER=$* PARASITICS=-placement STAGE_IN=$< $(OPENROAD) $(PP_FLOW)/clock_report.tcl 2>&1 \
 	  | tee $(PP)/logs/clock_report_$*.log

@@ -44,20 +44,24 @@ foreach clock {clk axi_aclk disp_clk} {
 }
 
 # Partition clock pins
-# A partition's port flops see the clock at its pin's arrival plus the
-# insertion delay of its view.
-set lib_file [open [lindex [lsearch -all -inline $::env(MACRO_LIBS_[string toupper $corner]) *channel_group*] 0]]
-set lib_text [read $lib_file]
-close $lib_file
-set insertion 0.0
-regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $lib_text -> insertion
-set allowance [expr {$::env(PARTITION_INSERTION) eq "liberty" ? $insertion : $::env(PARTITION_INSERTION)}]
+# A partition's port flops see the clock at its pin's arrival plus their own
+# latency, which the view's session wrote for this corner.
+set allowance $::env(PARTITION_INSERTION)
+if {$allowance eq "view"} {
+  set path [file join $::env(PARTITION_CLOCK_DIR) channel_group_$corner.clock]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {^port_register_latency ([-0-9.eE]+) } $text -> allowance]} {
+    error "no port_register_latency in $path"
+  }
+}
 set origin [port_arrival clk]
 set misaligned {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name==channel_group"] -filter "name==clk"] {
   set time [expr {[arrival $pin] - $origin}]
   set offset [expr {$time + $allowance - $means(clk)}]
-  lappend lines [format "%-30s pin %.3f + view %.3f = %.3f ns, %+.3f ns from the core registers' mean" \
+  lappend lines [format "%-30s pin %.3f + port registers %.3f = %.3f ns, %+.3f ns from the core registers' mean" \
     [get_full_name $pin] $time $allowance [expr {$time + $allowance}] $offset]
   if {abs($offset) > $::env(PARTITION_CLOCK_BOUND)} {
     lappend misaligned [get_full_name $pin]

@@ -131,16 +131,16 @@ set core_latency [register_latency clk]
 utl::info FLW 81 [format "core registers' mean clock latency %.3f ns" $core_latency]
 
 # Partition insertion delay
-# A partition's port flops see the clock its insertion delay after its pin, so
+# A partition's port flops see the clock their own latency after its pin, so
 # the pin must be reached that much before the top's flops.
 set partition_insertion $::env(PARTITION_INSERTION)
-if {$partition_insertion eq "liberty"} {
-  set lib_file [open $::env(PARTITION_LIB)]
-  set lib_text [read $lib_file]
-  close $lib_file
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-          $lib_text -> partition_insertion]} {
-    utl::error FLW 85 "no max_clock_tree_path on clk in $::env(PARTITION_LIB)"
+if {$partition_insertion eq "view"} {
+  set path [file join $::env(PARTITION_CLOCK_DIR) channel_group_slow.clock]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {^port_register_latency ([-0-9.eE]+) } $text -> partition_insertion]} {
+    utl::error FLW 85 "no port_register_latency in $path"
   }
 }
 utl::info FLW 86 "partition insertion delay allowed for: $partition_insertion ns"

@@ -88,3 +88,51 @@ if {$::env(ABSTRACT_STAGE) ne "place"} {
 set lib_file $out_dir/${design}_$view.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
 utl::info FLW 41 "wrote $lib_file"
+
+# Port register latency
+# The view's max_clock_tree_path is the latest register's clock, about 0.5 ns
+# later at the slow corner than the registers behind the ports, which are the
+# ones that the top must line up with its own. We write their latency from
+# the clock pin, which has no source latency here, alongside the view. Path
+# ends go stale once a pin's arrival is asked for, so the names are gathered
+# first. This comes after write_timing_model, since a path search ahead of it
+# moved the view's clock-to-output arcs by 46 ps.
+# Reset, scan and test ports reach every register, so they stay out.
+proc data_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {![tcl::mathfunc::max 0 {*}[lmap pattern $::env(CLOCK_SKIP_PORTS) {string match $pattern $name}]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+set port_registers {}
+foreach {ports end} [list [data_ports [all_inputs -no_clocks]] endpoint [data_ports [all_outputs]] startpoint] {
+  foreach path [find_timing_paths -through $ports -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path $end]
+    if {[get_property $pin is_port]} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set latencies {}
+foreach name [dict keys $port_registers] {
+  set clock_pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock==1"]
+  if {[llength $clock_pin] != 1} continue
+  lappend latencies [get_property $clock_pin arrival_max_rise]
+}
+if {[llength $latencies] == 0} {
+  error "no register behind the partition's ports was found"
+}
+set latencies [lsort -real $latencies]
+set clock_file $out_dir/${design}_$view.clock
+set handle [open $clock_file w]
+puts $handle [format "port_register_latency %.4f min %.4f max %.4f registers %d" \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies 0] [lindex $latencies end] \
+  [llength $latencies]]
+close $handle
+utl::info FLW 42 "wrote $clock_file: [string trim [read [set handle [open $clock_file]]]]"
+close $handle

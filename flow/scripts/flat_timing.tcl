@@ -57,7 +57,7 @@ foreach line [split $annotation "\n"] {
     fail "the unannotated driver $name is not found"
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend unannotated $name
   }
 }
@@ -105,11 +105,72 @@ foreach latency {0.0 0.6} {
   }
 }
 
+# Partition clocks against the core's
+# The registers behind each partition's data ports must see the clock within
+# the bound of the top's core registers' mean. Path ends go stale once a pin's
+# arrival is asked for, so the names are gathered first.
+set register_clocks {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  dict set register_clocks [file dirname [get_full_name $pin]] $pin
+}
+set core_times {}
+foreach cell [get_cells [all_registers -clock [get_clocks clk] -edge_triggered -cells] -filter "ref_name=~sg13g2_*"] {
+  set name [get_full_name $cell]
+  if {![string match u_group* $name] && [dict exists $register_clocks $name]} {
+    lappend core_times [get_property [dict get $register_clocks $name] arrival_max_rise]
+  }
+}
+if {[llength $core_times] == 0} {
+  fail "no core register on clk was found"
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+puts [format "core registers: %d, clock at %.3f to %.3f ns, mean %.3f ns" [llength $core_times] \
+  [tcl::mathfunc::min {*}$core_times] [tcl::mathfunc::max {*}$core_times] $core_mean]
+
+set misaligned {}
+foreach partition $partitions {
+  set group [get_full_name $partition]
+  set names {}
+  foreach direction {input output} end {endpoint startpoint} {
+    set ports {}
+    foreach pin [get_pins -filter "direction == $direction" $group/*] {
+      set port [file tail [get_full_name $pin]]
+      if {![tcl::mathfunc::max 0 {*}[lmap pattern $::env(CLOCK_SKIP_PORTS) {string match $pattern $port}]]} {
+        lappend ports $pin
+      }
+    }
+    foreach path [find_timing_paths -through $ports -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend names [file dirname [get_full_name [get_property $path $end]]]
+    }
+  }
+  set times {}
+  foreach name [lsort -unique $names] {
+    if {[string match $group/* $name] && [dict exists $register_clocks $name]} {
+      lappend times [get_property [dict get $register_clocks $name] arrival_max_rise]
+    }
+  }
+  if {[llength $times] == 0} {
+    fail "no register behind the data ports of $group was found"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offset [expr {$mean - $core_mean}]
+  puts [format "%s port registers: %d, clock at %.3f to %.3f ns, mean %.3f ns, %+.3f ns from the core's mean" \
+    $group [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $offset]
+  if {abs($offset) > $::env(PARTITION_CLOCK_BOUND)} {
+    lappend misaligned $group
+  }
+}
+
 # Verdict
 if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] nets have no parasitics"
 }
 if {$setup < 0 || $hold < 0} {
   fail "negative slack"
+}
+if {[llength $misaligned] > 0} {
+  fail [format "the port registers of %s are clocked more than %.2f ns off the core's mean" \
+    [join $misaligned ", "] $::env(PARTITION_CLOCK_BOUND)]
 }
 puts "PASS"
