@@ -386,25 +386,29 @@ approved list, so the trees use ``sg13g2_buf_8`` and smaller in clusters of at
 most 8. The partition builds its own tree. The top's core tree drives its own
 flops and its SRAMs, and each of the four partition clock pins gets a buffered
 trunk of its own from the ``clk`` port, with an ``sg13g2_buf_8`` every 300 um.
-A partition's port flops see the clock at its pin's arrival plus the
-partition's insertion delay, which the top takes from the partition's timing
-view (its latest clock tree path, 1.953 ns at slow). The register tree's root
-is therefore delayed by 11 ``sg13g2_buf_8`` until the slowest trunk plus that
-insertion delay meets the mean arrival at the top's core registers, and each
-nearer trunk gets delay buffers at its start. An SRAM's clock must not arrive
-later than its DOUT flops. The AXI tree gets 26 root buffers, so that its
-insertion delay matches the core tree's and hold repair between the two stays
-small. The display tree spans the die from the west to the east stage.
+A partition's port flops see the clock at its pin's arrival plus their own
+latency inside the partition. The partition's view sessions write that
+latency for each corner, as the mean over the 131 registers behind its data
+ports (1.479 ns at slow, 0.661 ns at fast). The view's own
+``max_clock_tree_path`` (1.953 ns at slow) belongs to the latest register and
+is not used for this. The register tree's root is delayed by six
+``sg13g2_buf_8`` until the slowest trunk plus that latency meets the mean
+arrival at the top's core registers, and each nearer trunk gets delay buffers
+at its start (5, 10 and 5). An SRAM's clock must not arrive later than its
+DOUT flops. The AXI tree gets 21 root buffers, so that its insertion delay
+matches the core tree's and hold repair between the two stays small. The
+display tree spans the die from the west to the east stage.
 
 Measured after the clock tree stage with placement parasitics (the top's clock
-report), the core registers' mean clock latency is 3.619 ns at slow and
-1.595 ns at fast. Each partition's pin arrival plus the view's insertion delay
-comes 0.012 to 0.024 ns ahead of it at slow and 0.027 to 0.049 ns ahead at
-fast, and the report fails a partition that is more than 0.3 ns off. Note that
-the view's figure is the partition's latest sink. Its mean register arrival is
-1.727 ns at slow in its own sign-off, so on average the partition's registers
-see the clock about 0.2 ns before the top's. The timing views carry each
-output's own clock path, so the top's timing already counts this.
+report), the core registers' mean clock latency is 3.113 ns at slow and
+1.375 ns at fast, and each partition's pin arrival plus its port registers'
+latency comes within 0.02 ns of it at both corners. The report fails a
+partition that is more than 0.3 ns off. Flat timing measures the same on
+sign-off's extraction of both routed levels, register by register, and fails
+on the same bound. There the partitions' port registers come -0.008 to
++0.165 ns from the core registers' mean at slow and +0.008 to +0.104 ns at
+fast (run 011). Before this balancing, with the view's latest register as the
+allowance, they came 0.35 to 0.52 ns early at slow (run 009).
 
 Timing budgets
 --------------
@@ -449,9 +453,10 @@ the chip's to balance (see the integration notes). The budgets that bind:
      - until every partition reports its drain done
      - 64 words an engine at 18 cycles, 1,152 cycles (8.4 us)
 
-The trunks clock both ends of the partition link within 0.05 ns of each other,
-so the link has a whole cycle less the uncertainty. Measured in the top's
-sign-off at the slow corner, the worst path from a partition's result pins into
+The trunks clock the partitions' port registers within 0.17 ns of the top's
+core registers at the slow corner (flat timing, run 011), so the link has a
+cycle less the uncertainty and that offset, about 6.9 ns. Measured in run
+009's top sign-off at the slow corner, the worst path from a partition's result pins into
 the top's link registers (``u_group2/res_magnitude[4]`` into
 ``g_link[2].u_link``) has 4.51 ns of slack, and the worst path from those
 registers on to the receivers in ``u_profile_unit`` has 3.84 ns. The worst

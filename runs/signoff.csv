@@ -13,16 +13,16 @@ channel_group,synth_cells,14310
 channel_group,timed_endpoints,9340
 channel_group,wire_length_um,746443
 pen_processor,bench_frame_cycles,64
-pen_processor,cell_area_um2,424361
+pen_processor,cell_area_um2,420894
 pen_processor,core_area_um2,5.18828e+06
 pen_processor,die_area_um2,5.26519e+06
-pen_processor,excepted_endpoints,6892
+pen_processor,excepted_endpoints,6898
 pen_processor,exceptions,14
-pen_processor,hold_slack_ns,0.043826
+pen_processor,hold_slack_ns,0.055717
 pen_processor,max_delays_ns,75.14
 pen_processor,period_ns,7.27
-pen_processor,power_mw,79.7576
-pen_processor,setup_slack_ns,0.409168
+pen_processor,power_mw,79.5867
+pen_processor,setup_slack_ns,0.447502
 pen_processor,synth_cells,12123
-pen_processor,timed_endpoints,21978
-pen_processor,wire_length_um,2.09152e+06
+pen_processor,timed_endpoints,21981
+pen_processor,wire_length_um,2.08727e+06
