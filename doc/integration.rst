@@ -13,8 +13,10 @@ The partition passes sign-off on its current layout. The top's sign-off run on
 its current layout passes every check but the mutant check, which is open with
 83.3% of the mutants caught against a bar of 85%. The block's release status
 is kept in the README. Every measured figure below names the report or run
-that it comes from. The current layouts are those of run 009 in the run
-records, the top's with its partition clock trunks.
+that it comes from. The current layouts are those of release 1.1, run 010
+in the run records: a rebuild from a clean checkout that reproduced run 009's
+layouts and every one of its sign-off figures, the top's with its partition
+clock trunks. Figures named as run 009's hold for it unchanged.
 
 Clocks
 ------
@@ -98,6 +100,15 @@ partition's clock is its pin's arrival plus the insertion delay of its timing
 view (1.953 ns at slow, 0.841 ns at fast), and the report fails if any
 partition is more than 0.3 ns off the core registers' mean.
 
+That view figure is the partition's latest register. Measured flat on
+sign-off's extraction of the release layout, register by register, the
+partitions' port registers see the clock 0.35 to 0.52 ns before the top's
+core registers at slow and 0.12 to 0.22 ns before them at fast. Both levels'
+timing counts this, since the views carry each port's own clock path, and the
+chip's clock needs nothing more. The flow after this release balances the
+trunks on the port registers' own latency instead (run 011 of the run
+records), which puts them within 0.17 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,9 +185,8 @@ Each input is driven as by an ``sg13g2_buf_4`` and each output loaded with
 and 0.40 ns on ``disp_clk`` (1.2 ns in shift), hold uncertainty 0.05 ns, and
 cell and net delays are derated by 5% early and late.
 
-Measured, the reference registers that the hand-off SDC names (``make
-handoff`` on the run 008 layout). The hand-off views have not been written
-from the current layout, so this table names registers of the old trees.
+Measured, the reference registers that the hand-off SDC of release 1.1
+names (``make handoff`` in run 010).
 
 .. list-table::
    :header-rows: 1
@@ -184,11 +194,11 @@ from the current layout, so this table names registers of the old trees.
    * - Clock
      - Reference clock pin
    * - ``clk``
-     - ``u_profile_unit/u_memory/bank1_data[30]$_DFF_PN0_/CLK``
+     - ``u_profile_unit/u_memory/bank1_data[24]$_DFF_PN0_/CLK``
    * - ``axi_aclk``
-     - ``u_axi_frontend/s_axi_rdata[12]$_DFFE_PN0P_/CLK``
+     - ``u_reset_control/u_axi_sync/stage1$_DFF_P_/CLK``
    * - ``disp_clk``
-     - ``u_display_pipeline/pixel_out[58]$_DFF_PN0_/CLK``
+     - ``u_display_pipeline/pixel_out[36]$_DFF_PN0_/CLK``
 
 Resets
 ------
@@ -504,22 +514,18 @@ these checks failing on a bad input.
 What was run
 ------------
 
-On the current layouts, the sign-off of both levels, the top's clock report,
-our flat timing on both Liberty revisions in both modes at the slow and fast
-corners, the approved-cell check and the partition abstract check (``make
-check-partition-abstract``, which passed) were run. Their results are given
-above.
-
-On the layouts of runs 007 and 008, ``make handoff`` wrote both levels'
-views, and every hand-off check passed. ``make pin-table`` passed its
-display order check, and ``make test-handoff`` saw each check fail on its bad input
-(a moved partition pin, two swapped display strobes, an SDC that sources a
-file, an abstract without ``VDD``, a build without sign-off's files).
-
-Not run on the current layouts: ``make handoff`` with its checks,
-``make pin-table`` and ``make scan-shift``. The hand-off views, the committed
-pin table and the reference registers above therefore still belong to runs
-007 and 008.
+On the current layouts, from a clean checkout of release 1.1 (run 010):
+``make signoff`` with both levels' whole sign-off and our own checks (the
+top's clock report, flat timing on both Liberty revisions in both modes at the
+slow and fast corners, the scan shift through every chain, the four-state and
+six-tone simulations, the floorplan and approved-cell checks), then
+``make release``, with both levels' release sign-off and ``make handoff``.
+Every hand-off check passed: both LEF abstracts against their routed
+databases, the stand-alone SDC of each mode, the Liberty view of each corner
+and the display pin order. The pin table that it wrote equals the committed
+one. From ``main``, the process-step antenna check (no marker) and flat
+timing's clock measurement (the partition offset given under Clocks) ran on
+the same layouts. Their results are given above and in run 010's record.
 
 Not run on any layout: sign-off on the hand-off views themselves, a timing run
 that reads the hand-off SDC back with the hand-off netlist and SPEF, a

@@ -1,6 +1,42 @@
 Glandon-PEN release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 holds the design and layouts of release 1.0, rebuilt from a clean
+checkout of commit ``7b6b670`` with an empty build folder by ``make signoff``
+and ``make release`` (run 010 of the run records). Every sign-off figure of
+both levels came out equal to release 1.0's, so 1.0's databases are shown to
+follow from the committed files. Between the two, only documents, own checks
+and the Makefile changed.
+
+Sign-off state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release run
+   * - ``channel_group``
+     - SIGNOFF PASS, 29 checks
+     - PASS, 29 checks (``lock`` not applicable in the clone)
+   * - ``pen_processor``
+     - SIGNOFF OPEN, 29 checks pass, open: mutants
+     - FAIL on mutants only, 29 checks pass
+
+Known limits, besides those of 1.0 below that still hold (the mutant bar, the
+Liberty revisions, the estimated SRAM views):
+
+- Measured flat on this release's extraction, the partitions' port registers
+  see the clock 0.35 to 0.52 ns before the top's core registers at slow, over
+  the 0.3 ns that the flow aims for. Both levels' timing counts it, since the
+  views carry each port's own clock path. The flow after this release fixes
+  the balancing (run 011), which is not in 1.1.
+- The hand-off views come from the clean build. Sign-off was not run on the
+  hand-off views themselves.
+
 Release 1.0
 -----------
 
@@ -47,4 +83,5 @@ Known limits
 - Views that rest on the SRAMs' behavioral or abstract models are marked as
   estimates in the integration notes.
 - The release run was made on the databases that the stamped flow had built in
-  this session, not from a clean checkout with an empty build folder.
+  this session, not from a clean checkout with an empty build folder. Release
+  1.1 repeats it from a clean checkout.

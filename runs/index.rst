@@ -131,3 +131,33 @@ the SRAMs.
      - 0
      - 0
      - 424,361
+   * - :doc:`010_release`
+     - 7b6b670
+     - channel_group
+     - release 1.1, clean checkout, whole sign-off PASS
+     - +0.202
+     - 0.000
+     - +0.061
+     - 0
+     - 0
+     - 242,979
+   * - :doc:`010_release`
+     - 7b6b670
+     - pen_processor
+     - release 1.1, clean checkout, whole sign-off OPEN on mutants only
+     - +0.409
+     - 0.000
+     - +0.044
+     - 0
+     - 0
+     - 424,361
+   * - :doc:`011_partition_clocks`
+     - cc50d4a
+     - pen_processor
+     - trunks balanced on the partition's port registers, whole sign-off OPEN on mutants only
+     - +0.448
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 420,894

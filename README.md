@@ -14,44 +14,63 @@ partitions under the `pen_processor` top, with 11 SRAMs.
 The routed top: the four partitions along the south edge, the three SRAMs along
 the north edge, the top's logic in the band between.
 
-**Release 1.0** is the first hand-off to chip integration, cut from run 009 at
-commit `61528a5` (see the [release notes](doc/release_notes.rst)). It is not
-signed off: the top's sign-off is open on one item, the mutant bar, described
-below.
+**Release 1.1** is the hand-off to chip integration, cut from a clean
+checkout of commit `7b6b670` with `build/` empty: `make signoff`, then
+`make release` (both levels' release sign-off and `make handoff`), recorded
+as [run 010](runs/010_release.rst). It holds the design and layouts of
+release 1.0 (commit `61528a5`), whose figures came from databases built stage
+by stage over several sessions. The clean rebuild gave the same sign-off
+figures to the last digit. See the [release notes](doc/release_notes.rst).
+The block is not signed off: the top's sign-off is open on one item, the
+mutant bar, described below.
+
+**Since the release**, on `main`: the top balances its partition clock trunks
+on the latency of the partitions' port registers rather than on their latest
+register, which flat timing showed to leave the partitions 0.35 to 0.52 ns
+early at slow ([run 011](runs/011_partition_clocks.rst)); the testbench
+builds in about a minute rather than 23, so CI takes about 6 minutes; and a
+process-step antenna check was added, which the release layouts pass and run
+011's top fails on 4 gates. The layouts that `make` builds from `main` are run
+011's. They are not released.
 
 **Status.** The partition `channel_group` gives SIGNOFF PASS in a whole
 sign-off run (29 checks, the die-area goal included). The top `pen_processor`
 gives SIGNOFF OPEN: 29 checks pass, DRC, LVS and gate-level simulation among
-them, and one is open, the mutant bar, as a `tool:` row in `signoff/pending`
-(see the open items). The block is therefore not signed off. Our own checks
-pass, flat timing across the hierarchy on both Liberty revisions included.
-Every open item is in `signoff/pending` and below. The figures come from run
-009 ([closure on the kit's Liberty](runs/009_closure.rst)): the partition's
-database built by the flow of commit `458c7b8`, the top's by `c98cc3e`, both on
-the RTL of `458c7b8`, and the sign-off runs recorded in `runs/signoff.csv`.
+them, and one is open, the mutant bar, as a `tool:` row in `signoff/pending`.
+This holds for the release (run 010) and for run 011. The block is therefore
+not signed off. Every open item is in `signoff/pending` and below.
 
 RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
 `rst_n` falls (a failing reset-entry test), and the assertions restored at
-`5942baa` sit outside synthesis.
+`5942baa` sit outside synthesis. Both runs below use that RTL and the same
+partition database.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 011 (`cc50d4a`) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | run 009 |
-| hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | run 009 |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | run 009, `make flat-timing` |
-| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | run 009, `make flat-timing` |
-| partition registers against the top's (own check) | within 0.3 ns | -0.024 to -0.013 ns slow, -0.050 to -0.027 ns fast | run 009, `make clock-pen_processor` |
-| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | sign-off `clocks` |
-| frame time | 64 cycles | 64 cycles (bench `workload`) | sign-off bench |
-| die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | sign-off goals |
-| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | sign-off `size` |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | sign-off `size`, `make cell-breakdown` |
-| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | sign-off `ir` |
-| power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | sign-off `power` |
-| DRC, LVS, antennas | clean | partition clean, top clean (DRC 55 minutes) | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | partition passes; top 25 of 30 (two survivors proved equivalent by `make mutant-proofs`) | sign-off `mutants` |
-| approved cell list | no instance off the list | both levels pass | sign-off `structure` |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | top +0.448 ns |
+| hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | top +0.056 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.094 ns, hold +0.028 ns |
+| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | setup +0.202 ns, hold +0.056 ns |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.008 to +0.165 ns slow, +0.008 to +0.104 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | top 113.5 ps |
+| frame time | 64 cycles | 64 cycles (bench `workload`) | 64 cycles |
+| die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | same outlines |
+| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | same partition |
+| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,789 placed |
+| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | top 0.127% |
+| power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | top 79.59 mW |
+| DRC, LVS, antennas (sign-off) | clean | both levels clean | top clean |
+| antennas by process step (own check) | no marker | both levels 0 markers | partition 0, top 36 markers on 4 gates (open) |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (two survivors proved equivalent by `make mutant-proofs`) | top 25 and 18 |
+| approved cell list | no instance off the list | both levels pass | top passes |
+
+Sign-off figures are from the whole sign-off runs of each level (run 010's in
+the clean clone, run 011's in the working build, recorded in
+`runs/signoff.csv`); the own checks' from `make flat-timing` and
+`make antenna-strict` on the same layouts. The flat clock measurement and the
+process-step antenna check are newer than `7b6b670`, and were run on the
+release layouts from `main`.
 
 ## Using it
 
@@ -59,11 +78,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `f921456` passed in 26.5 minutes here, most of it in
-compiling the testbench, whose main process Verilator now writes as one
-function of about 313,000 lines (sign-off's bench check took 2.5 minutes
-before the reset-entry checks and the long packet run were added, and 22
-minutes now).
+a clean clone of commit `cc50d4a` passed in 335 seconds here, with an empty
+`HOME` and the machine busy with two sign-off runs. Sign-off's bench check now
+takes about a minute.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
 sign-off of each, then our own checks: `make tones6` (the bench at six tones),
@@ -72,9 +89,18 @@ sign-off of each, then our own checks: `make tones6` (the bench at six tones),
 `make flat-timing` (both levels flat in OpenSTA, on the kit's Liberty and on
 the platform's copy that sign-off reads), `make mutant-proofs` (the two top
 mutants that sign-off cannot decide, proved on their modules),
-`make clock-pen_processor` (tree latencies, and the partitions' registers
-within 0.3 ns of the top's), and the floorplan and cell checks.
+`make clock-pen_processor` (tree latencies after the clock tree stage, and
+each partition within 0.3 ns of the top's core registers),
+`make antenna-strict` (the kit's antenna deck made stricter at run time, so
+that a diode protects a gate only from the layer at which it joins the net,
+on both levels' GDS), and the floorplan and cell checks. Flat timing also
+measures the clock at every core register and every partition port register,
+and fails where a partition's mean is more than 0.3 ns off the core's.
 `make test-checks` shows each of our checks failing on a bad input.
+`make signoff` runs in three passes (partition sign-off beside the top's
+flow, the top's sign-off, then the own checks), and about three hours from
+an empty `build/`. `make release` then runs `signoff run --release` on both
+levels side by side and `make handoff`, and fails where any of them failed.
 
 Longer runs stay outside those targets: `make long-packets` sends 2,050
 packets so that bit 11 of the packet counter is reached (about 35 minutes
@@ -123,11 +149,27 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   retiming flop and the AXI request reset's synchronizer each bypassed (with
   the output gating no port shows the cycle that they change).
 - The top's release run (`signoff run --release`) cannot pass while that row
-  is open. It ran on this layout and gave `SIGNOFF FAIL pen_processor: 30 passed; failed: mutants`; the partition's release run passed (30 checks).
-- The release figures come from databases that the stamped flow built in this
-  session, each stage rebuilt where its inputs' content changed. No full
-  `make signoff` from a clean checkout with an empty build folder was run for
-  the release.
+  is open. In run 010 it gave `SIGNOFF FAIL pen_processor: 29 passed; failed:
+  mutants`, and the partition's gave SIGNOFF PASS (29 checks).
+- Run 011's top breaks the process-step antenna rule on 4 gates (cumulative
+  ratios 203 to 222 against 200 at Metal3 and Metal4, behind the inputs of two
+  SRAMs, one partition and one top flop), which `make antenna-strict` reports
+  and sign-off and the kit's deck do not. The row `antenna-strict` of
+  `signoff/pending` holds it. A diode placed at each of those gates by an ECO
+  would clear it; that was not done. The release layouts have no marker.
+- In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
+  before the top's core registers at slow, over the 0.3 ns bound that flat
+  timing now checks. Timing passes with it, since the views carry each port's
+  clock path. Run 011 fixes it on `main`.
+- OpenROAD's `write_timing_model` gave the partition's views 46 ps more
+  clock-to-output when a path search had run before it in the same session.
+  The views are written first, which gives the release's views byte for byte,
+  but which of the two is right was not settled. Flat timing does not use the
+  views.
+- Run 011 was built in the working build from its clock tree stage on, not
+  from a clean checkout, and is not released. Its partition trunks still
+  differ by up to 0.17 ns among the four partitions at slow, since their delay
+  buffers are sized on placement estimates.
 - Setup repair in the flow still aims 0.3 ns over, which the calibrated
   Metal5 estimate no longer needs. The top now reads about 0.34 ns better
   extracted than estimated on its worst 100 endpoints.
@@ -135,10 +177,6 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   scan enable and the resets and repeaters every 500 um (run 009). Dedicated
   trees for those nets and a longer wire limit would reduce it; neither was
   tried.
-- The testbench's main process compiles to one function of about 313,000
-  lines, and its compile now takes most of CI's 26.5 minutes. Splitting the
-  runs into processes of their own, or building the long packet run only
-  where it is used, would shorten it; neither was tried.
 - The ECO routes the whole level again in detail, because the detailed router
   does not take up stored wires in a new session (run 009). One round closed
   this layout.
