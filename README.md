@@ -78,9 +78,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `cc50d4a` passed in 335 seconds here, with an empty
-`HOME` and the machine busy with two sign-off runs. Sign-off's bench check now
-takes about a minute.
+a clean clone of commit `ee3cd58` passed in 245 seconds here with an empty
+`HOME` (335 seconds at `cc50d4a` with two sign-off runs beside it), against
+26.5 minutes before the testbench was restructured. Sign-off's bench check
+now takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
 sign-off of each, then our own checks: `make tones6` (the bench at six tones),
@@ -96,7 +97,8 @@ that a diode protects a gate only from the layer at which it joins the net,
 on both levels' GDS), and the floorplan and cell checks. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
-`make test-checks` shows each of our checks failing on a bad input.
+`make test-checks` shows each of our checks failing on a bad input (13
+tests, all failing as they should at `ee3cd58`).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), and about three hours from
 an empty `build/`. `make release` then runs `signoff run --release` on both
