@@ -28,7 +28,7 @@ mutant bar, described below.
 on the latency of the partitions' port registers rather than on their latest
 register, which flat timing showed to leave the partitions 0.35 to 0.52 ns
 early at slow ([run 011](runs/011_partition_clocks.rst)); the testbench
-builds in about a minute rather than 23, so CI takes about 6 minutes; and a
+builds in about a minute rather than 23, so CI takes 4 to 6 minutes; and a
 process-step antenna check was added, which the release layouts pass and run
 011's top fails on 4 gates. The layouts that `make` builds from `main` are run
 011's. They are not released.
