@@ -1,5 +1,6 @@
 # Detailed route
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. scripts antenna_rounds.tcl]
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
@@ -11,16 +12,9 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas on the real wires
 # The global route's estimate of wire area fell short on a few long nets, so
-# we check again on the routed wires, and repair and route again.
-set rounds 0
-while {[check_antennas -report_file $reports/antenna_detail_route.rpt] > 0} {
-  if {[incr rounds] > $::env(ANTENNA_ROUNDS)} {
-    utl::error FLW 63 "antenna violations remain after $::env(ANTENNA_ROUNDS) repairs, listed in $reports/antenna_detail_route.rpt"
-  }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
+# we repair again on the routed wires, and route again.
+antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $reports/antenna_detail_route.rpt \
+  [list detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
 
 # The router leaves its markers in the report, and a routed database with
 # markers is no use downstream.

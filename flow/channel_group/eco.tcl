@@ -1,6 +1,7 @@
 # ECO on the routed partition: repair on extracted wires, route what changed
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. scripts eco.tcl]
+source [file join [file dirname [info script]] .. scripts antenna_rounds.tcl]
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
@@ -28,15 +29,8 @@ foreach setting [split $::env(ROUTING_ADJUSTMENTS) ,] {
 run_eco partition_repair
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-set rounds 0
-while {[check_antennas -report_file $reports/antenna_eco.rpt] > 0} {
-  if {[incr rounds] > $::env(ANTENNA_ROUNDS)} {
-    utl::error FLW 63 "antenna violations remain after $::env(ANTENNA_ROUNDS) repairs, listed in $reports/antenna_eco.rpt"
-  }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
+antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $reports/antenna_eco.rpt \
+  [list detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 set violations [regexp -all -line {^violation type} [read [open $reports/eco_route_drc.rpt]]]
 utl::info FLW 60 "$violations routing violations"
 

@@ -6,6 +6,49 @@ set_propagated_clock [all_clocks]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+# Diodes at the input pins
+# The partition's abstract carries no antenna values, so the top's router and
+# checker cannot see the gates behind an input pin, and the top's wire joins
+# them before it reaches its driver. In the top's run 011 layout that broke
+# the process-step antenna rule at the gates behind u_group2's test_mode
+# (cumulative ratio 222 against 200 at Metal4, make antenna-strict). A diode
+# beside each input pin, joined to it by the partition's own wires below the
+# pin's layer, protects those gates from the first step at which the top's
+# wire reaches them. The clock input is left out: the top's tree drives it
+# from a buffer beside the pin, and the diode would load the tree.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2 * $row_height)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $row_height)}]
+  set diode [odb::dbInst_create $block $diode_master "input_diode_[incr input_diodes]"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+if {$input_diodes == 0} {
+  utl::error FLW 64 "no input pin found for the input diodes"
+}
+utl::info FLW 65 "$input_diodes diodes at the input pins; clock ports left out: $clock_ports"
+global_connect
+join_fences
+detailed_placement
+
 # Routing resources
 # The same layers and adjustments as at global placement, so that the placer's
 # congestion estimate and the router agree.

@@ -1,5 +1,6 @@
 # Detailed route
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. scripts antenna_rounds.tcl]
 
 read_libraries
 read_db $::env(STAGE_IN)
@@ -12,12 +13,9 @@ detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt -droute_end_i
 # Antenna rounds
 # The router moves some long nets to other layers than the global route had,
 # and 4 of them broke the antenna rule again. Each round adds diodes where the
-# checker still finds a violation and routes those nets again.
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-}
-check_antennas -report_file $::env(REPORT_DIR)/detail_route_antennas.rpt
+# checker finds a ratio over the margin and routes those nets again.
+antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/detail_route_antennas.rpt \
+  [list detailed_route -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt \
+     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
 
 save_stage

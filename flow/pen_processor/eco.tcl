@@ -2,6 +2,7 @@
 # then routing again
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. scripts eco.tcl]
+source [file join [file dirname [info script]] .. scripts antenna_rounds.tcl]
 
 read_libraries
 read_db $::env(STAGE_IN)
@@ -130,12 +131,9 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DI
 
 # Detailed route and antenna rounds, as in the detailed route stage
 detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  if {[check_antennas] == 0} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-}
-check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
+antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antennas.rpt \
+  [list detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
+     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
 set violations [regexp -all -line {^violation type} [read [open $::env(REPORT_DIR)/eco_route_drc.rpt]]]
 utl::info FLW 60 "$violations routing violations"
 
