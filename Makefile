@@ -143,6 +143,9 @@ ci-floorplan-channel_group: ci-flow-channel_group
 ci: $(addprefix ci-,$(CI_STEPS))
 	@$(PYTHON) flow/scripts/ci_summary.py $(CI) $(CI_STEPS)
 
+# Extra options of both levels' whole sign-off runs (make signoff)
+SIGNOFF_FLAGS ?=
+
 # Own checks that sign-off does not make
 -include flow/checks.mk
 -include flow/handoff.mk
@@ -161,13 +164,19 @@ own-checks: tones6 fourstate flat-timing mutant-proofs antenna-strict
 	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 
 # Three passes, each a make of its own: the partition's sign-off runs beside
-# the top's flow, the top's sign-off then reads the partition's verdict, and the
-# own checks are read in after both, since flat timing picks the sign-off
-# parasitics only where they exist when make reads its files.
+# the top's flow (two jobs), the top's sign-off then reads the partition's
+# verdict, and the own checks are read in after both, since flat timing picks
+# the sign-off parasitics only where they exist when make reads its files.
+# Every pass runs, and the target fails where any of them failed.
+# SIGNOFF_FLAGS goes to both levels' sign-off: --record writes the run's
+# figures to runs/signoff.csv, for a run whose figures are to be committed.
 signoff:
-	$(MAKE) signoff-channel_group route-pen_processor gds-pen_processor
-	$(MAKE) signoff-pen_processor
-	$(MAKE) own-checks
+	@status=0; \
+	$(MAKE) -j2 signoff-channel_group route-pen_processor gds-pen_processor || status=1; \
+	$(MAKE) signoff-pen_processor || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	echo "make signoff: exit $$status"; \
+	exit $$status
 
 # Release runs
 # Both levels' sign-off with the release bars, side by side, then the hand-off

@@ -147,4 +147,4 @@ CG_ABSTRACT_STAGE := route
 
 # Sign-off of the partition
 signoff-channel_group: $(CG)/final.odb $(CG)/final.gds
-	$(SIGNOFF) run signoff/channel_group.toml --out $(BUILD)/signoff/channel_group
+	$(SIGNOFF) run signoff/channel_group.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/channel_group

@@ -218,4 +218,4 @@ $(PP)/final.gds: $(PP)/gds.sha256
 gds-pen_processor: $(PP)/final.gds
 
 signoff-pen_processor: $(PP)/final.gds $(PP)/final.odb
-	$(SIGNOFF) run signoff/pen_processor.toml --out $(BUILD)/signoff/pen_processor
+	$(SIGNOFF) run signoff/pen_processor.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pen_processor
