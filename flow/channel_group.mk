@@ -88,7 +88,7 @@ $(eval $(call cg_stage,9_detail_place,detail_place.tcl,$(CG)/8_resize.odb,))
 $(eval $(call cg_stage,10_clock_tree,clock_tree.tcl,$(CG)/9_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
 $(eval $(call cg_stage,11_global_route,global_route.tcl,$(CG)/10_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
 $(eval $(call cg_stage,12_detail_route,detail_route.tcl,$(CG)/11_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS),flow/scripts/antenna_rounds.tcl))
-$(eval $(call cg_stage,13_eco,eco.tcl,$(CG)/12_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl))
+$(eval $(call cg_stage,13_eco,eco.tcl,$(CG)/12_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl))
 $(eval $(call cg_stage,final,finish.tcl,$(CG)/13_eco.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
 
 floorplan-channel_group: $(CG)/5_pdn.odb

@@ -174,8 +174,8 @@ $(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP
 $(PP)/9_clock_tree.sha256: $(call PP_PARTITION_CLOCK,slow)
 $(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
 $(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE) flow/scripts/antenna_rounds.tcl))
-# The ECO routes the whole top again, on eight threads.
-$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl,8))
+# The ECO routes on eight threads.
+$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
 $(eval $(call pp_stage,final,finish.tcl,$(PP)/12_eco.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb

@@ -7,7 +7,7 @@ open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
-extract_routed $reports/eco_before.spef
+extract_routed_apart $reports/eco_before.spef
 
 # Repairs
 # Setup first, with a margin for what the new wires add, then hold with the

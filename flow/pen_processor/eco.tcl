@@ -14,7 +14,7 @@ file mkdir $::env(REPORT_DIR)
 # so the placement estimate is made first and the extraction then replaces it
 # on every routed net. The nets that repair changes are estimated again.
 estimate_parasitics -placement
-extract_routed $::env(REPORT_DIR)/eco_before.spef
+extract_routed_apart $::env(REPORT_DIR)/eco_before.spef
 
 # Constraints
 # The port budgets hang on the register nearest the mean clock arrival, which
@@ -116,11 +116,13 @@ set changed [eco_changed_insts $before_insts $after_insts]
 utl::info FLW 122 "[llength $changed] instances added, resized or moved by repair"
 eco_legalize $changed
 eco_unroute $before_insts $before_nets
-unroute_all
 
 # Global route
-# Routed again whole, because the incremental router stopped inside repair on
-# this database (GRT-0703, a pin with no route segment).
+# Every net gets a new global route, because the incremental router stops
+# inside this stage's repair (GRT-0703, "No segment was found in the routing
+# that connects to the pin position", when remove_buffers takes out the
+# buffer chains; run 013). Only the nets that lost their wires above are
+# routed again in detail; the others keep theirs.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)

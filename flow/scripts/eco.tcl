@@ -6,8 +6,9 @@
 # calls run_eco. The flow's earlier repairs timed estimated wires; extraction
 # of the routed wires read some long nets slower than the estimate (up to
 # 0.26 ns on one top path), and sign-off times extracted wires. This stage
-# repairs on the same kind of extraction, routes the changed nets globally,
-# and then routes the whole level in detail again from those global routes.
+# repairs on the same kind of extraction, takes the wires off the nets that
+# the repair changed, routes those globally, and routes them in detail while
+# every other net keeps its wires.
 
 # Extraction of the routed wires
 # One extraction with the kit's rules and the technology LEF's via
@@ -19,6 +20,28 @@ proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $spef
+  read_scaled_spef $spef
+}
+
+# The same extraction in a child OpenROAD session on the stage's input
+# database. extract_parasitics rewrites the routed wires that it reads: after
+# it, the detailed router took the stored wires of 19 untouched nets at SRAM,
+# partition and die pins of the top for diagonal segments (DRT-1010,
+# "Unsupported non-orthogonal wire ... on net rpt_data[1]"), which is why this
+# stage once routed every net again. With the extraction in a session of its
+# own the router took up all stored wires (run 013), so the ECO session
+# extracts only after it has written its database.
+set ::eco_extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_routed_apart {spef} {
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -exit -threads $::env(THREADS) $::eco_extract_script >& [file rootname $spef].log
+  if {![file exists $spef]} {
+    utl::error FLW 125 "the extraction wrote no $spef; see [file rootname $spef].log"
+  }
+  read_scaled_spef $spef
+}
+
+proc read_scaled_spef {spef} {
   set text [read [set handle [open $spef]]]
   close $handle
   foreach setting [split $::env(EXTRACTION_CAP_SCALE) ,] {
@@ -122,23 +145,6 @@ proc eco_unroute {before_insts before_nets} {
   return $unrouted
 }
 
-# The detailed router cannot take up stored wires in a new session: it misread
-# a point that carries its own extension as a diagonal segment (DRT-1010) on a
-# net that the ECO had not touched, and with those nets cleared it routed every
-# net again over the old wires (127,114 violations in the first pass). So
-# every signal net loses its wires and is routed again from the global
-# routes, which stay as they were except on the nets that the ECO changed.
-proc unroute_all {} {
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-  utl::info FLW 123 "$unrouted signal nets are routed again from their global routes"
-}
-
 proc eco_report {label} {
   utl::info FLW 121 "$label"
   report_worst_slack -max
@@ -165,6 +171,5 @@ proc run_eco {repair} {
   utl::info FLW 122 "[llength $changed] instances added, resized or moved by repair"
   eco_legalize $changed
   eco_unroute $before_insts $before_nets
-  unroute_all
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 }
