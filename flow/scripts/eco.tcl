@@ -25,12 +25,13 @@ proc extract_routed {spef} {
 
 # The same extraction in a child OpenROAD session on the stage's input
 # database. extract_parasitics rewrites the routed wires that it reads: after
-# it, the detailed router took the stored wires of 19 untouched nets at SRAM,
-# partition and die pins of the top for diagonal segments (DRT-1010,
-# "Unsupported non-orthogonal wire ... on net rpt_data[1]"), which is why this
-# stage once routed every net again. With the extraction in a session of its
-# own the router took up all stored wires (run 013), so the ECO session
-# extracts only after it has written its database.
+# it, the detailed router took the stored wires of 41 nets that the repair had
+# not touched, at the top's SRAM, partition and die pins, for diagonal
+# segments (DRT-1010, "Unsupported non-orthogonal wire ... on net
+# rpt_data[1]"), which is why this stage once routed every net again. With
+# the extraction in a session of its own, the router took up the stored
+# wires and routed the 156 changed nets and 71 of their neighbours (run 013),
+# so the ECO session extracts only after it has written its database.
 set ::eco_extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_routed_apart {spef} {
   set ::env(EXTRACT_SPEF) $spef
