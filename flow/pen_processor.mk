@@ -176,7 +176,12 @@ $(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$
 $(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE) flow/scripts/antenna_rounds.tcl))
 # The ECO routes on eight threads.
 $(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
-$(eval $(call pp_stage,final,finish.tcl,$(PP)/12_eco.odb,$(PP_FINISH)))
+# A second round repairs what the new wires of the first left. On run 011's
+# top the first round left hold at +0.01 ns on the kit's views (scan hops into
+# the link entries); a second round on its database changed 35 cells and 70
+# nets, routed clean and left +0.04 ns (run 013).
+$(eval $(call pp_stage,13_eco2,eco.tcl,$(PP)/12_eco.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
+$(eval $(call pp_stage,final,finish.tcl,$(PP)/13_eco2.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb
 

@@ -9,12 +9,17 @@ read_db $::env(STAGE_IN)
 read_wire_rc
 file mkdir $::env(REPORT_DIR)
 
+# Each ECO round is a stage of its own (12_eco, 13_eco2), and its reports take
+# the stage's name without its number (eco_*, eco2_*).
+regsub {^[0-9]+_} [file rootname [file tail $::env(STAGE_OUT)]] {} round
+set prefix $::env(REPORT_DIR)/$round
+
 # Parasitics
 # Repair buffers a net only where parasitics are estimated (RSZ-0075 without),
 # so the placement estimate is made first and the extraction then replaces it
 # on every routed net. The nets that repair changes are estimated again.
 estimate_parasitics -placement
-extract_routed_apart $::env(REPORT_DIR)/eco_before.spef
+extract_routed_apart ${prefix}_before.spef
 
 # Constraints
 # The port budgets hang on the register nearest the mean clock arrival, which
@@ -103,8 +108,8 @@ proc remove_buffer_chains {} {
 # Hold is repaired with the scan enable free, as in the earlier stages, so that
 # shift paths and the scan outputs are seen too.
 eco_report "before the ECO, extracted wires"
-report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $::env(REPORT_DIR)/eco_before_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_before_hold.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > ${prefix}_before_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > ${prefix}_before_hold.rpt
 lassign [eco_snapshot] before_insts before_nets
 mend_far_clock_sinks
 remove_buffer_chains
@@ -129,14 +134,14 @@ set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(ADJUST_UPPER)
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file ${prefix}_congestion.rpt
 
 # Detailed route and antenna rounds, as in the detailed route stage
-detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antennas.rpt \
-  [list detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
+detailed_route -output_drc ${prefix}_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) ${prefix}_antennas.rpt \
+  [list detailed_route -output_drc ${prefix}_route_drc.rpt \
      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
-set violations [regexp -all -line {^violation type} [read [open $::env(REPORT_DIR)/eco_route_drc.rpt]]]
+set violations [regexp -all -line {^violation type} [read [open ${prefix}_route_drc.rpt]]]
 utl::info FLW 60 "$violations routing violations"
 
 # extract_parasitics drops the router's patch wires from the database, which
@@ -145,11 +150,11 @@ utl::info FLW 60 "$violations routing violations"
 save_stage
 
 # Timing on the new wires
-extract_routed $::env(REPORT_DIR)/eco_after.spef
+extract_routed ${prefix}_after.spef
 eco_report "after the ECO, extracted wires"
-report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > $::env(REPORT_DIR)/eco_after_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/eco_after_hold.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} > ${prefix}_after_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > ${prefix}_after_hold.rpt
 
 if {$violations > 0} {
-  utl::error FLW 61 "the ECO's route left $violations violations, listed in $::env(REPORT_DIR)/eco_route_drc.rpt"
+  utl::error FLW 61 "the ECO's route left $violations violations, listed in ${prefix}_route_drc.rpt"
 }
