@@ -473,3 +473,20 @@ test-antenna-strict: $(ANTENNA_GDS_channel_group) tests/cases/gds_without_diodes
 	  -rd output=$(ANTENNA)/test/channel_group.gds > $(ANTENNA)/test/strip.log 2>&1
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-channel_group \
 	  ANTENNA=$(ANTENNA)/test ANTENNA_GDS_channel_group=$(ANTENNA)/test/channel_group.gds,$(ANTENNA)/test/run,the partition without diodes,markers of Ant)
+
+# Worst setup and hold path per mode and corner, for the run records, from
+# each level's whole sign-off run
+.PHONY: worst-paths test-worst-paths
+define worst_paths
+$(BUILD)/$(1)/reports/worst_paths.rst: $(BUILD)/signoff/$(1)/report.json flow/scripts/worst_paths.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/worst_paths.py $$< > $$@.new && mv $$@.new $$@
+endef
+$(foreach level,channel_group pen_processor,$(eval $(call worst_paths,$(level))))
+worst-paths: $(BUILD)/channel_group/reports/worst_paths.rst $(BUILD)/pen_processor/reports/worst_paths.rst
+
+# A report whose fast corner has no hold item
+test-checks: test-worst-paths
+test-worst-paths: flow/scripts/worst_paths.py tests/cases/report_missing_hold.json
+	@mkdir -p $(CHECKS)/worst_paths_test
+	@$(call expect_failure,$(PYTHON) flow/scripts/worst_paths.py tests/cases/report_missing_hold.json,$(CHECKS)/worst_paths_test/missing_hold,a report without the fast corner's hold item,no hold item for mode func)
