@@ -155,12 +155,18 @@ SIGNOFF_FLAGS ?=
 # specification measures the partition's utilization after placement, so its
 # floorplan check reads the placed database; the routed one holds the tree,
 # hold buffers and diodes besides.
-.PHONY: signoff own-checks
-own-checks: tones6 fourstate flat-timing mutant-proofs antenna-strict
+# Each own check is a prerequisite of its own, so that make -k runs every one
+# of them even where an earlier one failed.
+.PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells
+own-checks: tones6 fourstate flat-timing mutant-proofs antenna-strict own-scan-shift \
+  own-floorplan-channel_group check-floorplan-pen_processor check-route-pen_processor clock-pen_processor \
+  own-approved-cells
+own-scan-shift:
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
+own-floorplan-channel_group: $(CG)/9_detail_place.odb
 	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb
-	$(MAKE) check-floorplan-pen_processor check-route-pen_processor clock-pen_processor
+own-approved-cells: $(CG)/final.v $(BUILD)/pen_processor/final.v
 	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 
 # Three passes, each a make of its own: the partition's sign-off runs beside
