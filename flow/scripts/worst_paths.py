@@ -2,8 +2,9 @@
 """Worst setup and hold path per mode and corner from a sign-off report.
 
 Reads the sign-off command's report.json and prints an RST list-table for a
-run record: one row per setup and hold item of its slack check, with the
-slack and the path's two ends. Fails where the report has no slack check, a
+run record: one row per setup and hold item of its slack check (register
+paths, and output paths where the report has them), with the slack and the
+path's two ends. Fails where the report has no slack check, a
 mode or corner lacks its setup or hold item, or an item's text does not
 parse.
 """
@@ -13,7 +14,8 @@ import json
 import re
 import sys
 
-ITEM = re.compile(r"^(setup|hold)/([^/]+)/([^/]+)$")
+ITEM = re.compile(r"^(setup|hold|output_setup|output_hold)/([^/]+)/([^/]+)$")
+KINDS = ("setup", "hold", "output_setup", "output_hold")
 TEXT = re.compile(r"^(-?[0-9.]+) ns \(at least [-0-9.]+\), (\S+) to (\S+)$")
 CORNERS = {"slow": 0, "typ": 1, "fast": 2}
 
@@ -75,11 +77,13 @@ def main():
     print("     - Path")
     for mode in sorted(modes, key=lambda m: (m != "func", m)):
         for corner in sorted(corners, key=corner_order):
-            for kind in ("setup", "hold"):
+            for kind in KINDS:
+                if (mode, corner, kind) not in rows:
+                    continue
                 value, start, end, status = rows[(mode, corner, kind)]
                 short = corner.split("_")[0]
                 flag = "" if status == "pass" else f" ({status})"
-                print(f"   * - {kind}, {mode}, {short}")
+                print(f"   * - {kind.replace('_', ' ')}, {mode}, {short}")
                 print(f"     - {value:+.3f}{flag}")
                 print(f"     - ``{pin_owner(start)}`` to ``{pin_owner(end)}``")
 
