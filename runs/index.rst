@@ -161,3 +161,33 @@ the SRAMs.
      - 0
      - 0
      - 420,894
+   * - :doc:`013_eco_stored_wires`
+     - 3641959
+     - both
+     - ECO trials on stored wires (run 011's top, this commit's partition), no sign-off; top after one round (flow's extraction, kit views)
+     - +0.37
+     - 0.000
+     - +0.01
+     - 0
+     - 0
+     - 
+   * - :doc:`014_clean_run`
+     - 1e96d93
+     - channel_group
+     - clean checkout, input diodes, ECO on stored wires, whole sign-off PASS
+     - +0.223
+     - 0.000
+     - +0.096
+     - 0
+     - 0
+     - 244,363
+   * - :doc:`014_clean_run`
+     - 1e96d93
+     - pen_processor
+     - clean checkout, two ECO rounds on stored wires, whole sign-off OPEN on mutants only
+     - +0.375
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 420,692

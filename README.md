@@ -26,51 +26,57 @@ mutant bar, described below.
 
 **Since the release**, on `main`: the top balances its partition clock trunks
 on the latency of the partitions' port registers rather than on their latest
-register, which flat timing showed to leave the partitions 0.35 to 0.52 ns
-early at slow ([run 011](runs/011_partition_clocks.rst)); the testbench
-builds in about a minute rather than 23, so CI takes 4 to 6 minutes; and a
-process-step antenna check was added, which the release layouts pass and run
-011's top fails on 4 gates. The layouts that `make` builds from `main` are run
-011's. They are not released.
+register ([run 011](runs/011_partition_clocks.rst)); the partition puts an
+antenna diode beside each non-clock input pin, which cleared run 011's
+process-step antenna marker behind `u_group2`'s `test_mode` (two gates still
+fail that check); both levels' ECO stages keep the wires of every net that
+the repair did not touch, and the top runs two ECO rounds
+([run 013](runs/013_eco_stored_wires.rst)); the testbench builds in about a
+minute, so CI takes about four minutes.
+
+The layouts and figures below are those of [run 014](runs/014_clean_run.rst),
+one `make signoff` from a clean checkout of commit `1e96d93` with `build/`
+empty. They are not released. The commits after `1e96d93` change documents,
+checks, the Makefile's own-check targets and the comment of
+`flow/scripts/antenna_rounds.tcl`, whose commands are unchanged; since a stage
+reruns when its inputs' content changes, `make` from `main` reruns both
+levels' detailed route and the stages after it, and that rerun was not done.
 
 **Status.** The partition `channel_group` gives SIGNOFF PASS in a whole
 sign-off run (29 checks, the die-area goal included). The top `pen_processor`
 gives SIGNOFF OPEN: 29 checks pass, DRC, LVS and gate-level simulation among
 them, and one is open, the mutant bar, as a `tool:` row in `signoff/pending`.
-This holds for the release (run 010) and for run 011. The block is therefore
+This holds for the release (run 010) and for run 014. The block is therefore
 not signed off. Every open item is in `signoff/pending` and below.
 
 RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
 `rst_n` falls (a failing reset-entry test), and the assertions restored at
-`5942baa` sit outside synthesis. Both runs below use that RTL and the same
-partition database.
+`5942baa` sit outside synthesis. Both runs below use that RTL.
 
-| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 011 (`cc50d4a`) |
+| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 014 (`1e96d93`, clean checkout) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | top +0.448 ns |
-| hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | top +0.056 ns |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.094 ns, hold +0.028 ns |
-| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | setup +0.202 ns, hold +0.056 ns |
-| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.008 to +0.165 ns slow, +0.008 to +0.104 ns fast |
-| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | top 113.5 ps |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | partition +0.223 ns, top +0.375 ns |
+| hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | partition +0.096 ns, top +0.065 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.117 ns, hold +0.043 ns |
+| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | setup +0.223 ns, hold +0.065 ns |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.035 to +0.144 ns slow, -0.009 to +0.094 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | partition 117.1 ps, top 110.4 ps |
 | frame time | 64 cycles | 64 cycles (bench `workload`) | 64 cycles |
 | die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | same outlines |
-| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | same partition |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,789 placed |
-| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | top 0.127% |
-| power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | top 79.59 mW |
-| DRC, LVS, antennas (sign-off) | clean | both levels clean | top clean |
-| antennas by process step (own check) | no marker | both levels 0 markers | partition 0, top 36 markers on 4 gates (open) |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (two survivors proved equivalent by `make mutant-proofs`) | top 25 and 18 |
-| approved cell list | no instance off the list | both levels pass | top passes |
+| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | 14,310 synthesized, 17,014 placed |
+| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,748 placed |
+| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | partition 0.125%, top 0.127% |
+| power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | partition 12.79 mW, top 79.74 mW |
+| DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
+| antennas by process step (own check) | no marker | both levels 0 markers | partition 1 gate (ratio 201.0), top 2 gates (201.0 and 202.7): open |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (two survivors proved equivalent by `make mutant-proofs`) | partition 27 and 15; top 25 and 18 |
+| approved cell list | no instance off the list | both levels pass | both levels pass |
 
 Sign-off figures are from the whole sign-off runs of each level (run 010's in
-the clean clone, run 011's in the working build, recorded in
-`runs/signoff.csv`); the own checks' from `make flat-timing` and
-`make antenna-strict` on the same layouts. The flat clock measurement and the
-process-step antenna check are newer than `7b6b670`, and were run on the
-release layouts from `main`.
+its clean clone, run 014's in its clean clone, recorded in `runs/signoff.csv`);
+the own checks' from the same runs' `make own-checks` pass (flat timing, the
+process-step antenna check and the others) on the same layouts.
 
 ## Using it
 
@@ -78,10 +84,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `ee3cd58` passed in 245 seconds here with an empty
-`HOME` (335 seconds at `cc50d4a` with two sign-off runs beside it), against
-26.5 minutes before the testbench was restructured. Sign-off's bench check
-now takes one to three minutes.
+a clean clone of commit `1e96d93` passed in 233 seconds here with an empty
+`HOME`, with two flow runs beside it (245 seconds at `ee3cd58`), against 26.5
+minutes before the testbench was restructured. Sign-off's bench check now
+takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
 sign-off of each, then our own checks: `make tones6` (the bench at six tones),
@@ -97,12 +103,16 @@ that a diode protects a gate only from the layer at which it joins the net,
 on both levels' GDS), and the floorplan and cell checks. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
-`make test-checks` shows each of our checks failing on a bad input (13
-tests, all failing as they should at `ee3cd58`).
+`make test-checks` shows each of our checks failing on a bad input (14 tests: the 13 of commit `1e96d93` all failed as they should in run 014's clone, and `make test-worst-paths` at `7ba063f`).
 `make signoff` runs in three passes (partition sign-off beside the top's
-flow, the top's sign-off, then the own checks), and about three hours from
-an empty `build/`. `make release` then runs `signoff run --release` on both
+flow, the top's sign-off, then the own checks), each of which runs even where
+an earlier one failed, and the target fails where any failed. It took
+2 hours 17 minutes (partition sign-off beside the top's flow) from an empty `build/` in run 014. `make signoff
+SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
+`runs/signoff.csv`. `make release` then runs `signoff run --release` on both
 levels side by side and `make handoff`, and fails where any of them failed.
+`make worst-paths` writes the run records' table of worst paths by mode and
+corner from each level's sign-off report.
 
 Longer runs stay outside those targets: `make long-packets` sends 2,050
 packets so that bit 11 of the packet counter is reached (about 35 minutes
@@ -144,8 +154,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 - The top's mutant bar: 25 of 30 caught against 26. Two survivors change no
   output, which `make mutant-proofs` proves on their modules, but sign-off's
-  proof on the whole design stops undecided, so the item stands in
-  `signoff/pending` as a `tool:` row and the top's run is open on it. Three
+  proof on the whole design stops undecided at its 20 s CPU limit, so the
+  item stands in `signoff/pending` as a `tool:` row and the top's run is open
+  on it. It was tried again with signoff 1.6d and `patience = 4`, which
+  leaves that limit as it is, with the same verdicts. Three
   more survive with no test: the search's ring column flag inverted on every
   interpolation (it toggles back before it is read), and the partition reset's
   retiming flop and the AXI request reset's synchronizer each bypassed (with
@@ -153,25 +165,31 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 - The top's release run (`signoff run --release`) cannot pass while that row
   is open. In run 010 it gave `SIGNOFF FAIL pen_processor: 29 passed; failed:
   mutants`, and the partition's gave SIGNOFF PASS (29 checks).
-- Run 011's top breaks the process-step antenna rule on 4 gates (cumulative
-  ratios 203 to 222 against 200 at Metal3 and Metal4, behind the inputs of two
-  SRAMs, one partition and one top flop), which `make antenna-strict` reports
-  and sign-off and the kit's deck do not. The row `antenna-strict` of
-  `signoff/pending` holds it. A diode placed at each of those gates by an ECO
-  would clear it; that was not done. The release layouts have no marker.
+- Run 014 breaks the process-step antenna rule on two gates (cumulative
+  ratios 201.0 and 202.7 against 200, at Metal3 and Metal4): one inside the
+  partition's `u_acc_odd` SRAM, in the partition's GDS and in `u_group0` of
+  the top's, and one inside slot bank 1 behind `A_DIN[63]`. `make
+  antenna-strict` reports them; sign-off and the kit's deck do not, and
+  OpenROAD's checker reads both under its limit. `repair_antennas
+  -ratio_margin` turned out to change nothing on the kit's cumulative metal
+  rules (the partition's repair found the same 9 violations at margins of 0
+  and 95), so the flow's 30% margin never reached such nets. The row
+  `antenna-strict` of `signoff/pending` holds it. A diode at each gate by an
+  ECO on stored wires (run 013's first trial added four that way) was not
+  done. The release layouts have no marker.
 - In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
   before the top's core registers at slow, over the 0.3 ns bound that flat
   timing now checks. Timing passes with it, since the views carry each port's
-  clock path. Run 011 fixes it on `main`.
+  clock path. Runs 011 and 014 fix it on `main`.
 - OpenROAD's `write_timing_model` gave the partition's views 46 ps more
   clock-to-output when a path search had run before it in the same session.
   The views are written first, which gives the release's views byte for byte,
   but which of the two is right was not settled. Flat timing does not use the
   views.
-- Run 011 was built in the working build from its clock tree stage on, not
-  from a clean checkout, and is not released. Its partition trunks still
-  differ by up to 0.17 ns among the four partitions at slow, since their delay
-  buffers are sized on placement estimates.
+- Run 014 is from a clean checkout but not released: `make release` was not
+  run on it (`make handoff` was, in its clone). Its partition trunks differ by up to 0.18 ns among
+  the four partitions at slow (flat), since their delay buffers are sized on
+  placement estimates.
 - Setup repair in the flow still aims 0.3 ns over, which the calibrated
   Metal5 estimate no longer needs. The top now reads about 0.34 ns better
   extracted than estimated on its worst 100 endpoints.
@@ -179,9 +197,18 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   scan enable and the resets and repeaters every 500 um (run 009). Dedicated
   trees for those nets and a longer wire limit would reduce it; neither was
   tried.
-- The ECO routes the whole level again in detail, because the detailed router
-  does not take up stored wires in a new session (run 009). One round closed
-  this layout.
+- The ECO stages keep the wires of untouched nets, but the top's still
+  routes globally in full: its incremental global router stops inside the
+  repair with GRT-0703 when the buffer chains are removed (run 013). The
+  top's first ECO round costs 0.16 ns of setup on the writer path whose
+  chain it removes, and its hold repair reported every endpoint at the
+  0.05 ns margin while the extraction after it read a scan hop at +0.006 ns
+  on the kit's views; the second round repairs it (+0.04 ns), and why the
+  first did not see it was not found.
+- Before any ECO, the routed, extracted databases read partition -0.19 /
+  -0.03 ns and top +0.37 / +0.02 ns on the kit's views (run 014, the
+  stages' two-digit reports). The partition misses the aim of +0.05 / +0.02
+  ns before the ECO; its ECO closes it.
 - The routed top's floorplan is the 2.5:1 outline set by the four partitions,
   so the band under the SRAMs is about four fifths empty.
 - The two levels' setup scripts share about 40 lines that belong in one file,
