@@ -84,8 +84,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `1e96d93` passed in 233 seconds here with an empty
-`HOME`, with two flow runs beside it (245 seconds at `ee3cd58`), against 26.5
+a clean clone of commit `339c4c3` passed in 215 seconds here with an empty
+`HOME` (233 seconds at `1e96d93` with two flow runs beside it), against 26.5
 minutes before the testbench was restructured. Sign-off's bench check now
 takes one to three minutes.
 
@@ -167,8 +167,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   mutants`, and the partition's gave SIGNOFF PASS (29 checks).
 - Run 014 breaks the process-step antenna rule on two gates (cumulative
   ratios 201.0 and 202.7 against 200, at Metal3 and Metal4): one inside the
-  partition's `u_acc_odd` SRAM, in the partition's GDS and in `u_group0` of
-  the top's, and one inside slot bank 1 behind `A_DIN[63]`. `make
+  partition's `u_acc_odd` SRAM, most likely behind `B_DIN[10]`, in the
+  partition's GDS and in `u_group0` of the top's, and one inside slot bank 1
+  behind `A_DIN[63]`. `make
   antenna-strict` reports them; sign-off and the kit's deck do not, and
   OpenROAD's checker reads both under its limit. `repair_antennas
   -ratio_margin` turned out to change nothing on the kit's cumulative metal
