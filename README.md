@@ -167,7 +167,7 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   mutants`, and the partition's gave SIGNOFF PASS (29 checks).
 - Run 014 breaks the process-step antenna rule on two gates (cumulative
   ratios 201.0 and 202.7 against 200, at Metal3 and Metal4): one inside the
-  partition's `u_acc_odd` SRAM, most likely behind `B_DIN[10]`, in the
+  partition's `u_acc_odd` SRAM behind `B_DIN[10]`, in the
   partition's GDS and in `u_group0` of the top's, and one inside slot bank 1
   behind `A_DIN[63]`. `make
   antenna-strict` reports them; sign-off and the kit's deck do not, and
@@ -175,9 +175,11 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   -ratio_margin` turned out to change nothing on the kit's cumulative metal
   rules (the partition's repair found the same 9 violations at margins of 0
   and 95), so the flow's 30% margin never reached such nets. The row
-  `antenna-strict` of `signoff/pending` holds it. A diode at each gate by an
-  ECO on stored wires (run 013's first trial added four that way) was not
-  done. The release layouts have no marker.
+  `antenna-strict` of `signoff/pending` holds it. In a trial after the run, a
+  diode at each of the two pins, placed and routed by an incremental ECO on
+  stored wires, cleared both levels' check (0 markers); the flow has no such
+  stage yet, so run 014's layouts keep the markers. The release layouts have
+  no marker.
 - In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
   before the top's core registers at slow, over the 0.3 ns bound that flat
   timing now checks. Timing passes with it, since the views carry each port's
