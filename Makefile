@@ -74,6 +74,32 @@ pen_processor_BLACKBOXES := channel_group
 # other level, so synthesis reads every macro of the project.
 SYNTH_MACRO_LIBS := $(foreach macro,$(channel_group_MACROS) $(pen_processor_MACROS),$(call sram_lib_slow,$(macro)))
 
+# Antennas by process step
+# The kit's antenna deck counts a gate as protected when a diode joins its net
+# at any metal, so a net that a diode reaches only on a higher layer passes.
+# We derive a stricter copy at run time in which a layer's area counts against
+# the gate unless the diode is already joined at that layer. Each level's
+# antenna stage places diodes until it finds nothing, and make antenna-strict
+# reads both levels' GDS with it.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RULES := Ant.a,Ant.b_Metal1,Ant.b_Metal5,Ant.b_TopMetal2,Ant.d_Via1,Ant.d_TopVia2,Ant.g
+STRICT_ANTENNA_DECK := $(BUILD)/antenna/strict.drc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(STRICT_ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc FORCE
+	@mkdir -p $(dir $@)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "error: the antenna deck did not take the four edits"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings of both levels' antenna stages: at most three rounds of diodes
+STRICT_ANTENNA := STRICT_ANTENNA_ROUNDS=3 ANTENNA_DIODE=sg13g2_antennanp ANTENNA_RULES=$(ANTENNA_RULES) \
+  STRICT_ANTENNA_DECK=$(STRICT_ANTENNA_DECK) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) PYTHON=$(PYTHON) \
+  STREAM_TECH=$(PLATFORM_DIR)/sg13g2.lyt STREAM_MAP=$(PLATFORM_DIR)/sg13g2.map
+STRICT_ANTENNA_SCRIPTS := flow/scripts/eco.tcl flow/scripts/antenna_rounds.tcl flow/scripts/antenna_diodes.tcl \
+  flow/scripts/stream_gds.py flow/scripts/antenna_report.py $(STRICT_ANTENNA_DECK)
+
 # Levels
 # They come ahead of the synthesis rules, which read their RTL lists.
 include flow/channel_group.mk

@@ -431,31 +431,19 @@ test-mutant-proofs:
 test-checks: test-mutant-proofs
 
 # Antennas by process step
-# The kit's antenna deck counts a gate as protected when a diode joins its net
-# at any metal, so a net that a diode reaches only on a higher layer passes.
-# We derive a stricter copy at run time in which a layer's area counts against
-# the gate unless the diode is already joined at that layer. Both levels' GDS
-# must come out without markers. Sign-off reads no antenna values at the
+# Both levels' GDS must come out without markers of the process-step deck
+# (the main Makefile derives it). Sign-off reads no antenna values at the
 # partition's edge, so this is our only check of the nets that cross it.
 .PHONY: antenna-strict test-antenna-strict
 ANTENNA := $(CHECKS)/antenna
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_RULES := Ant.a,Ant.b_Metal1,Ant.b_Metal5,Ant.b_TopMetal2,Ant.d_Via1,Ant.d_TopVia2,Ant.g
 ANTENNA_GDS_channel_group ?= $(BUILD)/channel_group/final.gds
 ANTENNA_GDS_pen_processor ?= $(BUILD)/pen_processor/final.gds
 
-$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc FORCE
-	@mkdir -p $(ANTENNA)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
-	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "error: the antenna deck did not take the four edits"; exit 1; }
-	@mv $@.new $@
-
 define antenna_level
-antenna-$(1): $(ANTENNA)/strict.drc
+antenna-$(1): $(STRICT_ANTENNA_DECK)
 	@mkdir -p $(ANTENNA)/$(1)
 	@echo "antennas by process step, $(1), $(ANTENNA_GDS_$(1))"
-	timeout 7200 klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA_GDS_$(1))) -rd topcell=$(1) \
+	timeout 7200 klayout -b -r $(STRICT_ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS_$(1))) -rd topcell=$(1) \
 	  -rd report=$(abspath $(ANTENNA)/$(1)/antenna.lyrdb) -rd threads=$(CHECK_THREADS) > $(ANTENNA)/$(1)/antenna.log 2>&1; \
 	  echo "exit $$$$?" >> $(ANTENNA)/$(1)/antenna.log
 	$(PYTHON) flow/scripts/antenna_report.py --log $(ANTENNA)/$(1)/antenna.log --rules $(ANTENNA_RULES) \
@@ -473,6 +461,27 @@ test-antenna-strict: $(ANTENNA_GDS_channel_group) tests/cases/gds_without_diodes
 	  -rd output=$(ANTENNA)/test/channel_group.gds > $(ANTENNA)/test/strip.log 2>&1
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-channel_group \
 	  ANTENNA=$(ANTENNA)/test ANTENNA_GDS_channel_group=$(ANTENNA)/test/channel_group.gds,$(ANTENNA)/test/run,the partition without diodes,markers of Ant)
+
+# The antenna report, which the flow's antenna stages also read: a sound run
+# with a marker ends with status 1 and gives the marker's box, a log without
+# the run's exit status ends with status 2
+.PHONY: test-antenna-report
+test-checks: test-antenna-report
+ANTENNA_REPORT_TEST := $(ANTENNA)/report_test
+test-antenna-report: tests/cases/antenna_marker.lyrdb flow/scripts/antenna_report.py
+	@mkdir -p $(ANTENNA_REPORT_TEST)
+	@echo "exit 0" > $(ANTENNA_REPORT_TEST)/sound.log
+	@echo "Executing rule Ant.a" > $(ANTENNA_REPORT_TEST)/cut.log
+	@$(PYTHON) flow/scripts/antenna_report.py --log $(ANTENNA_REPORT_TEST)/sound.log --rules Ant.a,Ant.b_Metal3 \
+	  --markers $(ANTENNA_REPORT_TEST)/markers.tsv $< > $(ANTENNA_REPORT_TEST)/marker.out 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && [ "$$(cat $(ANTENNA_REPORT_TEST)/markers.tsv)" = "$$(printf 'Ant.b_Metal3\tchannel_group\t266.130\t595.425\t266.260\t596.410')" ]; then \
+	    echo "PASS the report with a marker failed with status 1 and gave its box"; \
+	  else cat $(ANTENNA_REPORT_TEST)/marker.out; echo "FAIL the report with a marker gave status $$status"; exit 1; fi
+	@$(PYTHON) flow/scripts/antenna_report.py --log $(ANTENNA_REPORT_TEST)/cut.log --rules Ant.a,Ant.b_Metal3 \
+	  $< > $(ANTENNA_REPORT_TEST)/cut.out 2>&1; status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q "the log has no exit status" $(ANTENNA_REPORT_TEST)/cut.out; then \
+	    echo "PASS the run without an exit status failed with status 2"; \
+	  else cat $(ANTENNA_REPORT_TEST)/cut.out; echo "FAIL the run without an exit status gave status $$status"; exit 1; fi
 
 # Worst setup and hold path per mode and corner, for the run records, from
 # each level's whole sign-off run

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--map", required=True, help="the platform's layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="cell and macro layouts")
+    parser.add_argument("--empty", nargs="*", default=[],
+                        help="cells to stream without layout, such as a partition that the run leaves out")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -59,7 +61,7 @@ def main():
 
     errors = []
     for cell in streamed.each_cell():
-        if cell.is_empty() and not PLACEHOLDERS.match(cell.name):
+        if cell.is_empty() and not PLACEHOLDERS.match(cell.name) and cell.name not in args.empty:
             errors.append(f"cell {cell.name} has no layout")
         if cell.name != args.top and cell.parent_cells() == 0:
             errors.append(f"cell {cell.name} is placed nowhere")
@@ -69,6 +71,11 @@ def main():
         index = streamed.find_layer(number, 0)
         if index is None or streamed_top.begin_shapes_rec(index).at_end():
             errors.append(f"no {name} shapes in {args.top}")
+
+    for name in args.empty:
+        cell = streamed.cell(name)
+        if cell is None or not cell.is_empty():
+            errors.append(f"cell {name}, to be left empty, is not an empty cell of the design")
 
     if errors:
         sys.exit("error: " + "\nerror: ".join(errors))
