@@ -462,6 +462,46 @@ test-antenna-strict: $(ANTENNA_GDS_channel_group) tests/cases/gds_without_diodes
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) antenna-channel_group \
 	  ANTENNA=$(ANTENNA)/test ANTENNA_GDS_channel_group=$(ANTENNA)/test/channel_group.gds,$(ANTENNA)/test/run,the partition without diodes,markers of Ant)
 
+# The partition's Liberty views against flat timing
+# The worst setup and hold slack through each data pin of each partition, on
+# the platform's Liberty that sign-off reads, once flat and once with the
+# views that the top's sign-off reads, at the slow and fast corners. A
+# measurement for the run records and the integration notes: flat-timing is
+# the check.
+.PHONY: view-correlation
+VIEW_CORRELATION := $(CHECKS)/view_correlation
+VIEW_CORNER_slow_1p08V_125C := slow
+VIEW_CORNER_fast_1p32V_m40C := fast
+
+define view_run
+$(VIEW_CORRELATION)/$(2)_$(1).tsv: $(FLAT_TOP_NETLIST) $(call flat_top_spef,$(1)) $(call flat_libs_platform,$(1)) \
+  $(if $(filter flat,$(2)),$(FLAT_PARTITION_NETLIST) $(call flat_partition_spef,$(1)),$(CG_ABSTRACT_DIR)/channel_group_$(VIEW_CORNER_$(1)).lib) \
+  $(FLAT_SDC_func) flow/scripts/view_slacks.tcl FORCE
+	@mkdir -p $(VIEW_CORRELATION)
+	@echo "slack through the partition pins, $(2), $(1)"
+	@env LIBS="$(call flat_libs_platform,$(1)) $(if $(filter view,$(2)),$(CG_ABSTRACT_DIR)/channel_group_$(VIEW_CORNER_$(1)).lib)" \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(1)) SDC=$(FLAT_SDC_func) \
+	  PARTITION_NETLIST=$(if $(filter flat,$(2)),$(FLAT_PARTITION_NETLIST)) PARTITION_SPEF=$(call flat_partition_spef,$(1)) \
+	  SKIP_PORTS="clk $(CG_CLOCK_SKIP_PORTS)" OUT=$$@.new \
+	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/view_slacks.tcl > $(VIEW_CORRELATION)/$(2)_$(1).log 2>&1
+	@grep -q "pins written" $(VIEW_CORRELATION)/$(2)_$(1).log || { tail -3 $(VIEW_CORRELATION)/$(2)_$(1).log; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach kind,flat view,$(eval $(call view_run,$(corner),$(kind)))))
+
+view-correlation: $(foreach corner,$(FLAT_CORNERS),$(VIEW_CORRELATION)/flat_$(corner).tsv $(VIEW_CORRELATION)/view_$(corner).tsv)
+	$(PYTHON) flow/scripts/view_correlation.py $(foreach corner,$(FLAT_CORNERS),--corner $(corner) \
+	  $(VIEW_CORRELATION)/flat_$(corner).tsv $(VIEW_CORRELATION)/view_$(corner).tsv) | tee $(VIEW_CORRELATION)/summary.md
+
+# The comparison must refuse tables that do not cover the same pins
+.PHONY: test-view-correlation
+test-checks: test-view-correlation
+test-view-correlation:
+	@mkdir -p $(VIEW_CORRELATION)/test
+	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.88\ta/Q\tb/D\t1.28\ta/Q\tb/D\n' > $(VIEW_CORRELATION)/test/flat.tsv
+	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_write\tinput\t5.10\ta/Q\tu_group0/cfg_write\t1.26\ta/Q\tu_group0/cfg_write\n' > $(VIEW_CORRELATION)/test/view.tsv
+	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/view.tsv,$(VIEW_CORRELATION)/test/run,a view table with other pins,pins only in the view)
+
 # The antenna report, which the flow's antenna stages also read: a sound run
 # with a marker ends with status 1 and gives the marker's box, a log without
 # the run's exit status ends with status 2

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Compare the partition's Liberty views with flat timing, pin by pin.
+
+Reads the tables of flow/scripts/view_slacks.tcl: for one corner, the worst
+setup and hold slack through each data pin of each partition, once from the
+flat netlists and once from the top with the partition's view. Prints, by
+check and pin direction, how much the view's slack differs from the flat one
+(positive: the view is optimistic), split into paths that start or end at a
+top-level port, whose input and output budgets hang on a register that the
+SDC picks by timing in each session, and paths between registers. Fails when
+a table is missing, unreadable, or the two disagree on the pins.
+"""
+
+import argparse
+import csv
+import statistics
+import sys
+
+
+def load(path):
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        sys.exit(f"FAIL {error}")
+    needed = {"pin", "direction", "setup", "setup_from", "setup_to", "hold", "hold_from", "hold_to"}
+    if not rows or not needed <= set(rows[0]):
+        sys.exit(f"FAIL {path} has no rows with the columns {', '.join(sorted(needed))}")
+    return {row["pin"]: row for row in rows}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "VIEW"), required=True)
+    args = parser.parse_args()
+
+    print("| Corner | Check | Pins | Paths | Count | View minus flat, min / mean / max (ns) | View over 10 ps optimistic | Worst flat slack (ns) |")
+    print("|---|---|---|---|---|---|---|---|")
+    for name, flat_path, view_path in args.corner:
+        flat = load(flat_path)
+        view = load(view_path)
+        # The view adds its supply pins, which have no timing.
+        extra = sorted(pin for pin in set(view) - set(flat) if not pin.endswith(("/VDD", "/VSS")))
+        missing = sorted(set(flat) - set(view))
+        if extra or missing:
+            sys.exit(f"FAIL {name}: pins only in the view: {extra[:5]}, only flat: {missing[:5]}")
+        for check in ("setup", "hold"):
+            for direction in ("input", "output"):
+                groups = {"port": [], "register": []}
+                for pin, row in flat.items():
+                    if row["direction"] != direction or row[check] == "" or view[pin][check] == "":
+                        continue
+                    ends = (row[f"{check}_from"], row[f"{check}_to"], view[pin][f"{check}_from"], view[pin][f"{check}_to"])
+                    kind = "port" if any("/" not in end for end in ends) else "register"
+                    groups[kind].append((float(view[pin][check]) - float(row[check]), float(row[check]), pin))
+                for kind, rows in groups.items():
+                    if not rows:
+                        continue
+                    diffs = [diff for diff, _, _ in rows]
+                    worst = min(rows, key=lambda row: row[1])
+                    print(f"| {name} | {check} | {direction} | {kind} | {len(rows)} | "
+                          f"{min(diffs):+.3f} / {statistics.mean(diffs):+.3f} / {max(diffs):+.3f} | "
+                          f"{sum(1 for diff in diffs if diff > 0.010)} | {worst[1]:+.3f} ({worst[2]}) |")
+
+
+if __name__ == "__main__":
+    main()
