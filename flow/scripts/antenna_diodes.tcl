@@ -27,6 +27,9 @@ set ::antenna_diodes_dir [file dirname [info script]]
 # the markers as {rule x y} in the top cell's coordinates; a marker in any
 # other cell, or a run that cannot be trusted, stops the stage.
 proc strict_antenna_markers {work round} {
+  # KLayout reads a relative report path from elsewhere than the working
+  # folder (run 015's first try lost its report so), hence absolute paths.
+  set work [file normalize $work]
   set def $work/round$round.def
   set gds $work/round$round.gds
   set lyrdb $work/round$round.lyrdb
@@ -43,7 +46,7 @@ proc strict_antenna_markers {work round} {
   }
   # The deck's own exit status is appended to its log, as make antenna-strict
   # does, so that the report script judges a failed run as such.
-  set status [catch {exec timeout 3600 klayout -b -r $::env(STRICT_ANTENNA_DECK) -rd input=$gds \
+  set status [catch {exec timeout 3600 klayout -b -r [file normalize $::env(STRICT_ANTENNA_DECK)] -rd input=$gds \
                        -rd topcell=$::env(DESIGN) -rd report=$lyrdb -rd threads=$::env(THREADS) >& $log} result options]
   set code 0
   if {$status} {

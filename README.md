@@ -210,10 +210,19 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   routes globally in full: its incremental global router stops inside the
   repair with GRT-0703 when the buffer chains are removed (run 013). The
   top's first ECO round costs 0.16 ns of setup on the writer path whose
-  chain it removes, and its hold repair reported every endpoint at the
-  0.05 ns margin while the extraction after it read a scan hop at +0.006 ns
-  on the kit's views; the second round repairs it (+0.04 ns), and why the
-  first did not see it was not found.
+  chain it removes, and its hold repair left paths under its 0.05 ns
+  margin that the extraction after it read (run 014: +0.015 ns on the kit's
+  views, at the profile link's entries); the second round repairs them
+  (+0.04 ns). The cause, found by repeating round 1 on run 014's routed
+  database up to its hold repair: the round first gives far clock sinks a
+  buffer of their own, which changes four clock nets, and the repair times
+  those nets on the placement estimate. On `clknet_5_2_1_clk_regs` the
+  estimate made the launch clock of `g_link[0].u_link/res_channel[4]` 0.034
+  ns later than the routed wire does (leaf buffer 0.128 against 0.087 ns at
+  the fast corner), so the repair read +0.063 ns at
+  `u_profile_unit/g_link[0].u_link/entry[39]` where the routed database has
+  +0.027 ns (flow extraction, kit views). Mending those sinks in the clock
+  tree stage, before routing, would remove the cause; it was not tried.
 - Before any ECO, the routed, extracted databases read partition -0.19 /
   -0.03 ns and top +0.37 / +0.02 ns on the kit's views (run 014, the
   stages' two-digit reports). The partition misses the aim of +0.05 / +0.02
