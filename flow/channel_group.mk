@@ -48,8 +48,9 @@ CG_ECO := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.08 EXTRACTION_RULES=$(PLATFORM
 # The antenna stage streams the routed partition as the GDS step does.
 CG_GDS_INPUTS := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(TECH_LEF) $(STDCELL_LEF) $(CG_MACRO_LEFS) \
   $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(channel_group_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
-CG_STRICT_ANTENNA := $(STRICT_ANTENNA) STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CG_MACRO_LEFS)" \
-  STREAM_GDS="$(filter %.gds,$(CG_GDS_INPUTS))"
+# Diodes start 1 um past the SRAMs' 5 um halo.
+CG_STRICT_ANTENNA := $(STRICT_ANTENNA) DIODE_GAP=6 DETAIL_ROUTE_ITERATIONS=64 $(CG_ROUTING) ANTENNA_ROUNDS=3 $(CG_ANTENNA)
+CG_STREAM := STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CG_MACRO_LEFS)" STREAM_GDS="$(filter %.gds,$(CG_GDS_INPUTS))"
 CG_FINISH := FILL_CELLS=sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
 
 # Routing takes six threads, the earlier stages the project's four.
@@ -60,7 +61,7 @@ CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DI
   MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
   NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) REPORT_DIR=$(CG)/reports \
   $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE) \
-    $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_ECO) $(CG_FINISH)) $(CG_STRICT_ANTENNA)
+    $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_ECO) $(CG_FINISH) $(CG_STRICT_ANTENNA)) $(CG_STREAM)
 
 CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
   $(CG_MACRO_LEFS) $(CG_MACRO_LIBS_SLOW) $(CG_MACRO_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl
@@ -94,7 +95,7 @@ $(eval $(call cg_stage,10_clock_tree,clock_tree.tcl,$(CG)/9_detail_place.odb,$(C
 $(eval $(call cg_stage,11_global_route,global_route.tcl,$(CG)/10_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
 $(eval $(call cg_stage,12_detail_route,detail_route.tcl,$(CG)/11_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS),flow/scripts/antenna_rounds.tcl))
 $(eval $(call cg_stage,13_eco,eco.tcl,$(CG)/12_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl))
-$(eval $(call cg_stage,14_antenna,antenna.tcl,$(CG)/13_eco.odb,$(STRICT_ANTENNA),$(CG_ROUTE_THREADS),$(STRICT_ANTENNA_SCRIPTS) $(CG_GDS_INPUTS)))
+$(eval $(call cg_stage,14_antenna,antenna.tcl,$(CG)/13_eco.odb,$(CG_STRICT_ANTENNA),$(CG_ROUTE_THREADS),$(STRICT_ANTENNA_SCRIPTS) $(CG_GDS_INPUTS)))
 $(eval $(call cg_stage,final,finish.tcl,$(CG)/14_antenna.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
 
 floorplan-channel_group: $(CG)/5_pdn.odb

@@ -440,7 +440,7 @@ ANTENNA_GDS_channel_group ?= $(BUILD)/channel_group/final.gds
 ANTENNA_GDS_pen_processor ?= $(BUILD)/pen_processor/final.gds
 
 define antenna_level
-antenna-$(1): $(STRICT_ANTENNA_DECK)
+antenna-$(1): $(STRICT_ANTENNA_DECK) $(ANTENNA_GDS_$(1))
 	@mkdir -p $(ANTENNA)/$(1)
 	@echo "antennas by process step, $(1), $(ANTENNA_GDS_$(1))"
 	timeout 7200 klayout -b -r $(STRICT_ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS_$(1))) -rd topcell=$(1) \

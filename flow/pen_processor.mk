@@ -181,14 +181,15 @@ $(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_R
 # the link entries); a second round on its database changed 35 cells and 70
 # nets, routed clean and left +0.04 ns (run 013).
 $(eval $(call pp_stage,13_eco2,eco.tcl,$(PP)/12_eco.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
-# The antenna stage streams the top with the partitions left empty, since a
-# marker inside one is for the partition's own stage, and routes on eight
-# threads.
-PP_STRICT_ANTENNA := $(STRICT_ANTENNA) STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS)" \
-  STREAM_GDS="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(pen_processor_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
-  STREAM_EMPTY=channel_group
-PP_ENV += $(PP_STRICT_ANTENNA)
-$(eval $(call pp_stage,14_antenna,antenna.tcl,$(PP)/13_eco2.odb,$(STRICT_ANTENNA) $(PP_ROUTE) $(STRICT_ANTENNA_SCRIPTS) $(PP_MACRO_LEFS) $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(pen_processor_MACROS),$(SRAM_DIR)/gds/$(macro).gds),8))
+# The antenna stage streams the top with its partitions' layouts, routes on
+# eight threads, and starts diodes 1 um past the SRAMs' pin keep-out.
+PP_STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CG_ABSTRACT_DIR)/final.gds \
+  $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+PP_STRICT_ANTENNA := $(STRICT_ANTENNA) DIODE_GAP=8.5
+PP_ENV += $(PP_STRICT_ANTENNA) STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS)" STREAM_GDS="$(PP_STREAM_GDS)"
+$(eval $(call pp_stage,14_antenna,antenna.tcl,$(PP)/13_eco2.odb,$(PP_STRICT_ANTENNA) $(PP_ROUTE),8))
+$(PP)/14_antenna.sha256: $(STRICT_ANTENNA_SCRIPTS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+  $(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS) $(PP_STREAM_GDS)
 $(eval $(call pp_stage,final,finish.tcl,$(PP)/14_antenna.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb

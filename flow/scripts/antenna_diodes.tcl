@@ -1,53 +1,41 @@
-# Diodes where the process-step antenna deck finds markers, shared by both
-# levels' antenna stages
+# Antenna diodes from the process-step deck, shared by both levels
 #
-# OpenROAD's checker and the kit's antenna deck pass every routed net of both
-# levels, but the kit's deck made strict by process step (make antenna-strict)
-# found gates over the limit of 200 in runs 011 and 014: inside SRAMs, behind
-# u_acc_odd's B_DIN[10] in the partition (201.0) and behind slot bank 1's
-# A_DIN[63] at the top (202.7), and once behind a hold buffer. The checker
-# read such nets 5 to 55 below the deck, so no margin on its figures finds
-# them all. This stage runs the strict deck itself on the routed database,
-# puts a diode on the net of each gate that it marks, routes those nets again
-# on the stored wires of every other net, and repeats until the deck finds
-# nothing.
-#
-# A marker is a gate's polygon. The instance that holds it gives the pin: the
-# input pin nearest the gate whose net has no diode of this stage yet. In run
-# 014's partition the nearest input pin of the SRAM, 9.6 um below the gate, was
-# B_DIN[10], and a diode there cleared the marker (a trial on that run's
-# database). A marker that stays after its round takes the next nearest pin.
-#
-# The caller has opened the database and set the routing layers and
-# adjustments. route is the level's detailed route command.
+# OpenROAD's checker read the nets of runs 011 and 014 5 to 55 below the
+# kit's deck made strict by process step, so no margin on its figures finds
+# every gate over the limit. We run the deck itself on the routed database,
+# put a diode on the net of each gate that it marks, and route those nets
+# again while all others keep their wires.
 
 set ::antenna_diodes_dir [file dirname [info script]]
+set ::antenna_diode_count 0
 
-# Stream the database as it stands and run the strict deck on it. Returns
-# the markers as {rule x y} in the top cell's coordinates; a marker in any
-# other cell, or a run that cannot be trusted, stops the stage.
+# Only metal and via ratios can be helped by a diode.
+set ::diode_rules {Ant.b_* Ant.d_*}
+
 proc strict_antenna_markers {work round} {
-  # KLayout reads a relative report path from elsewhere than the working
-  # folder (run 015's first try lost its report so), hence absolute paths.
+  # KLayout takes a relative report path from elsewhere than the working
+  # folder (run 015's first try lost its report so).
   set work [file normalize $work]
-  set def $work/round$round.def
-  set gds $work/round$round.gds
-  set lyrdb $work/round$round.lyrdb
-  set log $work/round$round.log
-  write_def $def
-  set stream [list $::env(KLAYOUT_PYTHON) $::antenna_diodes_dir/stream_gds.py --def $def \
+  set stem $work/round$round
+  foreach suffix {.def .gds .lyrdb .log .markers.tsv .report .stream.log} {
+    file delete $stem$suffix
+  }
+  write_def $stem.def
+
+  # Stream
+  set stream [list $::env(KLAYOUT_PYTHON) $::antenna_diodes_dir/stream_gds.py --def $stem.def \
     --top $::env(DESIGN) --tech $::env(STREAM_TECH) --map $::env(STREAM_MAP) \
-    --lef {*}$::env(STREAM_LEFS) --gds {*}$::env(STREAM_GDS) --out $gds]
-  if {[info exists ::env(STREAM_EMPTY)] && $::env(STREAM_EMPTY) ne ""} {
-    lappend stream --empty {*}$::env(STREAM_EMPTY)
+    --lef {*}$::env(STREAM_LEFS) --gds {*}$::env(STREAM_GDS) --out $stem.gds]
+  if {[catch {exec {*}$stream >& $stem.stream.log}]} {
+    utl::error FLW 160 "streaming $stem.def failed; see $stem.stream.log"
   }
-  if {[catch {exec {*}$stream >& $work/round$round.stream.log}]} {
-    utl::error FLW 141 "streaming $def failed; see $work/round$round.stream.log"
-  }
-  # The deck's own exit status is appended to its log, as make antenna-strict
-  # does, so that the report script judges a failed run as such.
-  set status [catch {exec timeout 3600 klayout -b -r [file normalize $::env(STRICT_ANTENNA_DECK)] -rd input=$gds \
-                       -rd topcell=$::env(DESIGN) -rd report=$lyrdb -rd threads=$::env(THREADS) >& $log} result options]
+
+  # Deck
+  # Its exit status goes into its log, as make antenna-strict does, so that
+  # the report script judges a failed run as one.
+  set status [catch {exec timeout 3600 klayout -b -r [file normalize $::env(STRICT_ANTENNA_DECK)] \
+    -rd input=$stem.gds -rd topcell=$::env(DESIGN) -rd report=$stem.lyrdb \
+    -rd threads=$::env(THREADS) >& $stem.log} result options]
   set code 0
   if {$status} {
     set code [lindex [dict get $options -errorcode] end]
@@ -55,42 +43,51 @@ proc strict_antenna_markers {work round} {
       set code 1
     }
   }
-  set handle [open $log a]
+  set handle [open $stem.log a]
   puts $handle "exit $code"
   close $handle
-  set tsv $work/round$round.markers.tsv
-  set status [catch {exec $::env(PYTHON) $::antenna_diodes_dir/antenna_report.py --log $log \
-                       --rules $::env(ANTENNA_RULES) --markers $tsv $lyrdb >& $work/round$round.report} result options]
-  set report [string trim [read [set handle [open $work/round$round.report]]]]
+
+  # Report
+  set status [catch {exec $::env(PYTHON) $::antenna_diodes_dir/antenna_report.py --log $stem.log \
+    --rules $::env(ANTENNA_RULES) --markers $stem.markers.tsv $stem.lyrdb >& $stem.report} result options]
+  set handle [open $stem.report]
+  set report [string trim [read $handle]]
   close $handle
   set code 0
   if {$status} {
     set code [lindex [dict get $options -errorcode] end]
   }
   if {$code ni {0 1}} {
-    utl::error FLW 142 "the strict antenna run of round $round cannot be trusted:\n$report"
+    utl::error FLW 161 "the strict antenna run of round $round cannot be trusted:\n$report"
   }
-  if {![regexp -line {^\d+ markers in \d+ rule categories} $report summary]} {
-    utl::error FLW 152 "the strict antenna report of round $round has no summary:\n$report"
+  if {![regexp -line {^\d+ markers in \d+ rule categories.*$} $report summary]} {
+    utl::error FLW 162 "the strict antenna report of round $round has no summary:\n$report"
   }
-  utl::info FLW 143 "strict antenna deck, round $round: $summary"
-  set markers {}
-  foreach line [split [string trim [read [set handle [open $tsv]]]] \n] {
+  utl::info FLW 163 "strict antenna deck, round $round: $summary"
+
+  # Markers, one for each gate polygon
+  set handle [open $stem.markers.tsv]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set markers [dict create]
+  foreach line $lines {
     if {$line eq ""} continue
     lassign [split $line \t] rule cell x0 y0 x1 y1
     if {$cell ne $::env(DESIGN)} {
-      utl::error FLW 144 "a marker of $rule lies in cell $cell, which this stage cannot map to a pin"
+      utl::error FLW 164 "a marker of $rule lies in the layout of $cell, which its own stage must repair"
     }
-    lappend markers [list $rule [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    if {![tcl::mathfunc::max 0 {*}[lmap pattern $::diode_rules {string match $pattern $rule}]]} {
+      utl::error FLW 165 "a marker of $rule at ($x0, $y0) cannot be repaired by a diode"
+    }
+    dict lappend markers [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] $rule
   }
-  close $handle
-  if {($code == 0) != ([llength $markers] == 0)} {
-    utl::error FLW 145 "the report's verdict and its $tsv disagree"
+  if {($code == 0) != ([dict size $markers] == 0)} {
+    utl::error FLW 166 "the report's verdict and $stem.markers.tsv disagree"
   }
-  return $markers
+  return [lsort -real -index 0 [lsort -real -index 1 [dict keys $markers]]]
 }
 
-# The instance whose outline holds a point (um)
+# The instance with signal inputs whose outline holds a point (um)
 proc instance_at {x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -99,28 +96,24 @@ proc instance_at {x y} {
   set found {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]
+        && [llength [signal_inputs $inst]] > 0} {
       lappend found $inst
     }
   }
-  # Fill and tap cells hold no gate of a signal net; a macro's outline holds
-  # its own gates only.
-  set kept {}
-  foreach inst $found {
-    if {[llength [signal_inputs $inst]] > 0} {
-      lappend kept $inst
-    }
-  }
-  return $kept
+  return $found
 }
 
 proc signal_inputs {inst} {
+  if {[$inst getMaster] eq [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]} {
+    return {}
+  }
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
     lappend pins $iterm
   }
   return $pins
@@ -135,27 +128,23 @@ proc has_stage_diode {net} {
   return 0
 }
 
-# A diode's first place: for a macro, 6 um outside the edge that the pin lies
-# on, past the macro's halo of 5 um; for a cell, the cell's own place.
-# Legalization moves it to a free site.
+# A macro's or partition's diode starts DIODE_GAP outside the edge that its
+# pin lies on, past the halo; a cell's starts at the cell.
 proc diode_place {iterm} {
   set inst [$iterm getInst]
-  set pin [$iterm getBBox]
   set box [$inst getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   if {![[$inst getMaster] isBlock]} {
     return [list [$box xMin] [$box yMin]]
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set gap [expr {6 * $dbu}]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {round($::env(DIODE_GAP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
-  set width [$master getWidth]
-  set height [$master getHeight]
   set sides [list \
-    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap - $height}]] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
     [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
-    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - $width}] $y] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$master getWidth]}] $y] \
     [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
   set best {}
   foreach {distance place} $sides {
@@ -166,9 +155,9 @@ proc diode_place {iterm} {
   return [lindex $best 1]
 }
 
-# A diode that stands in a fence joins its group, or legalization pushes it
-# out: in the partition, the channel below an SRAM's pins is the fence of its
-# units, and a diode left outside it went 153 um from its pin.
+# A diode inside a fence joins its group, or legalization pushes it out: in
+# the partition, a diode left outside the SRAM channel's fence went 153 um
+# from its pin.
 proc join_region {inst} {
   set block [ord::get_db_block]
   set box [$inst getBBox]
@@ -186,22 +175,23 @@ proc join_region {inst} {
   }
 }
 
-# One diode for each marked gate: the nearest input pin of the marker's
-# instance whose net has none of this stage's diodes yet
+# Each marked gate's pin is the nearest input of its instance whose net has
+# no diode of this stage yet, so a marker that stays after its round moves to
+# the next pin. Every pin is chosen before any diode stands.
 proc place_strict_diodes {markers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   if {$master eq "NULL"} {
-    utl::error FLW 146 "no cell $::env(ANTENNA_DIODE) in the libraries"
+    utl::error FLW 167 "no cell $::env(ANTENNA_DIODE) in the libraries"
   }
-  set done [dict create]
-  set placed 0
+
+  set chosen [dict create]
   foreach marker $markers {
-    lassign $marker rule x y
+    lassign $marker x y
     set insts [instance_at $x $y]
     if {[llength $insts] != 1} {
-      utl::error FLW 147 "the $rule marker at ($x, $y) lies in [llength $insts] instances with signal inputs, not one"
+      utl::error FLW 168 "the marker at ($x, $y) lies in [llength $insts] instances with signal inputs, not one"
     }
     set inst [lindex $insts 0]
     set candidates {}
@@ -211,40 +201,57 @@ proc place_strict_diodes {markers} {
       set dy [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu - $y}]
       lappend candidates [list [expr {hypot($dx, $dy)}] $iterm]
     }
-    set chosen ""
+    set pick ""
     foreach candidate [lsort -real -index 0 $candidates] {
       set iterm [lindex $candidate 1]
       set net [$iterm getNet]
-      if {[dict exists $done [$net getName]]} {
-        # Another marker of this round already chose this pin.
-        set chosen done
+      if {[dict exists $chosen [$net getName]]} {
+        set pick [dict get $chosen [$net getName]]
         break
       }
       if {![has_stage_diode $net]} {
-        set chosen $iterm
+        set pick $iterm
         break
       }
     }
-    if {$chosen eq "done"} continue
-    if {$chosen eq ""} {
-      utl::error FLW 148 "every input of [$inst getName] near the $rule marker at ($x, $y) already has a diode"
+    if {$pick eq ""} {
+      utl::error FLW 169 "every input of [$inst getName] near the marker at ($x, $y) already has a diode"
     }
-    set net [$chosen getNet]
-    dict set done [$net getName] 1
-    set name strict_diode_[llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] strict_diode_*]]
+    dict set chosen [[$pick getNet] getName] $pick
+  }
+
+  dict for {net_name iterm} $chosen {
+    while {[$block findInst strict_diode_$::antenna_diode_count] ne "NULL"} {
+      incr ::antenna_diode_count
+    }
+    set name strict_diode_$::antenna_diode_count
     set diode [odb::dbInst_create $block $master $name]
-    $diode setLocation {*}[diode_place $chosen]
+    $diode setLocation {*}[diode_place $iterm]
     $diode setPlacementStatus PLACED
     join_region $diode
-    [$diode findITerm A] connect $net
-    incr placed
-    utl::info FLW 149 "$name on [$net getName] at [$inst getName]/[[$chosen getMTerm] getName], for the $rule marker at ($x, $y)"
+    [$diode findITerm A] connect [$iterm getNet]
+    utl::info FLW 170 "$name on $net_name at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  return $placed
+  return [dict size $chosen]
 }
 
-# Rounds of deck, diodes and routing on stored wires
-proc strict_antenna_rounds {rounds work route} {
+# Detailed route of the changed nets, with OpenROAD's own antenna rounds
+proc strict_antenna_route {} {
+  set drc $::env(REPORT_DIR)/antenna_strict_route_drc.rpt
+  set route [list detailed_route -output_drc $drc -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
+  {*}$route
+  antenna_rounds $::env(ANTENNA_ROUNDS) $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/antenna_strict_checker.rpt $route
+  set handle [open $drc]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  utl::info FLW 60 "$violations routing violations"
+  if {$violations > 0} {
+    utl::error FLW 61 "the antenna stage's route left $violations violations, listed in $drc"
+  }
+}
+
+proc strict_antenna_rounds {rounds work} {
+  file delete -force $work
   file mkdir $work
   for {set round 1} {1} {incr round} {
     set markers [strict_antenna_markers $work $round]
@@ -252,18 +259,18 @@ proc strict_antenna_rounds {rounds work route} {
       return [expr {$round - 1}]
     }
     if {$round > $rounds} {
-      utl::error FLW 150 "[llength $markers] strict antenna markers remain after $rounds rounds; see $work/round$round.markers.tsv"
+      utl::error FLW 171 "[llength $markers] marked gate shapes remain after $rounds rounds; see $work/round$round.markers.tsv"
     }
+
     lassign [eco_snapshot] before_insts before_nets
     global_route -start_incremental
     set placed [place_strict_diodes $markers]
     lassign [eco_snapshot] after_insts after_nets
-    set changed [eco_changed_insts $before_insts $after_insts]
-    utl::info FLW 151 "strict antenna round $round: $placed diodes for [llength $markers] markers"
-    eco_legalize $changed
+    utl::info FLW 172 "strict antenna round $round: $placed diodes for [llength $markers] marked gate shapes"
+    eco_legalize [eco_changed_insts $before_insts $after_insts]
     global_connect
     eco_unroute $before_insts $before_nets
     global_route -end_incremental
-    uplevel #0 $route
+    strict_antenna_route
   }
 }

@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
 """Count the markers of a KLayout antenna run and fail on any.
 
-Exit status 1 when the run was sound and left markers, 2 when the run or its
-report cannot be trusted: no exit status or a failed run in the log, an error
-line, a report that cannot be read, a rule missing from it, or a marker
-without a shape. With --markers, each marker's rule, cell and bounding box
-(um) go to a tab-separated file, for the flow's antenna stage.
+Exit status 1 means a sound run with markers, 2 a run or report that cannot
+be trusted; the flow's antenna stages tell the two apart.
 """
 
 import argparse
@@ -51,7 +48,7 @@ except (OSError, ElementTree.ParseError) as error:
 if root.tag != "report-database":
     untrusted(run_problems + [f"{args.report} is not a KLayout report database"])
 
-categories = {category.findtext("name") for category in root.iter("category")}
+categories = {category.findtext("name") for category in root.findall("categories/category")}
 missing = [rule for rule in args.rules.split(",") if rule not in categories]
 if missing:
     run_problems.append(f"the report has no category for {', '.join(missing)}")

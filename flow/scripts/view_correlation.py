@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the partition's Liberty views with flat timing, pin by pin.
-
-Reads the tables of flow/scripts/view_slacks.tcl: for one corner, the worst
-setup and hold slack through each data pin of each partition, once from the
-flat netlists and once from the top with the partition's view. Prints, by
-check and pin direction, how much the view's slack differs from the flat one
-(positive: the view is optimistic), split into paths that start or end at a
-top-level port, whose input and output budgets hang on a register that the
-SDC picks by timing in each session, and paths between registers. Fails when
-a table is missing, unreadable, or the two disagree on the pins.
-"""
+"""Compare the partition's Liberty views with flat timing, pin by pin."""
 
 import argparse
 import csv
@@ -34,7 +24,7 @@ def main():
     parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "VIEW"), required=True)
     args = parser.parse_args()
 
-    print("| Corner | Check | Pins | Paths | Count | View minus flat, min / mean / max (ns) | View over 10 ps optimistic | Worst flat slack (ns) |")
+    print("| Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | View over 10 ps optimistic | Worst flat slack (ns) |")
     print("|---|---|---|---|---|---|---|---|")
     for name, flat_path, view_path in args.corner:
         flat = load(flat_path)
@@ -44,15 +34,24 @@ def main():
         missing = sorted(set(flat) - set(view))
         if extra or missing:
             sys.exit(f"FAIL {name}: pins only in the view: {extra[:5]}, only flat: {missing[:5]}")
+        timed = sum(1 for row in flat.values() if row["setup"] or row["hold"])
+        if timed == 0:
+            sys.exit(f"FAIL {name}: no pin is timed")
         for check in ("setup", "hold"):
             for direction in ("input", "output"):
                 groups = {"port": [], "register": []}
                 for pin, row in flat.items():
-                    if row["direction"] != direction or row[check] == "" or view[pin][check] == "":
+                    if row["direction"] != direction:
+                        continue
+                    if (row[check] == "") != (view[pin][check] == ""):
+                        sys.exit(f"FAIL {name}: {pin} has a {check} path on one side only")
+                    if row[check] == "":
                         continue
                     ends = (row[f"{check}_from"], row[f"{check}_to"], view[pin][f"{check}_from"], view[pin][f"{check}_to"])
                     kind = "port" if any("/" not in end for end in ends) else "register"
                     groups[kind].append((float(view[pin][check]) - float(row[check]), float(row[check]), pin))
+                # Budgets at top-level ports hang on a register that the SDC
+                # picks by timing in each session, so those paths stand apart.
                 for kind, rows in groups.items():
                     if not rows:
                         continue

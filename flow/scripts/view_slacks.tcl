@@ -1,7 +1,4 @@
-# Worst slack through each data pin of each partition, in one corner: from
-# the flat netlists (the partition's netlist and SPEF in every copy), or from
-# the top with the partition's Liberty view, as the top's sign-off times it.
-# flow/scripts/view_correlation.py compares the two.
+# Worst slack through each partition data pin, flat or on the partition's views
 
 proc fail {message} {
   puts "FAIL $message"
@@ -16,7 +13,7 @@ if {$flat} {
   read_verilog $::env(PARTITION_NETLIST)
 }
 read_verilog $::env(TOP_NETLIST)
-if {![link_design pen_processor]} {
+if {![link_design -no_black_boxes pen_processor]} {
   fail "the top does not link"
 }
 set partitions [get_cells -filter "ref_name == channel_group" *]
@@ -34,8 +31,8 @@ if {[catch {read_sdc $::env(SDC)} message]} {
   fail "reading $::env(SDC): $message"
 }
 
-# A path search per pin and check. With the view, a path into an input pin
-# ends there, and a path from an output pin starts at the view's clock pin.
+# Worst paths by pin
+# With the view, a path into an input pin ends there.
 set out [open $::env(OUT) w]
 puts $out "pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to"
 set pins 0
@@ -49,9 +46,9 @@ foreach partition $partitions {
     set row [list [get_full_name $pin] $direction]
     foreach delay {max min} {
       if {$direction eq "input" && !$flat} {
-        set paths [find_timing_paths -to $pin -path_delay $delay]
+        set paths [find_timing_paths -to $pin -path_delay $delay -sort_by_slack]
       } else {
-        set paths [find_timing_paths -through $pin -path_delay $delay]
+        set paths [find_timing_paths -through $pin -path_delay $delay -sort_by_slack]
       }
       if {[llength $paths] == 0} {
         lappend row "" "" ""

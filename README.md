@@ -102,11 +102,12 @@ each partition within 0.3 ns of the top's core registers),
 that a diode protects a gate only from the layer at which it joins the net,
 on both levels' GDS), and the floorplan and cell checks. The same deck also
 runs inside each level's flow, in an antenna stage after the ECO
-(`14_antenna`): it reads the routed database (the top's with its partitions
-left empty, since their gates are their own stage's), puts a diode at the
-input pin nearest each gate that it marks, routes those nets again while
-every other net keeps its wires, and repeats until it finds nothing; after
-three rounds with markers left the stage fails. Flat timing also
+(`14_antenna`). It streams the routed database (the top's with its
+partitions' layouts), puts a diode at the input pin nearest each gate that
+the deck marks (at the top, for a gate inside a partition, on the top's net
+at the nearest partition pin), routes those nets again while every other net
+keeps its wires, and repeats until the deck finds nothing. After three rounds
+with markers left, or on a marker that a diode cannot mend, the stage fails. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
 `make test-checks` shows each of our checks failing on a bad input (14 tests: the 13 of commit `1e96d93` all failed as they should in run 014's clone, and `make test-worst-paths` at `7ba063f`).
