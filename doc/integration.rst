@@ -511,6 +511,17 @@ keep every clock, every exception and every kind of constraint of its source.
 routed partition in the same way, and ``make test-handoff`` shows each of
 these checks failing on a bad input.
 
+The Liberty views carry scalar setup and hold arcs, written with ideal
+transitions at the ports, so they cannot follow the slews that a parent
+drives into them. ``make view-correlation`` compares the partition's views
+with flat timing at every partition pin. On the layouts of run 015 the views
+read register paths into the partition 0.10 to 0.23 ns better than flat at
+slow setup and up to 0.03 ns better at fast hold, and paths out of it up to
+0.05 ns better at fast hold. The top's flat timing passes with at least
++1.94 ns of setup and +0.197 ns of hold through every partition pin, so a
+parent that times the block on its views should keep margins of that order
+at the block's pins, or time it flat.
+
 What was run
 ------------
 
@@ -526,6 +537,10 @@ and the display pin order. The pin table that it wrote equals the committed
 one. From ``main``, the process-step antenna check (no marker) and flat
 timing's clock measurement (the partition offset given under Clocks) ran on
 the same layouts. Their results are given above and in run 010's record.
+On the layouts of run 015 (``main`` at ``3f6eeee``, clean checkout), whose
+flows end in the antenna stage, ``make signoff`` passed every own check, the
+process-step antenna check included, ``make handoff`` ran, and ``make
+view-correlation`` compared the partition's views with flat timing (above).
 
 Not run on any layout: sign-off on the hand-off views themselves, a timing run
 that reads the hand-off SDC back with the hand-off netlist and SPEF, a

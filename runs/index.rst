@@ -191,3 +191,23 @@ the SRAMs.
      - 0
      - 0
      - 420,692
+   * - :doc:`015_antenna_stage`
+     - 3f6eeee
+     - channel_group
+     - clean checkout, antenna stage (one diode), whole sign-off PASS
+     - +0.223
+     - 0.000
+     - +0.096
+     - 0
+     - 0
+     - 244,369
+   * - :doc:`015_antenna_stage`
+     - 3f6eeee
+     - pen_processor
+     - clean checkout, antenna stage (one diode), whole sign-off OPEN on mutants only; every own check passes
+     - +0.398
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 420,698

@@ -27,26 +27,24 @@ mutant bar, described below.
 **Since the release**, on `main`: the top balances its partition clock trunks
 on the latency of the partitions' port registers rather than on their latest
 register ([run 011](runs/011_partition_clocks.rst)); the partition puts an
-antenna diode beside each non-clock input pin, which cleared run 011's
-process-step antenna marker behind `u_group2`'s `test_mode` (two gates still
-fail that check); both levels' ECO stages keep the wires of every net that
-the repair did not touch, and the top runs two ECO rounds
-([run 013](runs/013_eco_stored_wires.rst)); the testbench builds in about a
+antenna diode beside each non-clock input pin; both levels' ECO stages keep
+the wires of every net that the repair did not touch, and the top runs two
+ECO rounds ([run 013](runs/013_eco_stored_wires.rst)); both levels end in an
+antenna stage that repairs what the process-step antenna check finds
+([run 015](runs/015_antenna_stage.rst)); the testbench builds in about a
 minute, so CI takes about four minutes.
 
-The layouts and figures below are those of [run 014](runs/014_clean_run.rst),
-one `make signoff` from a clean checkout of commit `1e96d93` with `build/`
-empty. They are not released. The commits after `1e96d93` change documents,
-checks, the Makefile's own-check targets and the comment of
-`flow/scripts/antenna_rounds.tcl`, whose commands are unchanged; since a stage
-reruns when its inputs' content changes, `make` from `main` reruns both
-levels' detailed route and the stages after it, and that rerun was not done.
+The layouts and figures below are those of [run 015](runs/015_antenna_stage.rst),
+one `make signoff` from a clean checkout of commit `3f6eeee` with `build/`
+empty, which ended with every own check passing. They are not released. The
+commits after `3f6eeee` change documents and run records only, so `make`
+from `main` rebuilds the same layouts.
 
 **Status.** The partition `channel_group` gives SIGNOFF PASS in a whole
 sign-off run (29 checks, the die-area goal included). The top `pen_processor`
 gives SIGNOFF OPEN: 29 checks pass, DRC, LVS and gate-level simulation among
 them, and one is open, the mutant bar, as a `tool:` row in `signoff/pending`.
-This holds for the release (run 010) and for run 014. The block is therefore
+This holds for the release (run 010) and for run 015. The block is therefore
 not signed off. Every open item is in `signoff/pending` and below.
 
 RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
@@ -54,27 +52,27 @@ RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `rst_n` falls (a failing reset-entry test), and the assertions restored at
 `5942baa` sit outside synthesis. Both runs below use that RTL.
 
-| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 014 (`1e96d93`, clean checkout) |
+| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 015 (`3f6eeee`, clean checkout) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | partition +0.223 ns, top +0.375 ns |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | partition +0.223 ns, top +0.398 ns |
 | hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | partition +0.096 ns, top +0.065 ns |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.117 ns, hold +0.043 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.117 ns, hold +0.047 ns |
 | flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | setup +0.223 ns, hold +0.065 ns |
-| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.035 to +0.144 ns slow, -0.009 to +0.094 ns fast |
-| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | partition 117.1 ps, top 110.4 ps |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | partition 117.1 ps, top 110.1 ps |
 | frame time | 64 cycles | 64 cycles (bench `workload`) | 64 cycles |
 | die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | same outlines |
-| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | 14,310 synthesized, 17,014 placed |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,748 placed |
-| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | partition 0.125%, top 0.127% |
+| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | 14,310 synthesized, 17,015 placed |
+| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,749 placed |
+| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | partition 0.125%, top 0.126% |
 | power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | partition 12.79 mW, top 79.74 mW |
 | DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
-| antennas by process step (own check) | no marker | both levels 0 markers | partition 1 gate (ratio 201.0), top 2 gates (201.0 and 202.7): open |
+| antennas by process step (own check) | no marker | both levels 0 markers | both levels 0 markers (one diode each from the antenna stage) |
 | mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (two survivors proved equivalent by `make mutant-proofs`) | partition 27 and 15; top 25 and 18 |
 | approved cell list | no instance off the list | both levels pass | both levels pass |
 
 Sign-off figures are from the whole sign-off runs of each level (run 010's in
-its clean clone, run 014's in its clean clone, recorded in `runs/signoff.csv`);
+its clean clone, run 015's in its clean clone, recorded in `runs/signoff.csv`);
 the own checks' from the same runs' `make own-checks` pass (flat timing, the
 process-step antenna check and the others) on the same layouts.
 
@@ -110,11 +108,14 @@ keeps its wires, and repeats until the deck finds nothing. After three rounds
 with markers left, or on a marker that a diode cannot mend, the stage fails. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
-`make test-checks` shows each of our checks failing on a bad input (14 tests: the 13 of commit `1e96d93` all failed as they should in run 014's clone, and `make test-worst-paths` at `7ba063f`).
+`make test-checks` shows each of our checks failing on a bad input (15
+targets, 17 bad inputs, all of which failed as they should in run 015's
+clone of `3f6eeee`).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), each of which runs even where
 an earlier one failed, and the target fails where any failed. It took
-2 hours 17 minutes (partition sign-off beside the top's flow) from an empty `build/` in run 014. `make signoff
+2 hours 49 minutes (partition sign-off beside the top's flow) from an empty
+`build/` in run 015, of which the two antenna stages took 34 minutes. `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 `runs/signoff.csv`. `make release` then runs `signoff run --release` on both
 levels side by side and `make handoff`, and fails where any of them failed.
@@ -126,7 +127,8 @@ packets so that bit 11 of the packet counter is reached (about 35 minutes
 here), and `make test-long-packets` repeats it with that bit dropped and must
 fail. `make congestion`, `make cell-breakdown` and `make correlation` write the
 run records' congestion maps, cell counts by function, and the comparison of
-the flow's estimates with extraction.
+the flow's estimates with extraction, and `make view-correlation` compares
+the partition's Liberty views with flat timing at every partition pin.
 
 `make route-channel_group gds-channel_group` and
 `make route-pen_processor gds-pen_processor` build each level under `build/`.
@@ -164,7 +166,7 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   proof on the whole design stops undecided at its 20 s CPU limit, so the
   item stands in `signoff/pending` as a `tool:` row and the top's run is open
   on it. It was tried again with signoff 1.6d and `patience = 4`, which
-  leaves that limit as it is, with the same verdicts. Three
+  leaves that limit as it is, and again in run 015, with the same verdicts. Three
   more survive with no test: the search's ring column flag inverted on every
   interpolation (it toggles back before it is read), and the partition reset's
   retiming flop and the AXI request reset's synchronizer each bypassed (with
@@ -172,21 +174,6 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 - The top's release run (`signoff run --release`) cannot pass while that row
   is open. In run 010 it gave `SIGNOFF FAIL pen_processor: 29 passed; failed:
   mutants`, and the partition's gave SIGNOFF PASS (29 checks).
-- Run 014 breaks the process-step antenna rule on two gates (cumulative
-  ratios 201.0 and 202.7 against 200, at Metal3 and Metal4): one inside the
-  partition's `u_acc_odd` SRAM behind `B_DIN[10]`, in the
-  partition's GDS and in `u_group0` of the top's, and one inside slot bank 1
-  behind `A_DIN[63]`. `make
-  antenna-strict` reports them; sign-off and the kit's deck do not, and
-  OpenROAD's checker reads both under its limit. `repair_antennas
-  -ratio_margin` turned out to change nothing on the kit's cumulative metal
-  rules (the partition's repair found the same 9 violations at margins of 0
-  and 95), so the flow's 30% margin never reached such nets. The row
-  `antenna-strict` of `signoff/pending` holds it. In a trial after the run, a
-  diode at each of the two pins, placed and routed by an incremental ECO on
-  stored wires, cleared both levels' check (0 markers); the flow has no such
-  stage yet, so run 014's layouts keep the markers. The release layouts have
-  no marker.
 - In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
   before the top's core registers at slow, over the 0.3 ns bound that flat
   timing now checks. Timing passes with it, since the views carry each port's
@@ -196,7 +183,7 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   The views are written first, which gives the release's views byte for byte,
   but which of the two is right was not settled. Flat timing does not use the
   views.
-- Run 014 is from a clean checkout but not released: `make release` was not
+- Run 015 is from a clean checkout but not released: `make release` was not
   run on it (`make handoff` was, in its clone). Its partition trunks differ by up to 0.18 ns among
   the four partitions at slow (flat), since their delay buffers are sized on
   placement estimates.
@@ -222,10 +209,20 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   ns later than the routed wire does (leaf buffer 0.128 against 0.087 ns at
   the fast corner), so the repair read +0.063 ns at
   `u_profile_unit/g_link[0].u_link/entry[39]` where the routed database has
-  +0.027 ns (flow extraction, kit views). Mending those sinks in the clock
-  tree stage, before routing, would remove the cause; it was not tried.
+  +0.027 ns (flow extraction, kit views); see run 015's record. Mending
+  those sinks in the clock tree stage, before routing, would remove the
+  cause; it was not tried.
+- The partition's Liberty views, which the top's sign-off reads, are
+  optimistic against flat timing at the partition's pins (`make
+  view-correlation`, run 015): register paths into its inputs read 0.10 to
+  0.23 ns more setup slack at slow and up to 0.03 ns more hold slack at fast,
+  and paths out of it up to 0.05 ns more hold slack at fast. Their setup and
+  hold arcs are scalars written with ideal transitions at the ports. Flat
+  timing passes with at least +1.94 ns (setup) and +0.197 ns (hold) through
+  every partition pin, and it is the check that covers this; a chip team
+  timing the top on these views should know it.
 - Before any ECO, the routed, extracted databases read partition -0.19 /
-  -0.03 ns and top +0.37 / +0.02 ns on the kit's views (run 014, the
+  -0.03 ns and top +0.37 / +0.02 ns on the kit's views (runs 014 and 015, the
   stages' two-digit reports). The partition misses the aim of +0.05 / +0.02
   ns before the ECO; its ECO closes it.
 - The routed top's floorplan is the 2.5:1 outline set by the four partitions,
