@@ -82,9 +82,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `339c4c3` passed in 215 seconds here with an empty
-`HOME` (233 seconds at `1e96d93` with two flow runs beside it), against 26.5
-minutes before the testbench was restructured. Sign-off's bench check now
+a clean clone of commit `45cb3fd` passed in 214 seconds here with an empty
+`HOME`, against 26.5 minutes before the testbench was restructured. Sign-off's bench check now
 takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
@@ -212,6 +211,15 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   +0.027 ns (flow extraction, kit views); see run 015's record. Mending
   those sinks in the clock tree stage, before routing, would remove the
   cause; it was not tried.
+- The antenna stage finds a marked gate's pin by distance: the input of the
+  marked instance nearest the gate whose net has no diode of the stage yet.
+  That served both gates of runs 014 and 015 (SRAM inputs 10 um from their
+  gates), but on a partition or a cell with many inputs the nearest pin may
+  not be the gate's, and a marker that stays then takes the next pin in the
+  next round, up to three. Tracing the gate's net in the layout would be
+  exact; it was not written. Standard-cell and partition markers have not yet
+  occurred in a run, so those paths were tried only on a one-cell database
+  and in reading.
 - The partition's Liberty views, which the top's sign-off reads, are
   optimistic against flat timing at the partition's pins (`make
   view-correlation`, run 015): register paths into its inputs read 0.10 to
