@@ -217,9 +217,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   gates), but on a partition or a cell with many inputs the nearest pin may
   not be the gate's, and a marker that stays then takes the next pin in the
   next round, up to three. Tracing the gate's net in the layout would be
-  exact; it was not written. Standard-cell and partition markers have not yet
-  occurred in a run, so those paths were tried only on a one-cell database
-  and in reading.
+  exact; it was not written. No run has yet had a marker in a standard cell
+  or behind a partition pin: the first case was tried on a database of one
+  buffer, and the second was only read.
 - The partition's Liberty views, which the top's sign-off reads, are
   optimistic against flat timing at the partition's pins (`make
   view-correlation`, run 015): register paths into its inputs read 0.10 to
