@@ -218,8 +218,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   not be the gate's, and a marker that stays then takes the next pin in the
   next round, up to three. Tracing the gate's net in the layout would be
   exact; it was not written. No run has yet had a marker in a standard cell
-  or behind a partition pin: the first case was tried on a database of one
-  buffer, and the second was only read.
+  or behind a partition pin. The first case was tried on a database of one
+  buffer. The second was tried on run 015's routed top up to legalization,
+  not routed: a marker put 12 um inside `u_group2` behind its `test_mode`
+  pin gave a diode on that pin's top net, legalized 33 um from the pin.
 - The partition's Liberty views, which the top's sign-off reads, are
   optimistic against flat timing at the partition's pins (`make
   view-correlation`, run 015): register paths into its inputs read 0.10 to
