@@ -210,7 +210,12 @@ ports act directly.
      - 8 ``axi_aclk`` cycles
      - The AXI outputs go low at once, and the front end forgets any
        transfer in progress. No response is ever given for it. A write that
-       had already reached the core may or may not be performed. Registers,
+       the front end had handed to the core before ``axi_aresetn`` fell is
+       performed, and any other is dropped. The front end hands a write over
+       at the first ``axi_aclk`` edge after both its AW and W handshakes,
+       once every earlier transfer has been answered, and keeps the request
+       until the third ``axi_aclk`` edge after the fall, while the core takes
+       it within one ``clk`` cycle. Registers,
        SRAMs and the rest of the block run on. After release, the ready
        outputs rise at the second ``axi_aclk`` edge, so the first transfer
        can be accepted at the third, and it is answered with its own

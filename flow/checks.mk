@@ -370,6 +370,28 @@ test-reset-entry: $(RESET_ENTRY)/obj/bench
 
 test-checks: test-reset-entry
 
+# AXI reset over a write
+# The front end's request flops take the AXI reset straight from axi_aresetn
+# instead of through their synchronizer, so a write that was handed to the
+# core in the cycle before the reset falls is dropped; the reset_axi run must
+# see it in THRESHOLD.
+.PHONY: test-axi-reset-write
+AXI_RESET_WRITE := $(CHECKS)/axi_reset_write
+AXI_RESET_WRITE_RTL := $(filter-out rtl/pen_processor/reset_control.sv,$(call rtl_files,pen_processor)) \
+  $(AXI_RESET_WRITE)/reset_control.sv
+
+$(AXI_RESET_WRITE)/reset_control.sv: rtl/pen_processor/reset_control.sv
+	@mkdir -p $(@D)
+	sed "s/assign axi_rst_sync_n = test_mode ? axi_aresetn : axi_run;/assign axi_rst_sync_n = axi_aresetn;/" $< > $@
+	@test $$(grep -c "assign axi_rst_sync_n = axi_aresetn;" $@) -eq 1 || { echo "error: the synchronizer bypass was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(AXI_RESET_WRITE),$(AXI_RESET_WRITE_RTL)))
+
+test-axi-reset-write: $(AXI_RESET_WRITE)/obj/bench
+	@$(call expect_failure,timeout 600 $< +test=reset_axi +seed=10 +axi_delay_ps=600 +disp_phase_ps=100 +period_ns=7.27,$(AXI_RESET_WRITE)/run,the reset_axi run with the request flops reset straight from axi_aresetn,THRESHOLD reads [0-9a-f]* after an AXI reset met its write)
+
+test-checks: test-axi-reset-write
+
 # Long packet run
 # Bit 11 of PACKET_COUNT first sets at the 2,048th good packet. At 40 slots a
 # packet that is about 82,000 slots, far beyond the sign-off bench, so this

@@ -37,6 +37,7 @@ module pen_axi_master (
 
   // Edges of the last handshakes, for the tests
   longint unsigned write_accept_edge;
+  longint unsigned write_data_edge;
   longint unsigned read_accept_edge;
   longint unsigned read_response_edge;
 
@@ -71,6 +72,7 @@ module pen_axi_master (
     reads_done = 0;
     edge_index = 0;
     write_accept_edge = 0;
+    write_data_edge = 0;
     read_accept_edge = 0;
     read_response_edge = 0;
     last_write_address = '0;
@@ -161,6 +163,8 @@ module pen_axi_master (
       data_taken = seen_data_write;
       if (address_taken)
         write_accept_edge = seen_edge;
+      if (data_taken)
+        write_data_edge = seen_edge;
       if (epoch != reset_epoch) begin
         outcome = OUTCOME_LOST;
         return;

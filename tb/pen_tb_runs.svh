@@ -670,12 +670,18 @@
     logic [31:0] earlier;
     longint unsigned release_edge;
     longint unsigned accept_edge;
+    longint unsigned fall_edges;
+    longint unsigned handshake_edge;
+    bit handed_over;
     int outcome;
     int follow_outcome;
 
     earlier = 32'h00000200 + 32'(phase);
     reg_write(ADDR_THRESHOLD, earlier);
     @(posedge axi_aclk);
+    u_axi.write_accept_edge = 0;
+    u_axi.write_data_edge = 0;
+    fall_edges = 0;
     fork
       begin
         if (is_write)
@@ -691,6 +697,7 @@
           #(16.0 * clk_period);
           rst_n = 1'b1;
         end else begin
+          fall_edges = u_axi.edge_index;
           axi_aresetn = 1'b0;
           #(16.0 * clk_period);
           axi_aresetn = 1'b1;
@@ -705,6 +712,15 @@
         accept_edge = is_write ? u_axi.read_accept_edge : u_axi.write_accept_edge;
       end
     join
+
+    // A write that the front end handed to the core before axi_aresetn fell
+    // is performed, and one that it had not is dropped (interface
+    // specification, Resets). The front end is idle here, so it hands the
+    // write over at the first axi_aclk edge after both handshakes: the write
+    // counts as handed over when that edge came before the fall.
+    handshake_edge = u_axi.write_accept_edge > u_axi.write_data_edge ? u_axi.write_accept_edge : u_axi.write_data_edge;
+    handed_over = is_write && u_axi.write_accept_edge != 0 && u_axi.write_data_edge != 0
+                  && fall_edges >= handshake_edge + 2;
 
     // Outcome of the transfer that the reset met
     if (which == RESET_CORE) begin
@@ -739,8 +755,10 @@
       reg_read(ADDR_THRESHOLD, data, outcome);
       if (which == RESET_CORE && data !== 32'h100 && data !== 32'h777)
         bench_fail($sformatf("THRESHOLD reads %h after a core reset met its write", data));
-      if (which == RESET_AXI && data !== earlier && data !== 32'h777)
-        bench_fail($sformatf("THRESHOLD reads %h after an AXI reset met its write, expected %h or 777", data, earlier));
+      if (which == RESET_AXI && data !== (handed_over ? 32'h777 : earlier))
+        bench_fail($sformatf("THRESHOLD reads %h after an AXI reset met its write in phase %0d, expected %h (%s)",
+                             data, phase, handed_over ? 32'h777 : earlier,
+                             handed_over ? "handed to the core before the reset" : "not handed to the core"));
       reg_shadow[ADDR_THRESHOLD >> 2] = data;
       reg_known[ADDR_THRESHOLD >> 2] = 1'b1;
     end else begin

@@ -160,16 +160,22 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The top's mutant bar: 25 of 30 caught against 26. Two survivors change no
-  output, which `make mutant-proofs` proves on their modules, but sign-off's
-  proof on the whole design stops undecided at its 20 s CPU limit, so the
-  item stands in `signoff/pending` as a `tool:` row and the top's run is open
-  on it. It was tried again with signoff 1.6d and `patience = 4`, which
-  leaves that limit as it is, and again in run 015, with the same verdicts. Three
-  more survive with no test: the search's ring column flag inverted on every
-  interpolation (it toggles back before it is read), and the partition reset's
-  retiming flop and the AXI request reset's synchronizer each bypassed (with
-  the output gating no port shows the cycle that they change).
+- The top's mutant bar: in runs 010 and 015 it caught 25 of 30 against 26,
+  and the item stood in `signoff/pending` as a `tool:` row. Two survivors
+  change no output, which `make mutant-proofs` proves on their modules, but
+  sign-off's proof on the whole design stops undecided at its 20 s CPU limit.
+  On `main` the interface specification now states exactly which write an
+  AXI reset lets through (one that the front end had handed to the core
+  before `axi_aresetn` fell), and the `reset_axi` run checks it in every phase
+  of its sweep. That catches survivor #24 (the request flops reset straight
+  from `axi_aresetn`), and `make test-axi-reset-write` shows the run failing
+  on that change. Sign-off's `--only lock,design,bench,mutants,coverage` on
+  this bench caught 26 of 30 (18 of 20 in control), and the `tool:` row is
+  removed; a whole run on this commit is not recorded yet. Three survivors
+  stay: the search's ring column flag inverted on every interpolation (it
+  toggles back before it is read), the partition reset's retiming flop
+  bypassed (with the output gating no port shows the cycle that it changes),
+  and the two that the proof does not decide.
 - The top's release run (`signoff run --release`) cannot pass while that row
   is open. In run 010 it gave `SIGNOFF FAIL pen_processor: 29 passed; failed:
   mutants`, and the partition's gave SIGNOFF PASS (29 checks).
