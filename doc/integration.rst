@@ -9,14 +9,13 @@ are for the chip team that places it. The ports, registers and the behaviour
 of each reset are in the Glandon-PEN interface document, and the plan is in
 the Glandon-PEN specification.
 
-The partition passes sign-off on its current layout. The top's sign-off run on
-its current layout passes every check but the mutant check, which is open with
-83.3% of the mutants caught against a bar of 85%. The block's release status
-is kept in the README. Every measured figure below names the report or run
-that it comes from. The current layouts are those of release 1.1, run 010
-in the run records: a rebuild from a clean checkout that reproduced run 009's
-layouts and every one of its sign-off figures, the top's with its partition
-clock trunks. Figures named as run 009's hold for it unchanged.
+Both levels pass sign-off on their current layouts, which are those of
+release 1.2, run 016 in the run records: one ``make signoff`` and ``make
+release`` from a clean checkout, whose routed databases equal run 015's byte
+for byte. The block's release status is kept in the README. Every measured
+figure below names the report or run that it comes from; figures named as
+run 015's hold for these layouts unchanged. Figures named as an older run's
+were measured on an earlier layout and are marked so.
 
 Clocks
 ------
@@ -60,10 +59,10 @@ an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
 insertion delay meets the mean arrival at the top's core registers, and the
 nearer trunks have delay buffers at their start.
 
-Measured, from sign-off's ``clocks`` check of the current layouts, with
-sign-off's own extraction of the routed layout. Insertion delay is the mean
-clock arrival at the registers, counted from the clock port. Skew is over the
-registers that face the ports.
+Measured, from sign-off's ``clocks`` check of the current layouts (run 016),
+with sign-off's own extraction of the routed layout. Insertion delay is the
+mean clock arrival at the registers that face the ports, counted from the
+clock port, and skew is over those registers (functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -73,41 +72,41 @@ registers that face the ports.
      - Typical insertion / skew (ns)
      - Fast insertion / skew (ns)
    * - top ``clk``
-     - 3.316 / 0.157
-     - 2.076 / 0.110
-     - 1.405 / 0.087
+     - 2.833 / 0.173
+     - 1.770 / 0.104
+     - 1.192 / 0.071
    * - top ``axi_aclk``
-     - 3.497 / 0.015
-     - 2.311 / 0.010
-     - 1.685 / 0.007
+     - 3.019 / 0.015
+     - 2.010 / 0.008
+     - 1.476 / 0.005
    * - top ``disp_clk``
-     - 0.834 / 0.008
-     - 0.518 / 0.006
-     - 0.337 / 0.005
+     - 0.823 / 0.009
+     - 0.511 / 0.007
+     - 0.333 / 0.006
    * - partition ``clk`` (its own tree)
-     - 1.727 / 0.253
-     - 1.068 / 0.148
-     - 0.703 / 0.085
+     - 1.739 / 0.282
+     - 1.077 / 0.171
+     - 0.709 / 0.102
 
-Sign-off's clock skew figure, over all registers, is 0.516 ns in the top and
-0.775 ns in the partition. The worst clock pin slew at the typical corner is
-107 ps in the top and 132 ps in the partition.
+Sign-off's clock skew figure, over all registers, is 0.472 ns in the top and
+0.869 ns in the partition. The worst clock pin slew at the typical corner is
+110 ps in the top and 117 ps in the partition.
 
 Measured, from the top's clock report (``make clock-pen_processor``) of the
 current layout. It is taken after the clock tree stage with placement
 parasitics, covers every register of each tree, and has no typical corner. A
-partition's clock is its pin's arrival plus the insertion delay of its timing
-view (1.953 ns at slow, 0.841 ns at fast), and the report fails if any
-partition is more than 0.3 ns off the core registers' mean.
+partition's clock is its pin's arrival plus the mean latency of the port
+registers in its timing view, and the report fails if any partition is more
+than 0.3 ns off the core registers' mean.
 
-That view figure is the partition's latest register. Measured flat on
-sign-off's extraction of the release layout, register by register, the
-partitions' port registers see the clock 0.35 to 0.52 ns before the top's
-core registers at slow and 0.12 to 0.22 ns before them at fast. Both levels'
-timing counts this, since the views carry each port's own clock path, and the
-chip's clock needs nothing more. The flow after this release balances the
-trunks on the port registers' own latency instead (run 011 of the run
-records), which puts them within 0.17 ns.
+The partition figure is the mean latency of the partition's port registers
+in its timing view (1.470 ns at slow, 0.653 ns at fast), on which the top
+balances its four partition trunks. Measured flat on sign-off's extraction of
+the current layouts (``make flat-timing``, run 016), register by register,
+the partitions' port registers see the clock -0.032 to +0.149 ns from the
+top's core registers' mean at slow and -0.007 to +0.097 ns at fast. Both
+levels' timing counts this, since the views carry each port's own clock
+path, and the chip's clock needs nothing more.
 
 .. list-table::
    :header-rows: 1
@@ -116,28 +115,28 @@ records), which puts them within 0.17 ns.
      - Slow
      - Fast
    * - ``clk``, 3,009 registers, latency min / mean / max, skew
-     - 3.403 / 3.619 / 3.854, 0.451 ns
-     - 1.501 / 1.595 / 1.777, 0.276 ns
+     - 2.897 / 3.113 / 3.349, 0.451 ns
+     - 1.281 / 1.375 / 1.557, 0.276 ns
    * - ``axi_aclk``, 162 registers
-     - 3.595 / 3.605 / 3.618, 0.023 ns
-     - 1.614 / 1.619 / 1.627, 0.014 ns
+     - 3.107 / 3.117 / 3.130, 0.023 ns
+     - 1.403 / 1.408 / 1.417, 0.014 ns
    * - ``disp_clk``, 222 registers
      - 1.006 / 1.015 / 1.023, 0.016 ns
      - 0.478 / 0.484 / 0.488, 0.010 ns
    * - partition clocks against the top's core registers, ``u_group0`` to ``u_group3``
-     - -0.019, -0.023, -0.024, -0.012 ns
-     - -0.027, -0.038, -0.049, -0.035 ns
+     - +0.002, -0.015, -0.005, +0.010 ns
+     - +0.004, -0.014, -0.019, -0.004 ns
    * - ``axi_aclk`` 0.0 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 1.969 / 0.289 ns
-     - 0.729 / 0.089 ns
+     - 2.005 / 0.289 ns
+     - 0.744 / 0.090 ns
    * - ``axi_aclk`` 0.6 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 1.369 / 0.889 ns
-     - 0.129 / 0.689 ns
+     - 1.405 / 0.889 ns
+     - 0.144 / 0.690 ns
 
-The AXI window therefore closes at the fast corner with about 90 to 130 ps of
-hold margin at each end. The flat timing run on sign-off's extraction of both
-levels gives 62 and 142 ps for the same two ends at the fast corner with the
-kit's Liberty, and 97 and 186 ps with the platform's copy.
+The AXI window therefore closes at the fast corner with about 90 to 145 ps of
+hold margin at each end. The flat timing run on sign-off's extraction of
+both levels (run 016) gives 50 and 157 ps for the same two ends at the fast
+corner with the kit's Liberty, and 80 and 197 ps with the platform's copy.
 
 Port budgets
 ------------
@@ -185,8 +184,8 @@ Each input is driven as by an ``sg13g2_buf_4`` and each output loaded with
 and 0.40 ns on ``disp_clk`` (1.2 ns in shift), hold uncertainty 0.05 ns, and
 cell and net delays are derated by 5% early and late.
 
-Measured, the reference registers that the hand-off SDC of release 1.1
-names (``make handoff`` in run 010).
+Measured, the reference registers that the hand-off SDC of release 1.2
+names (``make handoff`` in run 016).
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +193,11 @@ names (``make handoff`` in run 010).
    * - Clock
      - Reference clock pin
    * - ``clk``
-     - ``u_profile_unit/u_memory/bank1_data[24]$_DFF_PN0_/CLK``
+     - ``u_profile_unit/u_search/report_word1[0]$_DFFE_PN0P_/CLK``
    * - ``axi_aclk``
-     - ``u_reset_control/u_axi_sync/stage1$_DFF_P_/CLK``
+     - ``u_axi_frontend/req_write$_SDFFE_PN0P_/CLK``
    * - ``disp_clk``
-     - ``u_display_pipeline/pixel_out[36]$_DFF_PN0_/CLK``
+     - ``u_display_pipeline/stage1[7]$_DFF_PN0_/CLK``
 
 Resets
 ------
@@ -226,7 +225,10 @@ timed against a clock edge outside the block.
    * - ``axi_aresetn``
      - 8 ``axi_aclk`` cycles
      - The AXI outputs go low at once and a transfer in progress is
-       forgotten without a response. The rest of the block runs on.
+       forgotten without a response. A write that the front end had already
+       handed to the core (at the first ``axi_aclk`` edge after both its
+       handshakes) is performed, any other is dropped. The rest of the block
+       runs on.
    * - ``disp_rst_n``
      - 8 ``disp_clk`` cycles
      - The pixel pipeline clears at once, and ``disp_pixel_out`` is zero
@@ -388,9 +390,9 @@ team inside the block must use the same list.
 
 Measured, from the list's build log: 63 of the kit's 84 cells are approved and
 21 removed. The list check passes on both levels' final netlists of the
-current layouts (36,240 instances in the partition, 20,999 in the top). In
-runs 007 and 008 it also passed on both hand-off netlists with their physical
-cells.
+current layouts (36,254 instances in the partition, 20,756 in the top, run
+016). In runs 007 and 008 it also passed on both hand-off netlists with
+their physical cells, on earlier layouts.
 
 Estimates
 ---------
@@ -405,17 +407,17 @@ should be read as estimates:
 * The top's timing, its Liberty views and its SDC time each partition
   through the partition's abstract Liberty, one view per corner, and not
   through its netlist. Our flat timing of the two levels together, on
-  sign-off's extraction of the current layouts, passes in both modes at the
-  slow and fast corners. Its worst slacks are 0.094 ns setup and 0.016 ns
-  hold with the kit's Liberty, and 0.202 ns and 0.044 ns with the platform's
-  copy.
+  sign-off's extraction of the current layouts (run 016), passes in both
+  modes at the slow and fast corners. Its worst slacks are 0.117 ns setup and
+  0.047 ns hold with the kit's Liberty, and 0.223 ns and 0.065 ns with the
+  platform's copy.
 * The SRAMs are timed with the kit's Liberty, whose fast view is
   characterized at -55 C while the cells' fast view is at -40 C. Gate-level
   simulation uses the kit's behavioral SRAM models.
 * The block's views use the kit's cell Liberty (revision 0.1.4), and
   sign-off times with the platform's older copy (revision 0.1.3). In the
-  flat timing run the older copy is 0.108 ns faster on the worst path, which
-  lies inside the partition's accumulator.
+  flat timing run of the current layouts (run 016) the worst setup slack is
+  0.106 ns larger with the older copy.
 * The clock tree path arcs of the top's Liberty views come from
   ``write_timing_model`` and span the earliest to the latest clock sink
   (0.33 to 2.48 ns on ``clk`` at the slow corner in the views of the run 008
@@ -442,8 +444,9 @@ writes it for both levels and checks the display bus order against the
 placement rule, and ``make doc-pin-table`` refreshes the committed copy.
 
 Measured, from the pin table of the run 008 layout (positions in um from the
-south edge). The pin placement stage of the current layout puts these ports
-at the same positions.
+south edge). The committed pin table of the current layouts (run 016) gives
+the same positions for ``disp_pixel_in`` and ``disp_pixel_out`` bits 0, 1
+and 99.
 
 .. list-table::
    :header-rows: 1
@@ -525,22 +528,19 @@ at the block's pins, or time it flat.
 What was run
 ------------
 
-On the current layouts, from a clean checkout of release 1.1 (run 010):
+On the current layouts, from a clean checkout of release 1.2 (run 016):
 ``make signoff`` with both levels' whole sign-off and our own checks (the
 top's clock report, flat timing on both Liberty revisions in both modes at the
-slow and fast corners, the scan shift through every chain, the four-state and
-six-tone simulations, the floorplan and approved-cell checks), then
-``make release``, with both levels' release sign-off and ``make handoff``.
-Every hand-off check passed: both LEF abstracts against their routed
-databases, the stand-alone SDC of each mode, the Liberty view of each corner
-and the display pin order. The pin table that it wrote equals the committed
-one. From ``main``, the process-step antenna check (no marker) and flat
-timing's clock measurement (the partition offset given under Clocks) ran on
-the same layouts. Their results are given above and in run 010's record.
-On the layouts of run 015 (``main`` at ``3f6eeee``, clean checkout), whose
-flows end in the antenna stage, ``make signoff`` passed every own check, the
-process-step antenna check included, ``make handoff`` ran, and ``make
-view-correlation`` compared the partition's views with flat timing (above).
+slow and fast corners with its clock measurement, the process-step antenna
+check on both levels' GDS, the scan shift through every chain, the
+four-state and six-tone simulations, the two mutant proofs, the floorplan and
+approved-cell checks), then ``make release``, with both levels' release
+sign-off and ``make handoff``. Every hand-off check passed: both LEF
+abstracts against their routed databases, the stand-alone SDC of each mode,
+the Liberty view of each corner and the display pin order. The pin table
+that it wrote equals the committed one. ``make view-correlation``, which
+compares the partition's views with flat timing (above), ran on run 015's
+layouts, which are the same databases.
 
 Not run on any layout: sign-off on the hand-off views themselves, a timing run
 that reads the hand-off SDC back with the hand-off netlist and SPEF, a

@@ -1,6 +1,64 @@
 Glandon-PEN release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the first release in which both levels are signed off. It was
+cut from a clean checkout of commit ``4166c82`` with an empty build folder:
+``make signoff`` and then ``make release`` in the same clone (run 016 of the
+run records).
+
+Sign-off state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release run
+   * - ``channel_group``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks (``lock`` not applicable in the clone)
+   * - ``pen_processor``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (``lock`` not applicable in the clone)
+
+Every own check of ``make signoff`` passed on the same layouts, flat timing
+on both Liberty revisions and the process-step antenna check among them, and
+``make handoff`` wrote both levels' hand-off sets with every hand-off check
+passing.
+
+Changes since release 1.1:
+
+- The top balances its partition clock trunks on the latency of the
+  partitions' port registers, which puts every partition within 0.3 ns of
+  the top's core registers at slow and fast (flat); release 1.1 missed that
+  bound by up to 0.22 ns.
+- Both levels' ECO stages keep the wires of untouched nets, the top runs two
+  ECO rounds, and both levels end in an antenna stage that repairs what the
+  kit's antenna deck, made strict by process step, finds. Each level got one
+  diode from it.
+- The partition puts an antenna diode beside each non-clock input pin.
+- The interface specification states exactly which write an AXI reset lets
+  through, and the bench checks it; with it the top's mutant bar is met
+  (26 of 30). The RTL is that of release 1.1.
+
+Known limits:
+
+- The top's mutant bar is met with no margin (26 of 30 against 26); two of
+  the four survivors are proved to change no output only by our own proof.
+- The partition's Liberty views read register paths into the partition 0.10
+  to 0.23 ns better than flat timing at slow setup (scalar arcs written with
+  ideal port transitions). Flat timing passes with at least +1.94 ns of setup
+  and +0.197 ns of hold through every partition pin.
+- Sign-off times with the platform's copy of the standard-cell Liberty
+  (revision 0.1.3); flat timing on the kit's newer views (0.1.4) passes with
+  setup +0.117 ns and hold +0.047 ns.
+- Views that rest on the SRAMs' behavioral or abstract models are marked as
+  estimates in the integration notes. Sign-off was not run on the hand-off
+  views themselves.
+
 Release 1.1
 -----------
 

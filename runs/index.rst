@@ -211,3 +211,23 @@ the SRAMs.
      - 0
      - 0
      - 420,698
+   * - :doc:`016_signed_off`
+     - 4166c82
+     - channel_group
+     - clean checkout, release 1.2, whole sign-off PASS, release run PASS
+     - +0.223
+     - 0.000
+     - +0.096
+     - 0
+     - 0
+     - 244,369
+   * - :doc:`016_signed_off`
+     - 4166c82
+     - pen_processor
+     - clean checkout, release 1.2, whole sign-off PASS (mutants 26 of 30), release run PASS; every own check passes
+     - +0.398
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 420,698

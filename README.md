@@ -9,50 +9,53 @@ sends 64-bit reports. Software reaches it over AXI4-Lite, and the display's
 foundry's approved cell subset at 137.5 MHz, as four hardened `channel_group`
 partitions under the `pen_processor` top, with 11 SRAMs.
 
-<img src="runs/pictures/pen_processor_routed.png" width="700" alt="pen_processor after routing">
+<img src="runs/pictures/pen_processor_routed_016.png" width="700" alt="pen_processor after routing, run 016">
 
 The routed top: the four partitions along the south edge, the three SRAMs along
 the north edge, the top's logic in the band between.
 
-**Release 1.1** is the hand-off to chip integration, cut from a clean
-checkout of commit `7b6b670` with `build/` empty: `make signoff`, then
-`make release` (both levels' release sign-off and `make handoff`), recorded
-as [run 010](runs/010_release.rst). It holds the design and layouts of
-release 1.0 (commit `61528a5`), whose figures came from databases built stage
-by stage over several sessions. The clean rebuild gave the same sign-off
-figures to the last digit. See the [release notes](doc/release_notes.rst).
-The block is not signed off: the top's sign-off is open on one item, the
-mutant bar, described below.
+**Release 1.2** is the hand-off to chip integration and the first in which
+both levels are signed off: one `make signoff` from a clean checkout of
+commit `4166c82` with `build/` empty gave SIGNOFF PASS at both levels, every
+own check passed, and `make release` in the same clone gave SIGNOFF PASS in
+both levels' release runs and wrote the hand-off views, recorded as
+[run 016](runs/016_signed_off.rst). See the [release notes](doc/release_notes.rst).
+Release 1.1 (run 010, commit `7b6b670`) was the hand-off before it, with the
+top's sign-off open on the mutant bar.
 
-**Since the release**, on `main`: the top balances its partition clock trunks
-on the latency of the partitions' port registers rather than on their latest
+**Since release 1.1**: the top balances its partition clock trunks on the
+latency of the partitions' port registers rather than on their latest
 register ([run 011](runs/011_partition_clocks.rst)); the partition puts an
 antenna diode beside each non-clock input pin; both levels' ECO stages keep
 the wires of every net that the repair did not touch, and the top runs two
 ECO rounds ([run 013](runs/013_eco_stored_wires.rst)); both levels end in an
 antenna stage that repairs what the process-step antenna check finds
 ([run 015](runs/015_antenna_stage.rst)); the testbench builds in about a
-minute, so CI takes about four minutes.
+minute, so CI takes about four minutes; and the bench checks exactly which
+write an AXI reset lets through, which the interface specification now
+states, so that sign-off's draw of top mutants is caught 26 of 30
+([run 016](runs/016_signed_off.rst)).
 
-The layouts and figures below are those of [run 015](runs/015_antenna_stage.rst),
-one `make signoff` from a clean checkout of commit `3f6eeee` with `build/`
-empty, which ended with every own check passing. They are not released. The
-commits after `3f6eeee` change documents and run records only, so `make`
-from `main` rebuilds the same layouts.
+The layouts and figures below are those of [run 016](runs/016_signed_off.rst)
+(release 1.2). Its routed databases equal run 015's byte for byte, since only
+the bench, the interface specification and `signoff/pending` changed between
+the two. The commits after `4166c82` change documents and run records only,
+so `make` from `main` rebuilds the same layouts.
 
-**Status.** The partition `channel_group` gives SIGNOFF PASS in a whole
-sign-off run (29 checks, the die-area goal included). The top `pen_processor`
-gives SIGNOFF OPEN: 29 checks pass, DRC, LVS and gate-level simulation among
-them, and one is open, the mutant bar, as a `tool:` row in `signoff/pending`.
-This holds for the release (run 010) and for run 015. The block is therefore
-not signed off. Every open item is in `signoff/pending` and below.
+**Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
+`channel_group` with 29 checks and `pen_processor` with 30 (DRC, LVS,
+gate-level simulation, mutants, the die-area goals and the top's check of its
+partition's verdict among them), and `signoff/pending` is empty. The block is
+signed off on the approved cell list at both levels. What stays weak is
+listed under Open items below.
 
 RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
 `rst_n` falls (a failing reset-entry test), and the assertions restored at
-`5942baa` sit outside synthesis. Both runs below use that RTL.
+`5942baa` sit outside synthesis. Both runs below use that RTL; run 016's
+change is in the bench and the specification only.
 
-| Target | Specification | Release 1.1, run 010 (`7b6b670`) | `main`, run 015 (`3f6eeee`, clean checkout) |
+| Target | Specification | Release 1.1, run 010 (`7b6b670`) | Release 1.2, run 016 (`4166c82`, clean checkout) |
 |---|---|---|---|
 | core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | partition +0.223 ns, top +0.398 ns |
 | hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | partition +0.096 ns, top +0.065 ns |
@@ -68,11 +71,11 @@ RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 | power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | partition 12.79 mW, top 79.74 mW |
 | DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
 | antennas by process step (own check) | no marker | both levels 0 markers | both levels 0 markers (one diode each from the antenna stage) |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (two survivors proved equivalent by `make mutant-proofs`) | partition 27 and 15; top 25 and 18 |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (missed; two survivors proved equivalent by `make mutant-proofs`) | partition 27 and 15; top 26 and 18 |
 | approved cell list | no instance off the list | both levels pass | both levels pass |
 
 Sign-off figures are from the whole sign-off runs of each level (run 010's in
-its clean clone, run 015's in its clean clone, recorded in `runs/signoff.csv`);
+its clean clone, run 016's in its clean clone, recorded in `runs/signoff.csv`);
 the own checks' from the same runs' `make own-checks` pass (flat timing, the
 process-step antenna check and the others) on the same layouts.
 
@@ -82,9 +85,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `45cb3fd` passed in 214 seconds here with an empty
-`HOME`, against 26.5 minutes before the testbench was restructured. Sign-off's bench check now
-takes one to three minutes.
+a clean clone of commit `4166c82` passed in 252 seconds here with an empty
+`HOME`, while run 016's partition flow ran beside it (214 seconds on an idle
+machine at `45cb3fd`; 26.5 minutes before the testbench was restructured).
+Sign-off's bench check takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
 sign-off of each, then our own checks: `make tones6` (the bench at six tones),
@@ -107,18 +111,18 @@ keeps its wires, and repeats until the deck finds nothing. After three rounds
 with markers left, or on a marker that a diode cannot mend, the stage fails. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
-`make test-checks` shows each of our checks failing on a bad input (15
-targets, 17 bad inputs, all of which failed as they should in run 015's
-clone of `3f6eeee`).
+`make test-checks` shows each of our checks failing on a bad input (16
+targets, 18 bad inputs, all of which failed as they should in run 016's
+clone of `4166c82`).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), each of which runs even where
 an earlier one failed, and the target fails where any failed. It took
-2 hours 49 minutes (partition sign-off beside the top's flow) from an empty
-`build/` in run 015, of which the two antenna stages took 34 minutes. `make signoff
+2 hours 43 minutes (partition sign-off beside the top's flow) from an empty
+`build/` in run 016, of which the two antenna stages took 33 minutes. `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 `runs/signoff.csv`. `make release` then runs `signoff run --release` on both
-levels side by side and `make handoff`, and fails where any of them failed.
-`make worst-paths` writes the run records' table of worst paths by mode and
+levels side by side and `make handoff`, and fails where any of them failed
+(11 minutes in run 016). `make worst-paths` writes the run records' table of worst paths by mode and
 corner from each level's sign-off report.
 
 Longer runs stay outside those targets: `make long-packets` sends 2,050
@@ -160,38 +164,34 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The top's mutant bar: in runs 010 and 015 it caught 25 of 30 against 26,
-  and the item stood in `signoff/pending` as a `tool:` row. Two survivors
-  change no output, which `make mutant-proofs` proves on their modules, but
-  sign-off's proof on the whole design stops undecided at its 20 s CPU limit.
-  On `main` the interface specification now states exactly which write an
-  AXI reset lets through (one that the front end had handed to the core
-  before `axi_aresetn` fell), and the `reset_axi` run checks it in every phase
-  of its sweep. That catches survivor #24 (the request flops reset straight
-  from `axi_aresetn`), and `make test-axi-reset-write` shows the run failing
-  on that change. Sign-off's `--only lock,design,bench,mutants,coverage` on
-  this bench caught 26 of 30 (18 of 20 in control), and the `tool:` row is
-  removed; a whole run on this commit is not recorded yet. Three survivors
-  stay: the search's ring column flag inverted on every interpolation (it
-  toggles back before it is read), the partition reset's retiming flop
-  bypassed (with the output gating no port shows the cycle that it changes),
-  and the two that the proof does not decide.
-- The top's release run (`signoff run --release`) cannot pass while that row
-  is open. In run 010 it gave `SIGNOFF FAIL pen_processor: 29 passed; failed:
-  mutants`, and the partition's gave SIGNOFF PASS (29 checks).
+- The top's mutant bar is met with no margin: 26 of 30 caught against 26
+  (run 016). Until run 015 it caught 25 and stood open as a `tool:` row. The
+  interface specification now states exactly which write an AXI reset lets
+  through (one that the front end had handed to the core before
+  `axi_aresetn` fell), and the `reset_axi` run checks it in every phase of
+  its sweep; that catches survivor #24 (the request flops reset straight from
+  `axi_aresetn`), and `make test-axi-reset-write` shows the run failing on
+  that change. Four survivors stay: #8 and #19 change no output, which `make
+  mutant-proofs` proves on their modules while sign-off's proof on the whole
+  design stops undecided at its 20 s CPU limit; #4 (the search's ring column
+  flag loaded in the interpolator's busy cycles rather than its done cycle)
+  loads the same value one cycle earlier, which no proof here has shown for
+  all inputs; and #23 (the partition reset's retiming flop bypassed) moves
+  the partitions' reset entry by one cycle, which the output gating hides at
+  every port. A change to the RTL or the bench that moves the draw can drop
+  the top below the bar again.
 - In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
   before the top's core registers at slow, over the 0.3 ns bound that flat
   timing now checks. Timing passes with it, since the views carry each port's
-  clock path. Runs 011 and 014 fix it on `main`.
+  clock path. Release 1.2 (runs 011 to 016) fixes it.
 - OpenROAD's `write_timing_model` gave the partition's views 46 ps more
   clock-to-output when a path search had run before it in the same session.
   The views are written first, which gives the release's views byte for byte,
   but which of the two is right was not settled. Flat timing does not use the
   views.
-- Run 015 is from a clean checkout but not released: `make release` was not
-  run on it (`make handoff` was, in its clone). Its partition trunks differ by up to 0.18 ns among
-  the four partitions at slow (flat), since their delay buffers are sized on
-  placement estimates.
+- The partition trunks of release 1.2 differ by up to 0.18 ns among the four
+  partitions at slow (flat, run 015's layouts), since their delay buffers are
+  sized on placement estimates.
 - Setup repair in the flow still aims 0.3 ns over, which the calibrated
   Metal5 estimate no longer needs. The top now reads about 0.34 ns better
   extracted than estimated on its worst 100 endpoints.
