@@ -425,6 +425,10 @@ bench,size,placement,routing,power,slack,exceptions,constrained,sdc,clocks
 all 18 bad inputs of its 16 targets failed as they should, the new
 ``test-axi-reset-write`` among them.
 
+``make long-packets`` ran in the clone after the release, on this bench and
+RTL: 2,050 good packets, BENCH PASS, in 33 minutes.
+
 Not run on this layout: ``make view-correlation`` (run 015 ran it on the
-same databases), ``make long-packets`` (run 009's record), sign-off on the
-hand-off views themselves.
+same databases), ``make test-long-packets``, sign-off on the hand-off views
+themselves, and a timing run that reads the hand-off SDC with the hand-off
+netlist and SPEF.
