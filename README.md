@@ -85,9 +85,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `4166c82` passed in 252 seconds here with an empty
-`HOME`, while run 016's partition flow ran beside it (214 seconds on an idle
-machine at `45cb3fd`; 26.5 minutes before the testbench was restructured).
+a clean clone of commit `0c6a92e` passed in 177 seconds here with an empty
+`HOME` on an idle machine (252 seconds at `4166c82` with run 016's partition
+flow beside it; 26.5 minutes before the testbench was restructured).
 Sign-off's bench check takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
