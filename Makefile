@@ -212,7 +212,8 @@ signoff:
 
 # Release runs
 # Both levels' sign-off with the release bars, side by side, then the hand-off
-# views. Every step runs, and the target fails where any of them failed.
+# views, and each level timed from its hand-off set alone. Every step runs,
+# and the target fails where any of them failed.
 .PHONY: release
 release:
 	@status=0; \
@@ -223,4 +224,5 @@ release:
 	wait $$partition || status=1; \
 	tail -n 3 $(BUILD)/release_channel_group.log $(BUILD)/release_pen_processor.log; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-timing || status=1; \
 	exit $$status

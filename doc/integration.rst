@@ -511,8 +511,32 @@ Each LEF is compared with its database (size, and every pin's name,
 direction, layer and shapes), and each SDC is checked to stand alone and to
 keep every clock, every exception and every kind of constraint of its source.
 ``make check-partition-abstract`` compares the partition's abstract with the
-routed partition in the same way, and ``make test-handoff`` shows each of
-these checks failing on a bad input.
+routed partition in the same way. ``make handoff-timing`` times each level
+from its hand-off set alone, as a chip team would read it: the physical
+netlist, the SPEF of each corner and the SDC of each mode, with the kit's
+Liberty and, for the top, the partition's hand-off views. It fails where a
+level does not link, where a driver with a load lacks parasitics, or where
+setup or hold slack is negative. ``make test-handoff`` shows each of these
+checks failing on a bad input.
+
+Measured, by ``make handoff-timing`` on release 1.2's hand-off sets (run
+016). These read the kit's Liberty (revision 0.1.4), so they differ from
+sign-off's figures, which read the platform's copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup slack, slow / typical / fast (func)
+     - Hold slack, slow / typical / fast (func)
+   * - ``channel_group``
+     - +0.117 / +1.029 / +1.394 ns
+     - +0.152 / +0.099 / +0.068 ns
+   * - ``pen_processor``
+     - +0.287 / +1.588 / +2.228 ns
+     - +0.155 / +0.081 / +0.047 ns
+
+Shift mode passes at every corner with the same hold slacks.
 
 The Liberty views carry scalar setup and hold arcs, written with ideal
 transitions at the ports, so they cannot follow the slews that a parent
@@ -542,9 +566,10 @@ that it wrote equals the committed one. ``make view-correlation``, which
 compares the partition's views with flat timing (above), ran on run 015's
 layouts, which are the same databases.
 
-Not run on any layout: sign-off on the hand-off views themselves, a timing run
-that reads the hand-off SDC back with the hand-off netlist and SPEF, a
+Not run on any layout: sign-off on the hand-off views themselves, a
 comparison of the top's Liberty views with flat timing, and any trial
-placement of the block in a chip. The partition's Liberty views are those that
+placement of the block in a chip. The hand-off timing run above reads the
+hand-off SDC with the hand-off netlist and SPEF, but with OpenSTA and the
+kit's Liberty, not with sign-off. The partition's Liberty views are those that
 the top was built on, written from the flow's own extraction, and were not
 written again from sign-off's.

@@ -27,7 +27,10 @@ Sign-off state:
 Every own check of ``make signoff`` passed on the same layouts, flat timing
 on both Liberty revisions and the process-step antenna check among them, and
 ``make handoff`` wrote both levels' hand-off sets with every hand-off check
-passing.
+passing. ``make handoff-timing``, added after the release run and run in its
+clone, times each level from its hand-off set alone with the kit's Liberty:
+every mode and corner passes (top setup +0.287 ns at slow, hold +0.047 ns at
+fast).
 
 Changes since release 1.1:
 

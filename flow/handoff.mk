@@ -2,7 +2,7 @@
 
 .PHONY: handoff handoff-channel_group handoff-pen_processor pin-table pin-table-channel_group \
   pin-table-pen_processor doc-pin-table check-partition-abstract test-handoff test-partition-abstract \
-  test-pin-table test-handoff-sdc test-handoff-lef test-handoff-inputs
+  test-pin-table test-handoff-sdc test-handoff-lef test-handoff-inputs handoff-timing test-handoff-timing
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF := $(BUILD)/signoff
@@ -187,3 +187,43 @@ test-handoff-inputs:
 	  HANDOFF=$(HANDOFF_TEST)/no_handoff,$(HANDOFF_TEST)/inputs,the hand-off without sign-off's files,missing input)
 
 test-handoff: test-partition-abstract test-pin-table test-handoff-sdc test-handoff-lef test-handoff-inputs
+
+# Hand-off timing
+# Each level timed from its hand-off set alone, as a chip team would read it:
+# the physical netlist, the SPEF of each corner and the SDC of each mode, with
+# the kit's Liberty and, for the top, the partition's hand-off views. It fails
+# where a level does not link, where a driver with a load lacks parasitics, or
+# where setup or hold slack is negative. The kit's Liberty is the newer
+# revision, so the slacks differ from sign-off's, which reads the platform's
+# copy.
+.PHONY: handoff-timing test-handoff-timing
+HANDOFF_TIMING := $(HANDOFF)/timing
+handoff_timing_libs = $(filter-out $(BUILD)/channel_group/channel_group_$(2).lib,$(call handoff_libs_$(1),$(2))) \
+  $(if $(filter pen_processor,$(1)),$(HANDOFF)/channel_group/channel_group_$(2).lib)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) log
+handoff_timing_run = env LIBS="$(call handoff_timing_libs,$(1),$(3))" NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v TOP=$(1) \
+  SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=$(4) LABEL="$(1) $(2) $(3)" SUPPLIES="VDD VSS" \
+  timeout 1200 sta -no_splash -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_timing.tcl > $(5) 2>&1; rc=$$?; \
+  grep -v "Warning 201" $(5) | grep "worst setup\|^FAIL\|no parasitics"; \
+  test $$rc -eq 0 && grep -qx "PASS $(1) $(2) $(3)" $(5)
+
+handoff-timing:
+	@test -f $(HANDOFF)/pen_processor/pen_processor_func.sdc || { echo "FAIL run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_TIMING) && mkdir -p $(HANDOFF_TIMING)
+	@status=0; $(foreach level,channel_group pen_processor,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	  { $(call handoff_timing_run,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level)_$(mode).sdc,$(HANDOFF_TIMING)/$(level)_$(mode)_$(corner).log); } \
+	  || { echo "FAIL $(level) $(mode) $(corner), log in $(HANDOFF_TIMING)/$(level)_$(mode)_$(corner).log"; status=1; };))) \
+	exit $$status
+
+# The top's functional SDC with the core clock's period halved
+test-handoff-timing:
+	@mkdir -p $(HANDOFF_TEST)
+	@test -f $(HANDOFF)/pen_processor/pen_processor_func.sdc || { echo "FAIL run make handoff first"; exit 1; }
+	sed 's/^create_clock -name clk -period 7.2700 /create_clock -name clk -period 3.6350 /' \
+	  $(HANDOFF)/pen_processor/pen_processor_func.sdc > $(HANDOFF_TEST)/half_period.sdc
+	@grep -q "period 3.6350" $(HANDOFF_TEST)/half_period.sdc || { echo "FAIL the period was not halved"; exit 1; }
+	@$(call handoff_expect_failure,{ $(call handoff_timing_run,pen_processor,func,slow,$(HANDOFF_TEST)/half_period.sdc,$(HANDOFF_TEST)/timing.log); },\
+	  $(HANDOFF_TEST)/timing,the top's hand-off timed at half the core period,negative slack)
+
+test-handoff: test-handoff-timing

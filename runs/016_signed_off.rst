@@ -419,6 +419,31 @@ the display pin order. The pin table that it wrote equals the committed
 ``doc/pen_processor_pins.csv`` line for line, its database hash included.
 The hand-off views are not committed.
 
+``make handoff-timing`` (added after this run, and run in its clone with
+``flow/handoff.mk`` and ``flow/scripts/handoff_timing.tcl`` as committed
+afterwards) timed each level from its hand-off set alone, with the kit's
+Liberty; all 12 cases pass::
+
+    channel_group func slow: worst setup slack 0.117 ns, worst hold slack 0.152 ns
+    channel_group func typ: worst setup slack 1.029 ns, worst hold slack 0.099 ns
+    channel_group func fast: worst setup slack 1.394 ns, worst hold slack 0.068 ns
+    channel_group shift slow: worst setup slack 24.077 ns, worst hold slack 0.152 ns
+    channel_group shift typ: worst setup slack 25.915 ns, worst hold slack 0.099 ns
+    channel_group shift fast: worst setup slack 26.975 ns, worst hold slack 0.068 ns
+    pen_processor func slow: worst setup slack 0.287 ns, worst hold slack 0.155 ns
+    pen_processor func typ: worst setup slack 1.588 ns, worst hold slack 0.081 ns
+    pen_processor func fast: worst setup slack 2.228 ns, worst hold slack 0.047 ns
+    pen_processor shift slow: worst setup slack 22.627 ns, worst hold slack 0.155 ns
+    pen_processor shift typ: worst setup slack 24.755 ns, worst hold slack 0.081 ns
+    pen_processor shift fast: worst setup slack 25.935 ns, worst hold slack 0.047 ns
+
+Every driver with a load was annotated from the hand-off SPEF (the physical
+netlist is read, since the SPEF holds the antenna diodes' pins). ``make
+test-handoff-timing`` times the top with the core clock's period halved and
+fails as it should (setup -3.348 ns at slow). OpenSTA's
+``find_timing_paths`` crashed on these designs after the annotation report,
+so the script reads ``worst_slack`` instead.
+
 The figures of ``runs/signoff.csv`` come from ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained,sdc,clocks
 --record`` on the same databases, and equal run 015's. ``make -k test-checks`` in the clone afterwards:
@@ -429,6 +454,5 @@ all 18 bad inputs of its 16 targets failed as they should, the new
 RTL: 2,050 good packets, BENCH PASS, in 33 minutes.
 
 Not run on this layout: ``make view-correlation`` (run 015 ran it on the
-same databases), ``make test-long-packets``, sign-off on the hand-off views
-themselves, and a timing run that reads the hand-off SDC with the hand-off
-netlist and SPEF.
+same databases), ``make test-long-packets``, and sign-off on the hand-off
+views themselves.

@@ -121,8 +121,9 @@ an earlier one failed, and the target fails where any failed. It took
 `build/` in run 016, of which the two antenna stages took 33 minutes. `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 `runs/signoff.csv`. `make release` then runs `signoff run --release` on both
-levels side by side and `make handoff`, and fails where any of them failed
-(11 minutes in run 016). `make worst-paths` writes the run records' table of worst paths by mode and
+levels side by side, `make handoff` and `make handoff-timing`, and fails
+where any of them failed (11 minutes in run 016, which ran `make
+handoff-timing` after it, since that target came later). `make worst-paths` writes the run records' table of worst paths by mode and
 corner from each level's sign-off report.
 
 Longer runs stay outside those targets: `make long-packets` sends 2,050
@@ -138,9 +139,12 @@ the partition's Liberty views with flat timing at every partition pin.
 Make `build` a link to a folder outside the checkout first if it should survive
 a fresh clone. Each stage reruns only when the content of its inputs changes.
 `make handoff` writes the hand-off views of both levels under
-`build/handoff/` once both have been signed off, and
-`make check-partition-abstract` compares the partition's LEF with its routed
-database.
+`build/handoff/` once both have been signed off, `make handoff-timing` times
+each level from its hand-off set alone (netlist, SPEF and SDC with the kit's
+Liberty, both modes, every corner; it fails on negative slack or missing
+parasitics), and `make check-partition-abstract` compares the partition's
+LEF with its routed database. `make test-handoff` shows each hand-off check
+failing on a bad input.
 
 Tools needed, all installed on the build machine: `signoff` (the project's
 sign-off command, which judges every result; only its SIGNOFF PASS signs the
