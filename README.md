@@ -39,8 +39,10 @@ states, so that sign-off's draw of top mutants is caught 26 of 30
 The layouts and figures below are those of [run 016](runs/016_signed_off.rst)
 (release 1.2). Its routed databases equal run 015's byte for byte, since only
 the bench, the interface specification and `signoff/pending` changed between
-the two. The commits after `4166c82` change documents and run records only,
-so `make` from `main` rebuilds the same layouts.
+the two. The commits after `4166c82` change documents, run records and the
+release target (which now also runs `make handoff-timing`); none changes a
+stage of either level's flow, so `make` from `main` rebuilds the same
+layouts.
 
 **Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
 `channel_group` with 29 checks and `pen_processor` with 30 (DRC, LVS,
