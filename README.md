@@ -183,8 +183,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   flag loaded in the interpolator's busy cycles rather than its done cycle)
   loads the same value one cycle earlier, which no proof here has shown for
   all inputs; and #23 (the partition reset's retiming flop bypassed) moves
-  the partitions' reset entry by one cycle, which the output gating hides at
-  every port. A change to the RTL or the bench that moves the draw can drop
+  the partitions' reset entry by one cycle, which by our reading of the
+  design the output gating hides at every port (no test or proof shows it).
+  A change to the RTL or the bench that moves the draw can drop
   the top below the bar again.
 - In release 1.1 the partitions' port registers are clocked 0.35 to 0.52 ns
   before the top's core registers at slow, over the 0.3 ns bound that flat
