@@ -12,9 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# Shift holds both test pins high, which selects the scan inputs of every flop
-# and opens the clock gates.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays high, which opens the clock gates. scan_en is left to the
+# tester, so both the shift paths (scan_en high) and the capture paths
+# (scan_en low) are timed at the tester's period, along with scan_en itself.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load
@@ -25,11 +25,12 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Port timing
-# Every port gets the top's tester budget of 10 ns (a quarter period). The chain
-# links between partitions are short, so hold is the real check on scan_in, and
-# its minimum of 0 makes the partition hold its first scan flop by itself.
+# Every port gets the top's tester budget of 10 ns (a quarter period), scan_en
+# included. The chain links between partitions are short, so hold is the real
+# check on scan_in, and its minimum of 0 makes the partition hold its first
+# scan flop by itself.
 set core [at_mean_arrival clk]
-set inputs [get_ports {rst_n afe_sample* afe_channel* afe_frame afe_valid cfg_* seq_* res_ready scan_in*}]
+set inputs [get_ports {rst_n afe_sample* afe_channel* afe_frame afe_valid cfg_* seq_* res_ready scan_en scan_in*}]
 set outputs [get_ports {afe_ctrl_* res_valid res_channel* res_tone* res_magnitude* res_phase* stat_* scan_out*}]
 set_input_delay {*}$core -max 10.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

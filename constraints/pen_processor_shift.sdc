@@ -18,9 +18,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# Shift holds both test pins high, which selects the scan inputs of every flop,
-# opens the clock gates and bypasses the reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays high, which opens the clock gates and bypasses the reset
+# synchronizers. scan_en is left to the tester, so both the shift paths
+# (scan_en high) and the capture paths (scan_en low) are timed at the tester's
+# period, along with scan_en itself.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load
@@ -56,6 +57,16 @@ set_input_delay {*}$display -max 10.0 $display_inputs
 set_input_delay {*}$display -min 0.0 $display_inputs
 set_output_delay {*}$display -max 10.0 $display_outputs
 set_output_delay {*}$display -min 0.0 $display_outputs
+
+# Scan enable
+# scan_en reaches scan flops on all three clocks, but we give it clk alone,
+# which clocks the partitions and most of the core. The tester pulses all
+# three clocks on the same 25 MHz edge, so a scan_en change is taken by the
+# axi_aclk and disp_clk flops on their own next edge too, 40 ns later, and one
+# clock times every load against that edge. Adding the other two clocks would
+# only repeat the same paths.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # Display to core crossings
 # The functional crossings stay in place while shifting, and disp_clk is still
