@@ -12,9 +12,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# test_mode stays high, which opens the clock gates. scan_en is left to the
-# tester, so both the shift paths (scan_en high) and the capture paths
-# (scan_en low) are timed at the tester's period, along with scan_en itself.
+# test_mode stays high, which bypasses the reset retiming flop. scan_en is left
+# to the tester, so the shift paths (scan_en high, clock gates open) and the
+# capture paths (scan_en low) are both timed at the tester's period, along with
+# scan_en itself.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load

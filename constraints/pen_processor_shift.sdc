@@ -1,8 +1,8 @@
 # pen_processor, scan shift mode
 
 # Clocks
-# The tester runs all three clock ports at 25 MHz. axi_aclk keeps its 0 to 0.6 ns
-# lag behind clk and stays timed with it, while disp_clk stays asynchronous.
+# The tester runs all three clock ports at 25 MHz from one edge. axi_aclk keeps
+# its 0 to 0.6 ns lag behind clk and stays timed with it.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name axi_aclk -period 40.0 [get_ports axi_aclk]
 set_clock_latency -source -early 0.0 [get_clocks axi_aclk]
@@ -18,10 +18,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test pins
-# test_mode stays high, which opens the clock gates and bypasses the reset
-# synchronizers. scan_en is left to the tester, so both the shift paths
-# (scan_en high) and the capture paths (scan_en low) are timed at the tester's
-# period, along with scan_en itself.
+# test_mode stays high, which bypasses the reset synchronizers. scan_en is left
+# to the tester, so the shift paths (scan_en high, clock gates open) and the
+# capture paths (scan_en low) are both timed at the tester's period, along with
+# scan_en itself.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load
@@ -59,19 +59,17 @@ set_output_delay {*}$display -max 10.0 $display_outputs
 set_output_delay {*}$display -min 0.0 $display_outputs
 
 # Scan enable
-# scan_en reaches scan flops on all three clocks, but we give it clk alone,
-# which clocks the partitions and most of the core. The tester pulses all
-# three clocks on the same 25 MHz edge, so a scan_en change is taken by the
-# axi_aclk and disp_clk flops on their own next edge too, 40 ns later, and one
-# clock times every load against that edge. Adding the other two clocks would
-# only repeat the same paths.
+# scan_en reaches scan flops and clock gates on all three clocks, but we time it
+# from clk alone, which clocks the partitions and most of the core. The tester
+# pulses the three clocks from one edge, so the axi_aclk and disp_clk loads are
+# timed from that edge to their own next one. A second or third clock by
+# -add_delay would only repeat these paths.
 set_input_delay {*}$core -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # Display to core crossings
-# The functional crossings stay in place while shifting, and disp_clk is still
-# unrelated to clk. We bound them by one receiving period and leave hold to the
-# synchronizers, as in functional mode.
+# The functional crossings stay in place while shifting. We bound them by one
+# receiving period and leave hold to the synchronizers, as in functional mode.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks disp_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks disp_clk] -to [get_clocks clk]
 

@@ -315,11 +315,14 @@ routing tracks, and neighbouring pins are at least two tracks apart.
 Scan
 ----
 
-``test_mode`` and ``scan_en`` are held low in functional use. In shift both
-are high, every flop of the block shifts along its chain, the clock gates are
-open and the reset synchronizers are bypassed. All three clock ports run at
-25 MHz in shift, with ``axi_aclk`` keeping its 0 to 0.6 ns lag. No chain mixes
-clock domains, because the approved list has no lockup latch.
+``test_mode`` and ``scan_en`` are held low in functional use. In shift
+``test_mode`` is high and the reset synchronizers are bypassed. ``scan_en`` is
+high while every flop of the block shifts along its chain, with the clock gates
+open, and low for the capture cycle. The tester must change it 0 to 10 ns after
+the ``clk`` edge, as it does every other test port. All three clock ports run
+at 25 MHz in shift on the same tester edge, with ``axi_aclk`` keeping its 0 to
+0.6 ns lag. No chain mixes clock domains, because the approved list has no
+lockup latch.
 
 .. list-table::
    :header-rows: 1

@@ -733,11 +733,12 @@ Test
 ----
 
 In ``test_mode`` the reset synchronizers are bypassed and the reset ports reach
-the flops directly. With ``scan_en`` high, every flop shifts along its chain and
-the clock gates are open. Chain 0 to 3 run on ``clk`` through the partitions
-``u_group0`` to ``u_group3`` and then a segment of the top. Chain 4 runs on
-``axi_aclk`` and chain 5 on ``disp_clk``. Functional use holds ``scan_en`` and
-``test_mode`` low.
+the flops directly. With ``scan_en`` high, every flop shifts along its chain
+and the clock gates are open. With it low, the flops capture as in functional
+use. Chain 0 to 3 run on ``clk`` through the partitions ``u_group0`` to
+``u_group3`` and then a segment of the top. Chain 4 runs on ``axi_aclk`` and
+chain 5 on ``disp_clk``. Functional use holds ``scan_en`` and ``test_mode``
+low.
 
 Partition interface
 -------------------

@@ -307,11 +307,13 @@ Modes
 ~~~~~
 
 There are two modes, ``func`` and ``shift``. In ``shift`` all three clock ports
-run at 25 MHz, ``scan_en`` and ``test_mode`` are 1, and the functional port
-budgets do not apply. Every flop is on a chain and no chain mixes clock
-domains, because the approved list has no lockup latch. Clock gates are
-``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``.
-Chains are stitched by location and never end on a synchronizer's first stage.
+run at 25 MHz, ``test_mode`` is 1 and the functional port budgets do not apply.
+The tester drives ``scan_en`` like any other port, 0 to 10 ns after the ``clk``
+edge, high for the shift cycles and low for the capture cycle, so both are
+timed. Every flop is on a chain and no chain mixes clock domains, because the
+approved list has no lockup latch. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, with the test enable on ``scan_en``. Chains are stitched by location
+and never end on a synchronizer's first stage.
 
 Floorplan
 ---------

@@ -7,9 +7,10 @@ report_worst_slack -max
 report_tns
 
 # Slew, capacitance and fanout
-# Both modes hold scan_en and test_mode constant, and repair leaves constant
-# nets alone, so the scan enable would keep one buffer for every flop. We lift
-# the case analysis while repair runs and read the constraints again after.
+# The functional constraints hold scan_en and test_mode constant, and repair
+# leaves constant nets alone, so the scan enable would keep one buffer for
+# every flop. We lift the case analysis while repair runs and read the
+# constraints again after.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $::env(SDC)
