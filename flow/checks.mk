@@ -547,7 +547,7 @@ test-antenna-report: tests/cases/antenna_marker.lyrdb flow/scripts/antenna_repor
 
 # Worst setup and hold path per mode and corner, for the run records, from
 # each level's whole sign-off run
-.PHONY: worst-paths test-worst-paths
+.PHONY: worst-paths test-worst-paths test-worst-paths-scan
 define worst_paths
 $(BUILD)/$(1)/reports/worst_paths.rst: $(BUILD)/signoff/$(1)/report.json flow/scripts/worst_paths.py
 	@mkdir -p $$(@D)
@@ -561,3 +561,9 @@ test-checks: test-worst-paths
 test-worst-paths: flow/scripts/worst_paths.py tests/cases/report_missing_hold.json
 	@mkdir -p $(CHECKS)/worst_paths_test
 	@$(call expect_failure,$(PYTHON) flow/scripts/worst_paths.py tests/cases/report_missing_hold.json,$(CHECKS)/worst_paths_test/missing_hold,a report without the fast corner's hold item,no hold item for mode func)
+
+# A shift run whose scan_en was held by case analysis
+test-checks: test-worst-paths-scan
+test-worst-paths-scan: flow/scripts/worst_paths.py tests/cases/scan_en_constant/report.json
+	@mkdir -p $(CHECKS)/worst_paths_test
+	@$(call expect_failure,$(PYTHON) flow/scripts/worst_paths.py tests/cases/scan_en_constant/report.json,$(CHECKS)/worst_paths_test/scan_en_constant,a shift run with scan_en held constant,no scan enable setup path in mode shift)

@@ -126,7 +126,9 @@ SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 levels side by side, `make handoff` and `make handoff-timing`, and fails
 where any of them failed (11 minutes in run 016, which ran `make
 handoff-timing` after it, since that target came later). `make worst-paths` writes the run records' table of worst paths by mode and
-corner from each level's sign-off report.
+corner from each level's sign-off report, and a second table that splits the
+shift mode's paths into those from `scan_en`, the capture paths and the shift
+paths.
 
 Longer runs stay outside those targets: `make long-packets` sends 2,050
 packets so that bit 11 of the packet counter is reached (about 35 minutes
