@@ -67,8 +67,12 @@ handoff-$(1):
 	  cp $(call handoff_lib_source_channel_group,$(corner)) $(HANDOFF)/$(1)/$(1)_$(corner).lib,\
 	  $(HANDOFF_ENV) DESIGN=$(1) CORNER=$(corner) ODB=$(call handoff_odb,$(1)) \
 	    LIBS="$(call handoff_libs_$(1),$(corner))" SPEF=$(call handoff_spef,$(1),$(corner)) SDC=$(call handoff_sdc,$(1),func) \
-	    VIEW_SDC=$(HANDOFF)/$(1)/logs/liberty_$(corner).sdc OUT=$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl > $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 \
-	    || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; });\
+	    VIEW_SDC=$(HANDOFF)/$(1)/logs/liberty_$(corner).sdc MODEL=$(HANDOFF)/$(1)/logs/liberty_$(corner).model.lib \
+	    VIEW_ARCS=$(HANDOFF)/$(1)/logs/liberty_$(corner).arcs.tsv $(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl > $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 \
+	    || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; };\
+	  $(PYTHON) flow/scripts/view_tables.py --arcs $(HANDOFF)/$(1)/logs/liberty_$(corner).arcs.tsv \
+	    --lib $(HANDOFF)/$(1)/logs/liberty_$(corner).model.lib --out $(HANDOFF)/$(1)/$(1)_$(corner).lib \
+	    >> $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; });\
 	  grep -q '^library *($(1)_$(corner))' $(HANDOFF)/$(1)/$(1)_$(corner).lib && grep -q '^ *cell *("$(1)")' $(HANDOFF)/$(1)/$(1)_$(corner).lib \
 	    || { echo "FAIL $(HANDOFF)/$(1)/$(1)_$(corner).lib is no $(corner) view of $(1)"; exit 1; };)
 

@@ -37,7 +37,7 @@ CG_ABSTRACT_ENV := DESIGN=channel_group CLOCK_SKIP_PORTS="$(CG_CLOCK_SKIP_PORTS)
   MACRO_LIBS_TYP="$(foreach macro,$(channel_group_MACROS),$(call sram_lib_typ,$(macro)))" \
   MACRO_LIBS_FAST="$(foreach macro,$(channel_group_MACROS),$(call sram_lib_fast,$(macro)))"
 
-$(CG_ABSTRACT_DIR)/abstract.sha256: flow/scripts/abstract.tcl $(CG_ABSTRACT_SOURCE) $(CG_ABSTRACT_SDC) $(KIT_OUTPUTS) \
+$(CG_ABSTRACT_DIR)/abstract.sha256: flow/scripts/abstract.tcl flow/scripts/view_arcs.tcl flow/scripts/view_tables.py $(CG_ABSTRACT_SOURCE) $(CG_ABSTRACT_SDC) $(KIT_OUTPUTS) \
   $(CG_ABSTRACT_SPEF_SLOW) $(CG_ABSTRACT_SPEF_TYP) $(CG_ABSTRACT_SPEF_FAST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) ABSTRACT_STAGE=$(CG_ABSTRACT_STAGE) EXTRACTION_CAP_SCALE=$(CG_ABSTRACT_CAP_SCALE) \
 	  "CLOCK_SKIP_PORTS=$(CG_CLOCK_SKIP_PORTS)"
@@ -50,6 +50,8 @@ $(CG_ABSTRACT_DIR)/channel_group.lef: $(CG_ABSTRACT_DIR)/abstract.sha256
 $(CG_ABSTRACT_DIR)/channel_group_%.lib: $(CG_ABSTRACT_DIR)/abstract.sha256
 	@mkdir -p $(CG_ABSTRACT_DIR)/logs
 	env $(CG_ABSTRACT_ENV) ABSTRACT_VIEW=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(CG_ABSTRACT_DIR)/logs/abstract_$*.log
+	$(PYTHON) flow/scripts/view_tables.py --arcs $(CG_ABSTRACT_DIR)/channel_group_$*.arcs.tsv \
+	  --lib $(CG_ABSTRACT_DIR)/channel_group_$*.model.lib --out $@ | tee -a $(CG_ABSTRACT_DIR)/logs/abstract_$*.log
 
 # Each Liberty session also writes the latency of the registers behind the
 # partition's ports.

@@ -15,6 +15,30 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets
 
+# Clock entry
+# The tree builder puts the root buffer amid the sinks, some 450 um from the
+# clock pin, and a parent's timing view can only carry that wire as a lumped
+# pin load. Timed so, the partition's clock came 0.04 ns late at slow against
+# flat timing. Every buffer on the port's net moves next to the pin, so that
+# the pin drives short wires only and the long one hangs behind a buffer.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set inset [expr {10 * $micron}]
+set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+foreach iterm [[$clock_port getNet] getITerms] {
+  set buffer [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    utl::error FLW 56 "the clock port drives [$buffer getName], which is no buffer"
+  }
+  $buffer setLocation $entry_x $entry_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 57 "moved [$buffer getName] to the clock pin"
+}
+
 # Port budgets against the built tree
 # The SDC measures the registers' mean clock arrival once the tree exists and
 # moves every port delay onto it. A session may read it so only once, since

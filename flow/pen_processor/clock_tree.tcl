@@ -316,7 +316,7 @@ for {set step 0} {$step < $::env(AXI_MAX_ROOT_BUFFERS)} {incr step} {
 # are read again once the trees exist.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -26,7 +26,7 @@ extract_routed_apart ${prefix}_before.spef
 # is timed, so the extracted wires come ahead of the constraints.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
 
 # Clock sinks far from their driver

@@ -80,11 +80,20 @@ proc read_constraints {sdc} {
 # The stages time the functional constraints with scan_en free, so that hold
 # repair also sees the shift paths. test_mode stays low: its reset bypass is
 # bounded by one shift period, not by the core period.
+# The tester drives scan_en from clk's edge, so it gets the shift mode's
+# earliest arrival and no latest one. Its hold paths into the AXI front end
+# then see axi_aclk's 0.6 ns lag and get repaired, while the core period sets
+# no setup limit on a signal that the tester holds over a 40 ns shift cycle.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+}
+
 proc open_stage {} {
   read_libraries
   read_db $::env(STAGE_IN)
   read_constraints $::env(SDC)
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   read_wire_rc
   set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
 }
@@ -104,6 +113,6 @@ proc open_clocked_stage {parasitics} {
   estimate_parasitics $parasitics
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   set_dont_use [split [string trim [read [open $::env(KIT_DIR)/dont_use.txt]]]]
 }

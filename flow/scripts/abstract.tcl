@@ -85,7 +85,9 @@ if {$::env(ABSTRACT_STAGE) ne "place"} {
   set_propagated_clock [all_clocks]
 }
 
-set lib_file $out_dir/${design}_$view.lib
+# The model gives the view its pins and clock tree arcs. Its port arcs are
+# timed again below and written in by view_tables.py.
+set lib_file $out_dir/${design}_$view.model.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
 utl::info FLW 41 "wrote $lib_file"
 
@@ -136,3 +138,7 @@ puts $handle [format "port_register_latency %.4f min %.4f max %.4f registers %d"
 close $handle
 utl::info FLW 42 "wrote $clock_file: [string trim [read [set handle [open $clock_file]]]]"
 close $handle
+
+# Port arcs
+set ::env(VIEW_ARCS) $out_dir/${design}_$view.arcs.tsv
+source [file join [file dirname [info script]] view_arcs.tcl]

@@ -42,5 +42,8 @@ if {[regexp -line {^.*(?:not found|no valid objects).*$} $log miss]} {
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT)
-utl::info FLW 74 "wrote $::env(OUT)"
+# The model gives the view its pins and clock tree arcs, and its port arcs
+# are timed again, as for the partition's views
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL)
+utl::info FLW 74 "wrote $::env(MODEL)"
+source [file join [file dirname [info script]] view_arcs.tcl]

@@ -1,0 +1,119 @@
+# Slew-indexed port arcs of a timing view, from the session's own timing
+#
+# write_timing_model leaves out the timing derates and takes every arc with an
+# ideal transition at the ports. Its check arcs then read the register paths
+# behind an input 0.05 times the data and clock path delay too short, and
+# neither the clock nor the data transition that a parent drives into a pin
+# moves them. We time every port again, derated as the constraints say, over
+# a grid of clock and data transitions and of output loads, and
+# view_tables.py writes the results into the view as two-dimensional tables.
+# Output arcs are taken underated, since the parent derates a view's delay
+# arcs like those of any other cell.
+#
+# Inputs: the session holds the design, its parasitics and its constraints
+# with propagated clocks. VIEW_ARCS names the table to write.
+
+set arc_clock_slews {0.01 0.1 0.2 0.35 0.5}
+set arc_data_slews {0.01 0.1 0.2 0.35 0.5}
+set arc_loads {0.001 0.0234 0.039 0.0648 0.108 0.18 0.3}
+
+proc arc_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    if {[get_property $port direction] ne "inout"} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+proc port_clock {port delay} {
+  set paths [find_timing_paths -from $port -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [lindex $paths 0]
+}
+
+# Arcs count from the clock edge at the clock port, without uncertainty or
+# source latency, which the parent adds
+set_clock_uncertainty 0 [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+set clock_ports [get_ports -quiet [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+set data_inputs [arc_ports [all_inputs -no_clocks]]
+set outputs [arc_ports [all_outputs]]
+
+# Unclocked inputs
+# The functional constraints hold scan_en by case analysis alone, so it has no
+# input delay once that goes. We clock it on the view's first clock, which is
+# the partition's only one.
+foreach port $data_inputs {
+  if {[llength [find_timing_paths -from $port -path_delay max]] == 0} {
+    set_input_delay 0 -clock [lindex [all_clocks] 0] $port
+  }
+}
+
+set arcs [open $::env(VIEW_ARCS) w]
+puts $arcs "pin\tarc\tedge\tclock_slew\tindex\tvalue\tclock"
+
+# Input checks
+# A setup arc is the period less the slack and the port's own arrival, a hold
+# arc the port's arrival less the slack, each for the worst path from the pin.
+foreach clock_slew $arc_clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew $arc_data_slews {
+    set_input_transition $data_slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_full_name $port]
+      foreach {delay arc} {max setup min hold} {
+        foreach edge {rise fall} {
+          set paths [find_timing_paths -${edge}_from $port -path_delay $delay -sort_by_slack -group_path_count 1]
+          if {[llength $paths] == 0} continue
+          set path [lindex $paths 0]
+          set clock [get_property $path endpoint_clock]
+          if {$clock eq ""} continue
+          set period [get_property $clock period]
+          set slack [get_property $path slack]
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          if {$arc eq "setup"} {
+            set value [expr {$period - $slack - $start}]
+          } else {
+            set value [expr {$start - $slack}]
+          }
+          puts $arcs [join [list $name $arc $edge $clock_slew $data_slew [format %.5f $value] [get_full_name $clock]] \t]
+        }
+      }
+    }
+  }
+}
+set_input_transition 0 $data_inputs
+
+# Output delays
+# Arrival at the port from the clock edge at the clock port, underated.
+foreach kind {-early -late} {
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate $kind 1.0 $type
+  }
+}
+foreach clock_slew $arc_clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach load $arc_loads {
+    set_load $load $outputs
+    foreach port $outputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach delay {max min} {
+          set paths [find_timing_paths -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
+          if {[llength $paths] == 0} continue
+          set path [lindex $paths 0]
+          set clock [get_property $path startpoint_clock]
+          if {$clock eq ""} continue
+          set value [get_property [lindex [get_property $path points] end] arrival]
+          puts $arcs [join [list $name delay_$delay $edge $clock_slew $load [format %.5f $value] [get_full_name $clock]] \t]
+        }
+      }
+    }
+  }
+}
+close $arcs
+utl::info FLW 43 "wrote the port arcs to $::env(VIEW_ARCS)"

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Write the port arcs that view_arcs.tcl timed into a timing view."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+CHECKS = {
+    "setup_rising": "setup",
+    "recovery_rising": "setup",
+    "hold_rising": "hold",
+    "removal_rising": "hold",
+}
+TABLES = {
+    "rise_constraint": "rise",
+    "fall_constraint": "fall",
+    "cell_rise": "rise",
+    "cell_fall": "fall",
+}
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def read_arcs(path):
+    arcs = defaultdict(dict)
+    clock_slews, check_slews, loads = set(), set(), set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:6] != ["pin", "arc", "edge", "clock_slew", "index", "value"]:
+            fail(f"{path} has no arc table header")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                fail(f"{path}:{number}: {len(fields)} fields, not 7")
+            pin, arc, edge, clock_slew, index, value, _ = fields
+            clock_slew, index, value = float(clock_slew), float(index), float(value)
+            arcs[(pin, arc, edge)][(clock_slew, index)] = value
+            clock_slews.add(clock_slew)
+            (loads if arc.startswith("delay") else check_slews).add(index)
+    if not arcs:
+        fail(f"{path} holds no arcs")
+    return arcs, sorted(clock_slews), sorted(check_slews), sorted(loads)
+
+
+def grid(values, rows, columns, name):
+    lines = []
+    for row in rows:
+        try:
+            lines.append(", ".join(f"{values[(row, column)]:.5f}" for column in columns))
+        except KeyError:
+            fail(f"{name} has no value at clock transition {row} for every index")
+    return lines
+
+
+def group_lines(lines, index):
+    """The lines of the group that opens at lines[index], and the index after it."""
+    depth = 0
+    block = []
+    while True:
+        block.append(lines[index])
+        depth += lines[index].count("{") - lines[index].count("}")
+        index += 1
+        if depth == 0:
+            return block, index
+
+
+def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
+    """A timing group with its arcs as timed. A clock-to-output group comes out
+    twice, with the latest and with the earliest delays, and the timer takes
+    the larger of the two for setup and the smaller for hold."""
+    timing_type = None
+    for line in block:
+        match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+        if match:
+            timing_type = match.group(1)
+    if timing_type in CHECKS:
+        versions = [(CHECKS[timing_type], "view_check", check_slews)]
+    elif timing_type == "rising_edge":
+        versions = [("delay_max", "view_delay", loads), ("delay_min", "view_delay", loads)]
+    else:
+        return block
+    out = []
+    for arc, template, columns in versions:
+        index = 0
+        while index < len(block):
+            line = block[index]
+            match = re.match(r"\s*(\w+)\((\w+)\)\s*\{", line)
+            if match and match.group(1) in TABLES and (template == "view_check") == match.group(1).endswith("constraint"):
+                group, edge = match.group(1), TABLES[match.group(1)]
+                key = (pin, arc, edge)
+                if key not in arcs:
+                    fail(f"the view has a {group} arc on {pin} that the session did not time")
+                _, index = group_lines(block, index)
+                indent = line[: len(line) - len(line.lstrip())]
+                out += table(indent, group, template, clock_slews, columns,
+                             grid(arcs[key], clock_slews, columns, f"{pin} {arc} {edge}"))
+                replaced.add(key)
+                continue
+            out.append(line)
+            index += 1
+    return out
+
+
+def table(indent, group, template, rows, columns, lines):
+    body = [
+        f"{indent}{group}({template}) {{",
+        f'{indent}  index_1("{", ".join(f"{value:.5f}" for value in rows)}");',
+        f'{indent}  index_2("{", ".join(f"{value:.5f}" for value in columns)}");',
+        f'{indent}  values("{lines[0]}", \\',
+    ]
+    body += [f'{indent}         "{line}", \\' for line in lines[1:-1]]
+    if len(lines) > 1:
+        body.append(f'{indent}         "{lines[-1]}");')
+    else:
+        body[-1] = body[-1].replace(", \\", ");")
+    body.append(f"{indent}}}")
+    return body
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--arcs", required=True)
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    arcs, clock_slews, check_slews, loads = read_arcs(args.arcs)
+    templates = [
+        "  lu_table_template(view_check) {",
+        "    variable_1 : related_pin_transition;",
+        "    variable_2 : constrained_pin_transition;",
+        f'    index_1("{", ".join(f"{value:.5f}" for value in clock_slews)}");',
+        f'    index_2("{", ".join(f"{value:.5f}" for value in check_slews)}");',
+        "  }",
+        "  lu_table_template(view_delay) {",
+        "    variable_1 : input_net_transition;",
+        "    variable_2 : total_output_net_capacitance;",
+        f'    index_1("{", ".join(f"{value:.5f}" for value in clock_slews)}");',
+        f'    index_2("{", ".join(f"{value:.5f}" for value in loads)}");',
+        "  }",
+    ]
+
+    lines = open(args.lib).read().split("\n")
+    out = []
+    pin = None
+    replaced = set()
+    templates_written = False
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        stripped = line.strip()
+        match = re.match(r'pin\("?([^")]+)"?\)\s*\{', stripped)
+        if match:
+            pin = match.group(1)
+        if stripped.startswith("timing()") and pin is not None:
+            block, index = group_lines(lines, index)
+            out += timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced)
+            continue
+        out.append(line)
+        if not templates_written and stripped.startswith("lu_table_template("):
+            block, index = group_lines(lines, index)
+            out += block[1:] + templates
+            templates_written = True
+            continue
+        index += 1
+
+    if not templates_written:
+        fail(f"{args.lib} has no lu_table_template to follow")
+    checks = {key for key in replaced if key[1] in ("setup", "hold")}
+    delays = replaced - checks
+    if not checks or not delays:
+        fail(f"{args.lib}: {len(checks)} check arcs and {len(delays)} delay arcs replaced")
+
+    # Spread between the two clock-to-output arcs
+    spread = 0.0
+    for (name, arc, edge), values in arcs.items():
+        if arc != "delay_min":
+            continue
+        latest = arcs.get((name, "delay_max", edge))
+        if latest is None:
+            fail(f"{name} has an earliest {edge} delay without a latest one")
+        spread = max(spread, max(latest[point] - values[point] for point in values))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out))
+    print(f"{args.out}: {len(checks)} check arcs and {len(delays)} delay arcs from {args.arcs}, "
+          f"latest output delay over earliest by up to {spread * 1000:.1f} ps")
+
+
+if __name__ == "__main__":
+    main()
