@@ -497,14 +497,14 @@ VIEW_CORNER_fast_1p32V_m40C := fast
 
 define view_run
 $(VIEW_CORRELATION)/$(2)_$(1).tsv: $(FLAT_TOP_NETLIST) $(call flat_top_spef,$(1)) $(call flat_libs_platform,$(1)) \
-  $(if $(filter flat,$(2)),$(FLAT_PARTITION_NETLIST) $(call flat_partition_spef,$(1)),$(CG_ABSTRACT_DIR)/channel_group_$(VIEW_CORNER_$(1)).lib) \
+  $(if $(filter flat,$(2)),$(FLAT_PARTITION_NETLIST) $(call flat_partition_spef,$(1)) $(VIEW_CORRELATION)/view_$(1).tsv,$(CG_ABSTRACT_DIR)/channel_group_$(VIEW_CORNER_$(1)).lib) \
   $(FLAT_SDC_func) flow/scripts/view_slacks.tcl FORCE
 	@mkdir -p $(VIEW_CORRELATION)
 	@echo "slack through the partition pins, $(2), $(1)"
 	@env LIBS="$(call flat_libs_platform,$(1)) $(if $(filter view,$(2)),$(CG_ABSTRACT_DIR)/channel_group_$(VIEW_CORNER_$(1)).lib)" \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(1)) SDC=$(FLAT_SDC_func) \
 	  PARTITION_NETLIST=$(if $(filter flat,$(2)),$(FLAT_PARTITION_NETLIST)) PARTITION_SPEF=$(call flat_partition_spef,$(1)) \
-	  SKIP_PORTS="clk $(CG_CLOCK_SKIP_PORTS)" OUT=$$@.new \
+	  SKIP_PORTS="clk $(CG_CLOCK_SKIP_PORTS)" REFERENCE_FILE=$(VIEW_CORRELATION)/reference_$(1).txt OUT=$$@.new \
 	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/view_slacks.tcl > $(VIEW_CORRELATION)/$(2)_$(1).log 2>&1
 	@grep -q "pins written" $(VIEW_CORRELATION)/$(2)_$(1).log || { tail -3 $(VIEW_CORRELATION)/$(2)_$(1).log; exit 1; }
 	@mv $$@.new $$@
@@ -512,7 +512,7 @@ endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach kind,flat view,$(eval $(call view_run,$(corner),$(kind)))))
 
 view-correlation: $(foreach corner,$(FLAT_CORNERS),$(VIEW_CORRELATION)/flat_$(corner).tsv $(VIEW_CORRELATION)/view_$(corner).tsv)
-	$(PYTHON) flow/scripts/view_correlation.py $(foreach corner,$(FLAT_CORNERS),--corner $(corner) \
+	$(PYTHON) flow/scripts/view_correlation.py --limit 0.010 $(foreach corner,$(FLAT_CORNERS),--corner $(corner) \
 	  $(VIEW_CORRELATION)/flat_$(corner).tsv $(VIEW_CORRELATION)/view_$(corner).tsv) | tee $(VIEW_CORRELATION)/summary.md
 
 # The comparison must refuse tables that do not cover the same pins
@@ -522,7 +522,9 @@ test-view-correlation:
 	@mkdir -p $(VIEW_CORRELATION)/test
 	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.88\ta/Q\tb/D\t1.28\ta/Q\tb/D\n' > $(VIEW_CORRELATION)/test/flat.tsv
 	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_write\tinput\t5.10\ta/Q\tu_group0/cfg_write\t1.26\ta/Q\tu_group0/cfg_write\n' > $(VIEW_CORRELATION)/test/view.tsv
-	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/view.tsv,$(VIEW_CORRELATION)/test/run,a view table with other pins,pins only in the view)
+	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --limit 0.010 --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/view.tsv,$(VIEW_CORRELATION)/test/run,a view table with other pins,pins only in the view)
+	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.888\ta/Q\tu_group0/cfg_valid\t1.26\ta/Q\tu_group0/cfg_valid\n' > $(VIEW_CORRELATION)/test/optimistic.tsv
+	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --limit 0.010 --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/optimistic.tsv,$(VIEW_CORRELATION)/test/optimistic,a view 11 ps optimistic at setup,more than 10 ps optimistic)
 
 # The antenna report, which the flow's antenna stages also read: a sound run
 # with a marker ends with status 1 and gives the marker's box, a log without

@@ -22,9 +22,12 @@ def load(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "VIEW"), required=True)
+    parser.add_argument("--limit", type=float, required=True, help="most optimism allowed at a pin, ns")
     args = parser.parse_args()
+    optimistic = []
+    pessimistic = None
 
-    print("| Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | View over 10 ps optimistic | Worst flat slack (ns) |")
+    print("| Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | Pins over the limit | Worst flat slack (ns) |")
     print("|---|---|---|---|---|---|---|---|")
     for name, flat_path, view_path in args.corner:
         flat = load(flat_path)
@@ -57,9 +60,24 @@ def main():
                         continue
                     diffs = [diff for diff, _, _ in rows]
                     worst = min(rows, key=lambda row: row[1])
+                    for diff, _, pin in rows:
+                        if diff > args.limit + 5e-5:
+                            optimistic.append((diff, name, check, pin))
+                        if pessimistic is None or diff < pessimistic[0]:
+                            pessimistic = (diff, name, check, pin)
                     print(f"| {name} | {check} | {direction} | {kind} | {len(rows)} | "
                           f"{min(diffs):+.3f} / {statistics.mean(diffs):+.3f} / {max(diffs):+.3f} | "
-                          f"{sum(1 for diff in diffs if diff > 0.010)} | {worst[1]:+.3f} ({worst[2]}) |")
+                          f"{sum(1 for diff in diffs if diff > args.limit + 5e-5)} | {worst[1]:+.3f} ({worst[2]}) |")
+
+    print()
+    print(f"Largest pessimism: the view reads {-pessimistic[0] * 1000:.1f} ps less slack than flat "
+          f"({pessimistic[1]} {pessimistic[2]}, {pessimistic[3]}).")
+    if optimistic:
+        diff, name, check, pin = max(optimistic)
+        print(f"FAIL {len(optimistic)} pin checks read more than {args.limit * 1000:.0f} ps optimistic, "
+              f"the worst {diff * 1000:.1f} ps ({name} {check}, {pin})")
+        sys.exit(1)
+    print(f"PASS no pin reads more than {args.limit * 1000:.0f} ps more slack on the view than flat")
 
 
 if __name__ == "__main__":

@@ -27,8 +27,46 @@ if {$flat} {
   }
 }
 set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC)} message]} {
-  fail "reading $::env(SDC): $message"
+
+# Port budgets
+# The budgets count from the mean clock arrival at the registers, and flat that
+# mean would take in the partitions' registers too. The view session records
+# the register that sign-off's session picks, and the flat one counts from it.
+set sdc $::env(SDC)
+if {$flat} {
+  set text [read [set handle [open $sdc]]]
+  close $handle
+  set handle [open $::env(REFERENCE_FILE)]
+  set references [read $handle]
+  close $handle
+  if {[llength $references] == 0} {
+    fail "$::env(REFERENCE_FILE) names no reference register"
+  }
+  foreach {clock pin} $references {
+    set pattern "\\\[at_mean_arrival $clock\\\]"
+    if {[regsub -all $pattern $text "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" text] == 0} {
+      fail "the constraints never call at_mean_arrival $clock"
+    }
+  }
+  if {[regexp {at_mean_arrival} [regsub -all -line {#.*$} $text ""]]} {
+    fail "the constraints call at_mean_arrival on a clock that the view session did not record"
+  }
+  set sdc $::env(OUT).sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
+if {[catch {read_sdc $sdc} message]} {
+  fail "reading $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+if {!$flat} {
+  set handle [open $::env(REFERENCE_FILE) w]
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock pin
+    puts $handle [list $clock $pin]
+  }
+  close $handle
 }
 
 # Worst paths by pin
