@@ -523,7 +523,7 @@ test-view-correlation:
 	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.88\ta/Q\tb/D\t1.28\ta/Q\tb/D\n' > $(VIEW_CORRELATION)/test/flat.tsv
 	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_write\tinput\t5.10\ta/Q\tu_group0/cfg_write\t1.26\ta/Q\tu_group0/cfg_write\n' > $(VIEW_CORRELATION)/test/view.tsv
 	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --limit 0.010 --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/view.tsv,$(VIEW_CORRELATION)/test/run,a view table with other pins,pins only in the view)
-	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.888\ta/Q\tu_group0/cfg_valid\t1.26\ta/Q\tu_group0/cfg_valid\n' > $(VIEW_CORRELATION)/test/optimistic.tsv
+	@printf 'pin\tdirection\tsetup\tsetup_from\tsetup_to\thold\thold_from\thold_to\nu_group0/cfg_valid\tinput\t4.891\ta/Q\tu_group0/cfg_valid\t1.26\ta/Q\tu_group0/cfg_valid\n' > $(VIEW_CORRELATION)/test/optimistic.tsv
 	@$(call expect_failure,$(PYTHON) flow/scripts/view_correlation.py --limit 0.010 --corner test $(VIEW_CORRELATION)/test/flat.tsv $(VIEW_CORRELATION)/test/optimistic.tsv,$(VIEW_CORRELATION)/test/optimistic,a view 11 ps optimistic at setup,more than 10 ps optimistic)
 
 # The antenna report, which the flow's antenna stages also read: a sound run
