@@ -276,8 +276,10 @@ The static drop of 3% of the supply is shared out as 1.5% inside the
 partition and 1.5% in the top, because the drops of the two levels add. The
 chip must deliver the supply to the straps within its own share.
 
-Measured, from sign-off's ``ir`` and ``power`` checks of the current layouts,
-static, with ideal supplies at the pins:
+.. begin generated table: power (flow/scripts/doc_tables.py from runs/figures/run016.json)
+
+Measured in run 016 (release 1.2), from sign-off's ``ir`` and ``power`` checks
+of both levels, static, with ideal supplies at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -289,18 +291,20 @@ static, with ideal supplies at the pins:
      - 11 VDD, 13 VSS, TopMetal1
      - 24 VDD, 24 VSS, TopMetal2
    * - worst static drop, VDD / VSS
-     - 0.080% / 0.089% (1.07 mV)
-     - 0.129% / 0.131% (1.57 mV)
+     - 0.125% / 0.101% (1.50 mV)
+     - 0.109% / 0.126% (1.52 mV)
    * - share of the 1.5% budget used
-     - 6%
-     - 9%
+     - 8%
+     - 8%
    * - power, bench workload, typical corner (estimate)
-     - 12.77 mW
-     - 79.76 mW with the four partitions at 12.77 mW each, and 4.24 mW of it
-       in the three SRAMs (sign-off's macro power less the partitions)
+     - 12.79 mW
+     - 79.74 mW with the four partitions at 12.79 mW each, and 4.24 mW of it in
+       the three SRAMs (sign-off's macro power less the partitions)
 
-The two levels together drop at most 0.22% of the supply (2.64 mV), against
-the 3% that they share.
+The two levels together drop at most 0.25% of the supply (3.01 mV), against the
+3% that they share.
+
+.. end generated table: power
 
 Keep-outs
 ---------
@@ -341,8 +345,10 @@ clock domains, because the approved list has no lockup latch.
      - ``disp_clk``
      - display pipeline and strobe capture
 
-Measured, from the partition's scan chain list and the top's scan stitching
-log of the current layouts:
+.. begin generated table: scan-chains (flow/scripts/doc_tables.py from runs/figures/run016.json)
+
+Measured, from the partition's scan chain list and the top's scan stitching log
+of run 016:
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +379,12 @@ log of the current layouts:
      - 222
 
 The 9,381 flops equal the registers that sign-off counts (3,393 in the top,
-1,497 in each partition). ``make scan-shift`` shifts a pattern through every
-chain of each level in gate-level simulation.
+1,497 in each partition).
+
+.. end generated table: scan-chains
+
+``make scan-shift`` shifts a pattern through every chain of each level in
+gate-level simulation.
 
 Approved cells
 --------------
@@ -418,11 +428,14 @@ should be read as estimates:
   sign-off times with the platform's older copy (revision 0.1.3). In the
   flat timing run of the current layouts (run 016) the worst setup slack is
   0.106 ns larger with the older copy.
-* The clock tree path arcs of the top's Liberty views come from
-  ``write_timing_model`` and span the earliest to the latest clock sink
-  (0.33 to 2.48 ns on ``clk`` at the slow corner in the views of the run 008
-  layout). The chip should balance on the mean insertion delay in the Clocks
-  section.
+* The clock tree path arcs of the Liberty views come from
+  ``write_timing_model``. In the slow views of run 016 the partition's
+  ``clk`` arcs read 1.16 to 1.21 ns (min, rise and fall) and 1.98 to 2.03 ns
+  (max). The top's ``clk`` arcs read 2.42 ns rising and 1.30 ns falling
+  (min), and 1.45 ns rising and 1.55 ns falling (max), so the min arc of the
+  rising edge lies above the max arc and neither bounds the tree. We have not
+  found out why. The chip should balance on the mean insertion delay in the
+  Clocks section, not on these arcs.
 
 Display bus pin order
 ---------------------
@@ -443,10 +456,9 @@ west end) and centre, ordered by edge and position. ``make pin-table``
 writes it for both levels and checks the display bus order against the
 placement rule, and ``make doc-pin-table`` refreshes the committed copy.
 
-Measured, from the pin table of the run 008 layout (positions in um from the
-south edge). The committed pin table of the current layouts (run 016) gives
-the same positions for ``disp_pixel_in`` and ``disp_pixel_out`` bits 0, 1
-and 99.
+.. begin generated table: display-pins (flow/scripts/doc_tables.py from runs/figures/run016.json)
+
+Measured, from the pin table of run 016 (positions in um from the south edge):
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +481,8 @@ and 99.
    * - ``disp_rst_n``, ``disp_clk``
      - 1,310.400, 1,315.020
      -
+
+.. end generated table: display-pins
 
 Hand-off views
 --------------

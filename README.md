@@ -57,24 +57,28 @@ RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `5942baa` sit outside synthesis. Both runs below use that RTL; run 016's
 change is in the bench and the specification only.
 
-| Target | Specification | Release 1.1, run 010 (`7b6b670`) | Release 1.2, run 016 (`4166c82`, clean checkout) |
+<!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run016.json and runs/figures/run016.json) -->
+
+| Target | Specification | Release 1.2, run 016 (`4166c82`) | Release 1.2, run 016 (`4166c82`) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.202 ns, top +0.409 ns | partition +0.223 ns, top +0.398 ns |
-| hold, worst mode and corner, sign-off | >= 0 | partition +0.061 ns, top +0.044 ns | partition +0.096 ns, top +0.065 ns |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.094 ns, hold +0.016 ns | setup +0.117 ns, hold +0.047 ns |
-| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.202 ns, hold +0.044 ns | setup +0.223 ns, hold +0.065 ns |
-| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.52 to -0.35 ns slow (missed), -0.22 to -0.12 ns fast | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast |
-| clock-pin slew, typical corner | at most 150 ps | partition 132.3 ps, top 107.3 ps | partition 117.1 ps, top 110.1 ps |
-| frame time | 64 cycles | 64 cycles (bench `workload`) | 64 cycles |
-| die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | same outlines |
-| partition cells | about 15,000 | 14,310 synthesized, 16,891 placed | 14,310 synthesized, 17,015 placed |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,992 placed | 12,123 synthesized, 20,749 placed |
-| static IR drop | 1.5% a level | partition 0.089%, top 0.131% | partition 0.125%, top 0.126% |
-| power, workload, typical | | partition 12.77 mW, top 79.76 mW with its partitions | partition 12.79 mW, top 79.74 mW |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.223 ns, top +0.398 ns | partition +0.223 ns, top +0.398 ns |
+| hold, worst mode and corner, sign-off | >= 0 | partition +0.096 ns, top +0.065 ns | partition +0.096 ns, top +0.065 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.117 ns, hold +0.047 ns | setup +0.117 ns, hold +0.047 ns |
+| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.223 ns, hold +0.065 ns | setup +0.223 ns, hold +0.065 ns |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 117.1 ps, top 110.1 ps | partition 117.1 ps, top 110.1 ps |
+| frame time | 64 cycles | 64 cycles | 64 cycles |
+| die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) |
+| partition cells | about 15,000 | 14,310 synthesized, 17,015 placed | 14,310 synthesized, 17,015 placed |
+| top cells of its own | about 14,000 | 12,123 synthesized, 20,749 placed | 12,123 synthesized, 20,749 placed |
+| static IR drop | 1.5% a level | partition 0.125%, top 0.126% | partition 0.125%, top 0.126% |
+| power, workload, typical | | partition 12.79 mW, top 79.74 mW | partition 12.79 mW, top 79.74 mW |
 | DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
-| antennas by process step (own check) | no marker | both levels 0 markers | both levels 0 markers (one diode each from the antenna stage) |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 25 and 18 (missed; two survivors proved equivalent by `make mutant-proofs`) | partition 27 and 15; top 26 and 18 |
+| antennas by process step (own check) | no marker | both levels 0 markers (one diode each from the antenna stage) | both levels 0 markers (one diode each from the antenna stage) |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 26 and 18 | partition 27 and 15; top 26 and 18 |
 | approved cell list | no instance off the list | both levels pass | both levels pass |
+
+<!-- end generated table: status -->
 
 Sign-off figures are from the whole sign-off runs of each level (run 010's in
 its clean clone, run 016's in its clean clone, recorded in `runs/signoff.csv`);
