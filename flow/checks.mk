@@ -81,7 +81,7 @@ $(foreach level,channel_group pen_processor,$(eval $(call export_level,$(level))
 # Scan shift
 # LEVEL=pen_processor simulates the top's netlist with the partition's inside.
 LEVEL ?= channel_group
-SCAN := $(CHECKS)/scan_$(LEVEL)
+SCAN ?= $(CHECKS)/scan_$(LEVEL)
 SCAN_PARTITION_CHAINS ?= $(BUILD)/channel_group/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(firstword $(wildcard $(BUILD)/pen_processor/scan_chains.txt) $(BUILD)/pen_processor/logs/7_scan_stitch.log)
 SCAN_NETLISTS_channel_group := $(CHECKS)/channel_group/layout.v
@@ -194,7 +194,7 @@ test-scan-shift: $(CHECK_ODB_channel_group) tests/cases/scan_bypass_flop.tcl
 	env ODB=$(CHECK_ODB_channel_group) CHAINS=$(SCAN_PARTITION_CHAINS) NETLIST=$(CHECKS)/scan_test/channel_group.v \
 	  openroad -no_splash -exit -threads $(CHECK_THREADS) tests/cases/scan_bypass_flop.tcl > $(CHECKS)/scan_test/bypass.log 2>&1
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=channel_group \
-	  SCAN_NETLISTS=$(CHECKS)/scan_test/channel_group.v,$(CHECKS)/scan_test/run,the chain that skips a flop,came out after)
+	  SCAN_NETLISTS=$(CHECKS)/scan_test/channel_group.v SCAN=$(CHECKS)/scan_test/shift,$(CHECKS)/scan_test/run,the chain that skips a flop,came out after)
 
 # Every hundredth net of the partition loses its parasitics.
 test-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(CHECKS)/channel_group/estimated.spef flow/scripts/flat_timing.tcl
