@@ -40,103 +40,202 @@ Clocks
      - 13.33 ns (75 MHz)
      - asynchronous to both
 
-The divider outside the block makes ``axi_aclk`` late. Its edge must reach the
-``axi_aclk`` port 0 to 0.6 ns after the matching ``clk`` edge reaches the
-``clk`` port. The constraints model this window as a source latency of 0 ns
-early and 0.6 ns late on ``axi_aclk``, and paths between the two clocks are
-timed as synchronous paths of one core period. A divider that makes
-``axi_aclk`` earlier than ``clk``, or more than 0.6 ns later, breaks hold or
-setup inside the block. The block's own ``axi_aclk`` tree is matched to the
-core tree, so the window holds at the ports and not at some point inside.
+The divider outside the block makes ``axi_aclk`` late. Each rising edge of
+``axi_aclk`` must reach its port 0 to 0.6 ns after the matching ``clk`` edge
+reaches the ``clk`` port. This window is a requirement at the ports only. The
+constraints model it as a source latency of 0 ns early and 0.6 ns late on
+``axi_aclk``, and paths between the two clocks are timed as synchronous paths
+of one core period. As it does for every input, the SDC drives both clock
+ports from an ``sg13g2_buf_4`` and places the clock edge, and with it the
+window, at that buffer's input.
 
 Only the display strobe word, its toggle and the display heartbeat cross from
 ``disp_clk`` into the core domain, each bounded to one core period and
 synchronized in two flops.
 
+Balance point
+~~~~~~~~~~~~~
+
+Each clock has one balance point, the mean clock arrival over all registers
+of its tree in the top. The SDC hangs every port budget on it
+(``at_mean_arrival``), sign-off times the block against it, and the hand-off
+SDC and the hand-off Liberty views carry it. The chip's clock tree should
+deliver ``clk`` and ``disp_clk`` to their ports early by the figures below,
+as it would for any hardened block with a balanced tree.
+
+``axi_aclk`` comes out of the divider and must not be balanced on its own.
+Only the window at the ports counts. The block's ``axi_aclk`` tree is matched
+to its core tree, but not exactly. Two clocks each delivered by its own
+figure would put ``axi_aclk`` close to the early end of the window at fast
+(the row below the clocks), and the Liberty rows, which leave out the
+modelled buffer, can put it ahead of ``clk``.
+
+.. begin generated table: clock balance (flow/scripts/notes_clocks.py, do not edit by hand)
+
+Measured on run 016, from sign-off's timing of the top in functional mode with
+its own extraction. Each figure is the mean clock arrival over every register
+of the tree (partitions and SRAMs left out), counted from the clock's own port
+as the SDC defines it, at the input of its ``sg13g2_buf_4``. Sign-off and the
+SDC count ``axi_aclk`` from the ``clk`` edge, so their figure is 0.300 ns
+higher (the middle of the window). The Liberty rows come from the hand-off
+views written by the Liberty step of make handoff as it is now, rerun on run
+016's layout. They count from the pin, without the buffer, and are 0.013 to
+0.184 ns lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Clock
+     - Registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 3,009
+     - 2.833
+     - 1.770
+     - 1.192
+   * - ``axi_aclk``
+     - 162
+     - 2.719
+     - 1.710
+     - 1.176
+   * - ``disp_clk``
+     - 222
+     - 0.823
+     - 0.511
+     - 0.333
+   * - ``axi_aclk`` behind ``clk`` at the ports, both delivered by these figures
+     -
+     - 0.114
+     - 0.060
+     - 0.016
+   * - ``clk`` in the hand-off Liberty view, from the pin
+     -
+     - 2.717
+     - 1.698
+     - 1.148
+   * - ``axi_aclk`` in the hand-off Liberty view, from the pin
+     -
+     - 2.683
+     - 1.688
+     - 1.163
+   * - ``disp_clk`` in the hand-off Liberty view, from the pin
+     -
+     - 0.639
+     - 0.410
+     - 0.280
+   * - hand-off SDC reference of ``clk``, ``u_profile_unit/u_search/report_word1[0]``, off the point
+     -
+     - -0.3 ps
+     - -0.4 ps
+     - -0.4 ps
+   * - hand-off SDC reference of ``axi_aclk``, ``u_axi_frontend/req_write``, off the point
+     -
+     - +0.3 ps
+     - -0.2 ps
+     - -0.4 ps
+   * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/stage1[7]``, off the point
+     -
+     - -0.0 ps
+     - -0.1 ps
+     - -0.1 ps
+
+.. end generated table: clock balance
+
+The hand-off SDC hangs each budget on one register clock pin
+(``-reference_pin``), the register nearest the balance point at all three
+corners at once, which is off the point by the amounts in the last rows. In
+the hand-off Liberty view of the top, ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin both give the balance point, on the
+kit's Liberty and counted from the pin, since the chip's timing adds the delay
+of its own driver. The views handed off with release 1.2 (run 016) were
+written before this. Their clock tree paths are the earliest and the latest
+sink, for ``clk`` a partition clock pin among them, and must not be used for
+balancing.
+
+Partition clocks
+~~~~~~~~~~~~~~~~
+
 Each partition's clock pin has a trunk of its own from the ``clk`` port, with
 an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
 11 delay buffers at its root, so that the slowest trunk plus the partition's
 insertion delay meets the mean arrival at the top's core registers, and the
-nearer trunks have delay buffers at their start.
+nearer trunks have delay buffers at their start. The trunks are balanced on
+the mean latency of the partition's port registers in its timing view
+(1.470 ns at slow, 0.653 ns at fast, run 016). In the partition alone the
+mean clock arrival over all its registers is 1.739 ns at slow, 1.077 ns at
+typical and 0.709 ns at fast (sign-off's ``clocks`` check of the partition,
+run 016).
 
-Measured, from sign-off's ``clocks`` check of the current layouts (run 016),
-with sign-off's own extraction of the routed layout. Insertion delay is the
-mean clock arrival at the registers that face the ports, counted from the
-clock port, and skew is over those registers (functional mode).
+Measured flat on sign-off's extraction of both levels (``make flat-timing``,
+run 016), register by register, the partitions' port registers see the clock
+-0.032 to +0.149 ns from the top's core registers' mean at slow and -0.007 to
++0.097 ns at fast. Both levels' timing counts this, since the views carry each
+port's own clock path, and the chip's clock needs nothing more. The partition
+registers are not part of the top's balance point.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - Slow insertion / skew (ns)
-     - Typical insertion / skew (ns)
-     - Fast insertion / skew (ns)
-   * - top ``clk``
-     - 2.833 / 0.173
-     - 1.770 / 0.104
-     - 1.192 / 0.071
-   * - top ``axi_aclk``
-     - 3.019 / 0.015
-     - 2.010 / 0.008
-     - 1.476 / 0.005
-   * - top ``disp_clk``
-     - 0.823 / 0.009
-     - 0.511 / 0.007
-     - 0.333 / 0.006
-   * - partition ``clk`` (its own tree)
-     - 1.739 / 0.282
-     - 1.077 / 0.171
-     - 0.709 / 0.102
+The top's clock report (``make clock-pen_processor``) is taken after the
+clock tree stage with placement parasitics. Its latencies are estimates
+before routing and are not the balance point.
 
 Sign-off's clock skew figure, over all registers, is 0.472 ns in the top and
-0.869 ns in the partition. The worst clock pin slew at the typical corner is
-110 ps in the top and 117 ps in the partition.
+0.869 ns in the partition (run 016). The worst clock pin slew at the typical
+corner is 110 ps in the top and 117 ps in the partition (run 016).
 
-Measured, from the top's clock report (``make clock-pen_processor``) of the
-current layout. It is taken after the clock tree stage with placement
-parasitics, covers every register of each tree, and has no typical corner. A
-partition's clock is its pin's arrival plus the mean latency of the port
-registers in its timing view, and the report fails if any partition is more
-than 0.3 ns off the core registers' mean.
+AXI clock window
+~~~~~~~~~~~~~~~~
 
-The partition figure is the mean latency of the partition's port registers
-in its timing view (1.470 ns at slow, 0.653 ns at fast), on which the top
-balances its four partition trunks. Measured flat on sign-off's extraction of
-the current layouts (``make flat-timing``, run 016), register by register,
-the partitions' port registers see the clock -0.032 to +0.149 ns from the
-top's core registers' mean at slow and -0.007 to +0.097 ns at fast. Both
-levels' timing counts this, since the views carry each port's own clock
-path, and the chip's clock needs nothing more.
+We measure how far the lag of ``axi_aclk`` behind ``clk`` at the ports can
+move before the first path fails. Both levels are timed flat with the source
+latency of ``axi_aclk`` set to one lag for early and late alike, on the
+platform's Liberty that sign-off reads and on the kit's. Every path between
+and around the two clocks counts, including the port paths whose budgets hang
+on either clock. The check (``make clock-window``) fails unless every run
+tolerates the required window.
+
+.. begin generated table: axi_aclk window (flow/scripts/notes_clocks.py, do not edit by hand)
+
+Measured flat on run 016 (``make clock-window``), both levels' netlists with
+sign-off's extraction, functional mode. Each edge is the lag at which the
+first path fails, and was confirmed by timing the whole design 1 ps inside and
+1 ps outside it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 16 14 30 30
 
-   * - Item
-     - Slow
-     - Fast
-   * - ``clk``, 3,009 registers, latency min / mean / max, skew
-     - 2.897 / 3.113 / 3.349, 0.451 ns
-     - 1.281 / 1.375 / 1.557, 0.276 ns
-   * - ``axi_aclk``, 162 registers
-     - 3.107 / 3.117 / 3.130, 0.023 ns
-     - 1.403 / 1.408 / 1.417, 0.014 ns
-   * - ``disp_clk``, 222 registers
-     - 1.006 / 1.015 / 1.023, 0.016 ns
-     - 0.478 / 0.484 / 0.488, 0.010 ns
-   * - partition clocks against the top's core registers, ``u_group0`` to ``u_group3``
-     - +0.002, -0.015, -0.005, +0.010 ns
-     - +0.004, -0.014, -0.019, -0.004 ns
-   * - ``axi_aclk`` 0.0 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 2.005 / 0.289 ns
-     - 0.744 / 0.090 ns
-   * - ``axi_aclk`` 0.6 ns late, worst hold ``clk`` to ``axi_aclk`` / ``axi_aclk`` to ``clk``
-     - 1.405 / 0.889 ns
-     - 0.144 / 0.690 ns
+   * - Liberty
+     - Corner
+     - Tolerated lag (ns)
+     - Earliest limited by
+     - Latest limited by
+   * - kit
+     - slow_1p08V_125C
+     - -0.157 to +1.806
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
+   * - kit
+     - fast_1p32V_m40C
+     - -0.050 to +0.757
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
+   * - platform
+     - slow_1p08V_125C
+     - -0.209 to +1.954
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
+   * - platform
+     - fast_1p32V_m40C
+     - -0.080 to +0.797
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
 
-The AXI window therefore closes at the fast corner with about 90 to 145 ps of
-hold margin at each end. The flat timing run on sign-off's extraction of
-both levels (run 016) gives 50 and 157 ps for the same two ends at the fast
-corner with the kit's Liberty, and 80 and 197 ps with the platform's copy.
+The narrowest window is -0.050 to +0.757 ns (kit Liberty, fast_1p32V_m40C).
+Every run holds the required window.
+
+.. end generated table: axi_aclk window
 
 Port budgets
 ------------

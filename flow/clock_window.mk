@@ -43,3 +43,31 @@ test-clock-window: $(foreach run,$(CLOCK_WINDOW_RUNS),$(CLOCK_WINDOW)/$(subst :,
 	@rm -f $(CLOCK_WINDOW)/test/missing.tsv
 	@$(call expect_failure,$(PYTHON) flow/scripts/clock_window.py $(call clock_window_args,$(CLOCK_WINDOW_REQUIRED),$(CLOCK_WINDOW)) \
 	  --run platform:typ_1p20V_25C=$(CLOCK_WINDOW)/test/missing.tsv --out $(CLOCK_WINDOW)/test/window.tsv,$(CLOCK_WINDOW)/test/missing,the table with a run missing,no result)
+
+# Clock tables of the integration notes
+# The run's name goes into the notes with every figure, so it has no default.
+.PHONY: notes-clocks
+NOTES_LIBERTY ?= $(HANDOFF)/pen_processor/pen_processor_CORNER.lib
+notes-clocks:
+	@test -n "$(NOTES_RUN)" || { echo "FAIL name the build's run, as in NOTES_RUN=\"run 016\""; exit 1; }
+	$(PYTHON) flow/scripts/notes_clocks.py --run "$(NOTES_RUN)" --report $(SIGNOFF_OUT)/pen_processor/report.json \
+	  --timing $(SIGNOFF_OUT)/pen_processor/timing/func --handoff-sdc $(HANDOFF)/pen_processor/pen_processor_func.sdc \
+	  --window $(CLOCK_WINDOW)/window.tsv --liberty $(NOTES_LIBERTY) --liberty-run "$(or $(NOTES_LIBERTY_RUN),$(NOTES_RUN))" \
+	  --rst doc/integration.rst
+
+
+# A view whose clk pin has a max clock tree path of its own
+test-checks: test-notes-clocks
+.PHONY: test-notes-clocks
+test-notes-clocks:
+	@mkdir -p $(CLOCK_WINDOW)/test
+	@for corner in slow typ fast; do \
+	  awk '/pin\("clk"\)/ { clock = 1 } clock && /max_clock_tree_path/ { tree = 1 } \
+	    tree && /values\(/ { sub(/values\("[^"]*"\)/, "values(\"9.99999\")"); tree = 0; clock = 0 } { print }' \
+	    $(subst CORNER,$$corner,$(NOTES_LIBERTY)) > $(CLOCK_WINDOW)/test/view_$$corner.lib || exit 1; \
+	done
+	@cp doc/integration.rst $(CLOCK_WINDOW)/test/integration.rst
+	@$(call expect_failure,$(PYTHON) flow/scripts/notes_clocks.py --run test --report $(SIGNOFF_OUT)/pen_processor/report.json \
+	  --timing $(SIGNOFF_OUT)/pen_processor/timing/func --handoff-sdc $(HANDOFF)/pen_processor/pen_processor_func.sdc \
+	  --window $(CLOCK_WINDOW)/window.tsv --liberty $(CLOCK_WINDOW)/test/view_CORNER.lib --liberty-run test \
+	  --rst $(CLOCK_WINDOW)/test/integration.rst,$(CLOCK_WINDOW)/test/notes,the view with a second clk tree path,not one balance point)

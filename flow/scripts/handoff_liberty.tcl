@@ -43,4 +43,74 @@ read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT)
+
+# Clock tree paths at the balance point
+# write_timing_model gives the earliest and the latest sink, a macro's clock
+# pin among them, where the SDC's budgets and the chip's balancing count from
+# the mean arrival over the registers. We overwrite both paths of each clock
+# pin with that mean, counted from the port, so without source latency.
+foreach clock [all_clocks] {
+  set_clock_latency -source 0 $clock
+}
+set points {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set ports [lmap pin [[sta::find_clock $clock] sources] {get_full_name $pin}]
+  if {[llength $ports] != 1} {
+    utl::error FLW 174 "clock $clock has [llength $ports] sources, not one port"
+  }
+  foreach edge {rise fall} {
+    set times {}
+    dict for {pin corners} $pins {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge 1]
+      if {[dict exists $found $clock]} {
+        lappend times [lindex [dict get $found $clock] 1]
+      }
+    }
+    if {![llength $times]} {
+      utl::error FLW 175 "no register sees a $edge of $clock"
+    }
+    dict set points [lindex $ports 0] $edge [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+  }
+  utl::info FLW 176 [format "%s balance point %.4f ns rise, %.4f ns fall, %d registers" $clock \
+    [dict get $points [lindex $ports 0] rise] [dict get $points [lindex $ports 0] fall] [dict size $pins]]
+}
+
+set lib_in [open $::env(OUT)]
+set text [read $lib_in]
+close $lib_in
+if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
+  utl::error FLW 177 "$::env(OUT) is not in ns"
+}
+set lines {}
+set port ""
+set tree 0
+set changed 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set port $name
+    set tree 0
+  } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+    if {![dict exists $points $port]} {
+      utl::error FLW 178 "$::env(OUT) has a clock tree path on $port, which reaches no register"
+    }
+    set tree 1
+  } elseif {[regexp {timing_sense : negative_unate;} $line] && [dict exists $points $port]} {
+    utl::error FLW 179 "$::env(OUT) has an inverting clock tree path on $port"
+  } elseif {$tree && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+    set pending $edge
+  } elseif {$tree && [info exists pending] && [regexp {^(\s*values\(")[^"]*("\);)} $line -> head tail]} {
+    set line [format "%s%.5f%s" $head [dict get $points $port $pending] $tail]
+    unset pending
+    incr changed
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set tree 0
+  }
+  lappend lines $line
+}
+if {$changed != 4 * [dict size $points]} {
+  utl::error FLW 180 "$changed clock tree path values rewritten, not four for each of [dict size $points] clocks"
+}
+set lib_out [open $::env(OUT) w]
+puts -nonewline $lib_out [join $lines \n]
+close $lib_out
 utl::info FLW 74 "wrote $::env(OUT)"
