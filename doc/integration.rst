@@ -189,8 +189,8 @@ AXI clock window
 
 We measure how far the lag of ``axi_aclk`` behind ``clk`` at the ports can
 move before the first path fails. Both levels are timed flat with the source
-latency of ``axi_aclk`` set to one lag for early and late alike, on the
-platform's Liberty that sign-off reads and on the kit's. Every path between
+latency of ``axi_aclk`` set to one lag for early and late alike, in both
+modes, on the platform's Liberty that sign-off reads and on the kit's. Every path between
 and around the two clocks counts, including the port paths whose budgets hang
 on either clock. The check (``make clock-window``) fails unless every run
 tolerates the required window.
@@ -198,42 +198,70 @@ tolerates the required window.
 .. begin generated table: axi_aclk window (flow/scripts/notes_clocks.py, do not edit by hand)
 
 Measured flat on run 016 (``make clock-window``), both levels' netlists with
-sign-off's extraction, functional mode. Each edge is the lag at which the
-first path fails, and was confirmed by timing the whole design 1 ps inside and
-1 ps outside it.
+sign-off's extraction. Each edge is the lag at which the first path fails, and
+was confirmed by timing the whole design 1 ps inside and 1 ps outside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 14 30 30
+   :widths: 10 8 16 14 26 26
 
    * - Liberty
+     - Mode
      - Corner
      - Tolerated lag (ns)
      - Earliest limited by
      - Latest limited by
    * - kit
+     - func
      - slow_1p08V_125C
      - -0.157 to +1.806
      - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
      - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
    * - kit
+     - func
      - fast_1p32V_m40C
      - -0.050 to +0.757
      - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
+   * - kit
+     - shift
+     - slow_1p08V_125C
+     - -0.157 to +2.101
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[3]`` to ``u_axi_frontend/s_axi_rdata[3]``
+   * - kit
+     - shift
+     - fast_1p32V_m40C
+     - -0.050 to +0.782
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_valid`` to ``u_axi_frontend/req_valid``
    * - platform
+     - func
      - slow_1p08V_125C
      - -0.209 to +1.954
      - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
      - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
    * - platform
+     - func
      - fast_1p32V_m40C
      - -0.080 to +0.797
      - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
+   * - platform
+     - shift
+     - slow_1p08V_125C
+     - -0.209 to +2.160
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[3]`` to ``u_axi_frontend/s_axi_rdata[3]``
+   * - platform
+     - shift
+     - fast_1p32V_m40C
+     - -0.080 to +0.835
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_valid`` to ``u_axi_frontend/req_valid``
 
-The narrowest window is -0.050 to +0.757 ns (kit Liberty, fast_1p32V_m40C).
-Every run holds the required window.
+The narrowest window is -0.050 to +0.757 ns (kit Liberty, func mode,
+fast_1p32V_m40C). Every run holds the required window.
 
 .. end generated table: axi_aclk window
 

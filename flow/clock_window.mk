@@ -8,22 +8,22 @@ CLOCK_WINDOW := $(CHECKS)/clock_window
 CLOCK_WINDOW_REQUIRED := 0.0 0.6
 
 define clock_window_run
-$(CLOCK_WINDOW)/$(2)_$(1).tsv: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(1)) $(call flat_partition_spef,$(1)) \
-  $(call flat_libs_$(2),$(1)) $(FLAT_SDC_func) flow/scripts/clock_window.tcl FORCE
+$(CLOCK_WINDOW)/$(3)_$(2)_$(1).tsv: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_top_spef,$(1)) $(call flat_partition_spef,$(1)) \
+  $(call flat_libs_$(3),$(1)) $(FLAT_SDC_$(2)) flow/scripts/clock_window.tcl FORCE
 	@mkdir -p $(CLOCK_WINDOW)
 	@rm -f $$@
-	@echo "clock window, $(2) Liberty, $(1)"
-	@env LIBS="$(call flat_libs_$(2),$(1))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-	  TOP_SPEF=$(call flat_top_spef,$(1)) PARTITION_SPEF=$(call flat_partition_spef,$(1)) SDC=$(FLAT_SDC_func) OUT=$$@.new \
-	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/clock_window.tcl > $(CLOCK_WINDOW)/$(2)_$(1).log 2>&1; \
-	  echo "exit $$$$?" >> $(CLOCK_WINDOW)/$(2)_$(1).log
-	@grep "edge\|tolerated\|FAIL" $(CLOCK_WINDOW)/$(2)_$(1).log || true
-	@$(PYTHON) flow/scripts/run_verdict.py --expect PASS $(CLOCK_WINDOW)/$(2)_$(1).log
+	@echo "clock window, $(3) Liberty, $(2) mode, $(1)"
+	@env LIBS="$(call flat_libs_$(3),$(1))" TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  TOP_SPEF=$(call flat_top_spef,$(1)) PARTITION_SPEF=$(call flat_partition_spef,$(1)) SDC=$(FLAT_SDC_$(2)) OUT=$$@.new \
+	  timeout 3600 sta -no_splash -threads $(CHECK_THREADS) -exit flow/scripts/clock_window.tcl > $(CLOCK_WINDOW)/$(3)_$(2)_$(1).log 2>&1; \
+	  echo "exit $$$$?" >> $(CLOCK_WINDOW)/$(3)_$(2)_$(1).log
+	@grep "edge\|tolerated\|FAIL" $(CLOCK_WINDOW)/$(3)_$(2)_$(1).log || true
+	@$(PYTHON) flow/scripts/run_verdict.py --expect PASS $(CLOCK_WINDOW)/$(3)_$(2)_$(1).log
 	@mv $$@.new $$@
 endef
-$(foreach revision,$(FLAT_REVISIONS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call clock_window_run,$(corner),$(revision)))))
+$(foreach revision,$(FLAT_REVISIONS),$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(eval $(call clock_window_run,$(corner),$(mode),$(revision))))))
 
-CLOCK_WINDOW_RUNS := $(foreach revision,$(FLAT_REVISIONS),$(foreach corner,$(FLAT_CORNERS),$(revision):$(corner)))
+CLOCK_WINDOW_RUNS := $(foreach revision,$(FLAT_REVISIONS),$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(revision):$(mode):$(corner))))
 clock_window_args = --required $(1) $(foreach run,$(CLOCK_WINDOW_RUNS),--run $(run)=$(2)/$(subst :,_,$(run)).tsv)
 
 # make -k keeps the other runs going when one fails, and the table then
@@ -42,7 +42,7 @@ test-clock-window: $(foreach run,$(CLOCK_WINDOW_RUNS),$(CLOCK_WINDOW)/$(subst :,
 	  --out $(CLOCK_WINDOW)/test/window.tsv,$(CLOCK_WINDOW)/test/wide,the required window of -0.3 to 0.9 ns,does not hold)
 	@rm -f $(CLOCK_WINDOW)/test/missing.tsv
 	@$(call expect_failure,$(PYTHON) flow/scripts/clock_window.py $(call clock_window_args,$(CLOCK_WINDOW_REQUIRED),$(CLOCK_WINDOW)) \
-	  --run platform:typ_1p20V_25C=$(CLOCK_WINDOW)/test/missing.tsv --out $(CLOCK_WINDOW)/test/window.tsv,$(CLOCK_WINDOW)/test/missing,the table with a run missing,no result)
+	  --run platform:func:typ_1p20V_25C=$(CLOCK_WINDOW)/test/missing.tsv --out $(CLOCK_WINDOW)/test/window.tsv,$(CLOCK_WINDOW)/test/missing,the table with a run missing,no result)
 
 # Clock tables of the integration notes
 # The run's name goes into the notes with every figure, so it has no default.

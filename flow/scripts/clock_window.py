@@ -6,7 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--required", nargs=2, type=float, metavar=("EARLY", "LATE"), required=True)
-parser.add_argument("--run", action="append", default=[], help="REVISION:CORNER=result.tsv")
+parser.add_argument("--run", action="append", default=[], help="REVISION:MODE:CORNER=result.tsv")
 parser.add_argument("--source", default="", help="what was timed, for the table's heading")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -26,7 +26,10 @@ for entry in args.run:
 rows = []
 problems = []
 for name, path in runs.items():
-    revision, _, corner = name.partition(":")
+    if name.count(":") != 2:
+        problems.append(f"{name}: not REVISION:MODE:CORNER")
+        continue
+    revision, mode, corner = name.split(":")
     edges = {}
     try:
         lines = open(path).read().splitlines()
@@ -34,7 +37,7 @@ for name, path in runs.items():
         lines = None
     if lines is None:
         problems.append(f"{name}: no result in {path}")
-        rows.append([revision, corner, "", "", "", "", "incomplete"])
+        rows.append([revision, mode, corner, "", "", "", "", "incomplete"])
         continue
     for line in lines:
         fields = line.split("\t")
@@ -47,17 +50,17 @@ for name, path in runs.items():
             problems.append(f"{name}: unparsed edge {fields[1]!r} in {path}")
     if set(edges) != {"early", "late"}:
         problems.append(f"{name}: no result for the {' and '.join(sorted({'early', 'late'} - set(edges)))} edge in {path}")
-        rows.append([revision, corner, "", "", "", "", "incomplete"])
+        rows.append([revision, mode, corner, "", "", "", "", "incomplete"])
         continue
     (early, early_path), (late, late_path) = edges["early"], edges["late"]
     holds = early <= early_required and late >= late_required
     if not holds:
         problems.append(f"{name}: the tolerated window {early:.3f} to {late:.3f} ns does not hold "
                         f"the required {early_required:.3f} to {late_required:.3f} ns")
-    rows.append([revision, corner, f"{early:.3f}", early_path, f"{late:.3f}", late_path, "holds" if holds else "too narrow"])
+    rows.append([revision, mode, corner, f"{early:.3f}", early_path, f"{late:.3f}", late_path, "holds" if holds else "too narrow"])
 
 # Table
-header = ["liberty", "corner", "earliest_lag_ns", "limited_by", "latest_lag_ns", "limited_by", "required_window"]
+header = ["liberty", "mode", "corner", "earliest_lag_ns", "limited_by", "latest_lag_ns", "limited_by", "required_window"]
 with open(args.out, "w") as out:
     out.write(f"# lag of axi_aclk behind clk at the ports, required {early_required:.3f} to {late_required:.3f} ns"
               + (f", {args.source}" if args.source else "") + "\n")
@@ -66,8 +69,8 @@ with open(args.out, "w") as out:
         out.write("\t".join(row) + "\n")
 
 for row in rows:
-    print(f"{row[0]:9} {row[1]:16} {row[2] or '-':>7} .. {row[4] or '-':>7} ns  {row[6]}")
-    for label, path in (("early", row[3]), ("late", row[5])):
+    print(f"{row[0]:9} {row[1]:6} {row[2]:16} {row[3] or '-':>7} .. {row[5] or '-':>7} ns  {row[7]}")
+    for label, path in (("early", row[4]), ("late", row[6])):
         if path:
             print(f"    {label}: {path}")
 for problem in problems:

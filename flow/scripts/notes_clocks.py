@@ -112,10 +112,10 @@ try:
     window = [line.split("\t") for line in open(args.window).read().splitlines() if not line.startswith("#")]
 except OSError as error:
     fail(f"{error}")
-if not window or window[0][:3] != ["liberty", "corner", "earliest_lag_ns"]:
+if not window or window[0][:4] != ["liberty", "mode", "corner", "earliest_lag_ns"]:
     fail(f"{args.window} has no table heading")
 rows = window[1:]
-if not rows or any(len(row) != 7 or row[6] not in ("holds", "too narrow") for row in rows):
+if not rows or any(len(row) != 8 or row[7] not in ("holds", "too narrow") for row in rows):
     fail(f"{args.window} has an incomplete run")
 
 
@@ -181,16 +181,16 @@ balance_block = textwrap.wrap(
 # Window table
 window_block = textwrap.wrap(
     f"Measured flat on {args.run} (``make clock-window``), both levels' netlists with "
-    "sign-off's extraction, functional mode. Each edge is the lag at which the first "
+    "sign-off's extraction. Each edge is the lag at which the first "
     "path fails, and was confirmed by timing the whole design 1 ps inside and 1 ps outside it.", 78) + [
     "",
-] + list_table(["Liberty", "Corner", "Tolerated lag (ns)", "Earliest limited by", "Latest limited by"],
-               [[row[0], row[1], f"{float(row[2]):+.3f} to {float(row[4]):+.3f}", limit(row[3]), limit(row[5])] for row in rows],
-               "10 16 14 30 30")
-narrowest = min(rows, key=lambda row: float(row[4]) - float(row[2]))
+] + list_table(["Liberty", "Mode", "Corner", "Tolerated lag (ns)", "Earliest limited by", "Latest limited by"],
+               [[row[0], row[1], row[2], f"{float(row[3]):+.3f} to {float(row[5]):+.3f}", limit(row[4]), limit(row[6])] for row in rows],
+               "10 8 16 14 26 26")
+narrowest = min(rows, key=lambda row: float(row[5]) - float(row[3]))
 window_block += [""] + textwrap.wrap(
-    f"The narrowest window is {float(narrowest[2]):+.3f} to {float(narrowest[4]):+.3f} ns ({narrowest[0]} Liberty, "
-    f"{narrowest[1]}). Every run {'holds' if all(row[6] == 'holds' for row in rows) else 'does not hold'} "
+    f"The narrowest window is {float(narrowest[3]):+.3f} to {float(narrowest[5]):+.3f} ns ({narrowest[0]} Liberty, "
+    f"{narrowest[1]} mode, {narrowest[2]}). Every run {'holds' if all(row[7] == 'holds' for row in rows) else 'does not hold'} "
     "the required window.", 78)
 
 # Rewrite in place
