@@ -138,7 +138,7 @@ views written by the Liberty step of make handoff as it is now, rerun on run
      - -0.4 ps
    * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/stage1[7]``, off the point
      -
-     - -0.0 ps
+     - +0.0 ps
      - -0.1 ps
      - -0.1 ps
 

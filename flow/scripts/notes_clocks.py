@@ -162,7 +162,7 @@ for clock in CLOCKS:
     for label, corner in CORNERS:
         if pin not in latencies[clock][label]:
             fail(f"the hand-off SDC's reference {pin} is no register of {clock} at {corner}")
-        offsets.append(f"{(latencies[clock][label][pin] - means[clock, label][0]) * 1000:+.1f} ps")
+        offsets.append(f"{round((latencies[clock][label][pin] - means[clock, label][0]) * 1000, 1) + 0.0:+.1f} ps")
     balance.append([f"hand-off SDC reference of ``{clock}``, ``{instance(pin)}``, off the point", ""] + offsets)
 
 middle = means["axi_aclk", "slow"][1]
