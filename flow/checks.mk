@@ -429,9 +429,19 @@ test-long-packets: $(LONG_PACKETS_MUTANT)/obj/bench
 	  LONG_PACKETS_BENCH=$< LONG_PACKETS_LOG=$(LONG_PACKETS_MUTANT)/run.log,$(LONG_PACKETS_MUTANT)/test,the long packet run with PACKET_COUNT bit 11 dropped,PACKET_COUNT (0054) reads)
 
 # Mutant proofs
-# Sign-off's proof on the whole top stops undecided on two mutants that change
-# no output, so each is proved here on its own module, against a copy of the
-# RTL with the mutation, by induction from an all-zero start.
+# Sign-off's proof on the whole top stops undecided on mutants that change no
+# output, so each is proved here on its own module, against a copy of the RTL
+# with the mutation, by induction from an all-zero start.
+#
+# In the peak search's mutant (#4) the ring column flag loads while the ring
+# peak of the columns is interpolated, not when that is done. It loads the same
+# value, and only the row pass reads it. Every register of the peak search
+# resets to zero and its reset is a free input of the proof, so the start is
+# the state that any core reset leaves. Equal outputs of the module then leave
+# every output of the top unchanged. The flags can differ in unreachable
+# states that stay hidden for any number of cycles, so plain induction never
+# closes here. The harness asserts the invariants that hold instead, and the
+# prover proves them along with the outputs.
 .PHONY: mutant-proofs test-mutant-proofs
 MUTANT_PROOFS := $(CHECKS)/mutant_proofs
 MUTANT_PROOF = $(PYTHON) flow/scripts/mutant_proof.py
@@ -443,12 +453,24 @@ mutant-proofs:
 	  --find "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(partial_low[n]);" \
 	  --replace "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(n == 0 ? partial_low[n] & ~20'sd1 : partial_low[n]);" \
 	  --out $(MUTANT_PROOFS)/mixer_partial_low
+	$(MUTANT_PROOF) --rtl rtl/pen_processor/peak_search.sv --top peak_search \
+	  --files rtl/pen_processor/peak_interpolator.sv rtl/pen_processor/peak_tracker.sv \
+	  --harness tests/proofs/peak_search_pair.sv --steps 12 \
+	  --find "ring_column_over <= ring_peak > limit;" --replace "" \
+	  --find "INTERPOLATE: begin" --replace "INTERPOLATE: begin if (!interpolated && ring_turn && !axis) ring_column_over <= ring_peak > limit;" \
+	  --out $(MUTANT_PROOFS)/ring_column_flag
 
-# Bit 0 of the decrement ends the hold a cycle early, which shows.
+# Bit 0 of the decrement ends the hold a cycle early, and a ring peak equal to
+# THRESHOLD sets the flag, both of which show.
 test-mutant-proofs:
-	@mkdir -p $(MUTANT_PROOFS)/test
+	@mkdir -p $(MUTANT_PROOFS)/test $(MUTANT_PROOFS)/test_ring
 	@$(call expect_failure,$(MUTANT_PROOF) --rtl rtl/pen_processor/strobe_capture.sv --top strobe_capture \
 	  --find "hold <= hold - 2'd1;" --replace "hold <= (hold - 2'd1) ^ 2'b01;" --out $(MUTANT_PROOFS)/test,$(MUTANT_PROOFS)/test/run,the hold decrement with bit 0 inverted,not proved equivalent)
+	@$(call expect_failure,$(MUTANT_PROOF) --rtl rtl/pen_processor/peak_search.sv --top peak_search \
+	  --files rtl/pen_processor/peak_interpolator.sv rtl/pen_processor/peak_tracker.sv \
+	  --harness tests/proofs/peak_search_pair.sv --steps 12 \
+	  --find "ring_column_over <= ring_peak > limit;" --replace "ring_column_over <= ring_peak >= limit;" \
+	  --out $(MUTANT_PROOFS)/test_ring,$(MUTANT_PROOFS)/test_ring/run,the ring column flag set at the threshold itself,not proved equivalent)
 
 test-checks: test-mutant-proofs
 
