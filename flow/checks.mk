@@ -474,6 +474,49 @@ test-mutant-proofs:
 
 test-checks: test-mutant-proofs
 
+# Port trace of a mutant
+# Partition 0 with its reset retiming flop bypassed (#23) enters and leaves
+# reset one cycle before the others. No port shows it, by our reading, but no
+# proof covers it: the original partition still writes one accumulator word
+# in that cycle, so after a reset in mid-slot its SRAMs hold another word than
+# the mutant's, and only the rule that a slot starts every channel from zero
+# hides it. These runs give the evidence we have. Over every run of
+# sign-off's bench, every output port of the mutant must equal the RTL's in
+# every clk cycle.
+.PHONY: port-trace test-port-trace
+PORT_TRACE := $(CHECKS)/port_trace
+PORT_TRACE_RTL := $(call rtl_files,pen_processor) tests/port_trace.sv
+PORT_TRACE_COMPARE = $(PYTHON) flow/scripts/compare_ports.py --design designs/pen_processor.json
+
+$(eval $(call check_bench,$(PORT_TRACE)/rtl,$(PORT_TRACE_RTL)))
+
+$(PORT_TRACE)/group0_reset/pen_processor.sv: rtl/pen_processor/pen_processor.sv
+	@mkdir -p $(@D)
+	sed "/channel_group u_group0 (/,/);/ s/\.test_mode       (test_mode),/.test_mode       (1'b1),/" $< > $@
+	@test $$(grep -c "(1'b1)," $@) -eq 1 || { echo "error: the bypass was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(PORT_TRACE)/group0_reset,$(filter-out rtl/pen_processor/pen_processor.sv,$(PORT_TRACE_RTL)) \
+  $(PORT_TRACE)/group0_reset/pen_processor.sv))
+
+port-trace: $(PORT_TRACE)/rtl/obj/bench $(PORT_TRACE)/group0_reset/obj/bench
+	$(PORT_TRACE_COMPARE) --reference $(word 1,$^) --changed $(word 2,$^) --out $(PORT_TRACE)/group0_reset/runs
+
+# Read data that changes while s_axi_rvalid is low, which the bench never
+# looks at, so only the trace shows it.
+$(PORT_TRACE)/read_data/axi_frontend.sv: rtl/pen_processor/axi_frontend.sv
+	@mkdir -p $(@D)
+	sed "s/assign s_axi_rdata = read_data;/assign s_axi_rdata = rvalid ? read_data : ~read_data;/" $< > $@
+	@test $$(grep -c "~read_data" $@) -eq 1 || { echo "error: the read data change was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(PORT_TRACE)/read_data,$(filter-out rtl/pen_processor/axi_frontend.sv,$(PORT_TRACE_RTL)) \
+  $(PORT_TRACE)/read_data/axi_frontend.sv))
+
+test-port-trace: $(PORT_TRACE)/rtl/obj/bench $(PORT_TRACE)/read_data/obj/bench
+	@$(call expect_failure,$(PORT_TRACE_COMPARE) --reference $(word 1,$^) --changed $(word 2,$^) \
+	  --out $(PORT_TRACE)/read_data/runs,$(PORT_TRACE)/read_data/test,the read data inverted while s_axi_rvalid is low,ports differ in cycle)
+
+test-checks: test-port-trace
+
 # Antennas by process step
 # Both levels' GDS must come out without markers of the process-step deck
 # (the main Makefile derives it). Sign-off reads no antenna values at the
