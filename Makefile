@@ -184,7 +184,7 @@ SIGNOFF_FLAGS ?=
 # Each own check is a prerequisite of its own, so that make -k runs every one
 # of them even where an earlier one failed.
 .PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells
-own-checks: tones6 fourstate flat-timing mutant-proofs antenna-strict own-scan-shift \
+own-checks: tones6 fourstate flat-timing mutant-proofs port-trace antenna-strict own-scan-shift \
   own-floorplan-channel_group check-floorplan-pen_processor check-route-pen_processor clock-pen_processor \
   own-approved-cells
 own-scan-shift:
