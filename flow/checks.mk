@@ -435,7 +435,7 @@ test-long-packets: $(LONG_PACKETS_MUTANT)/obj/bench
 #
 # In the peak search's mutant (#4) the ring column flag loads while the ring
 # peak of the columns is interpolated, not when that is done. It loads the same
-# value, and only the row pass reads it. Every register of the peak search
+# value up to seven cycles early, and only the row pass reads it. Every register of the peak search
 # resets to zero and its reset is a free input of the proof, so the start is
 # the state that any core reset leaves. Equal outputs of the module then leave
 # every output of the top unchanged. The flags can differ in unreachable
@@ -477,10 +477,10 @@ test-checks: test-mutant-proofs
 # Port trace of a mutant
 # Partition 0 with its reset retiming flop bypassed (#23) enters and leaves
 # reset one cycle before the others. No port shows it, by our reading, but no
-# proof covers it: the original partition still writes one accumulator word
-# in that cycle, so after a reset in mid-slot its SRAMs hold another word than
-# the mutant's, and only the rule that a slot starts every channel from zero
-# hides it. These runs give the evidence we have. Over every run of
+# proof covers it: in that cycle the original partition can still write a
+# word to each accumulator SRAM, so after a reset in mid-slot its SRAMs differ
+# from the mutant's, and only the rule that a slot starts every channel from
+# zero hides that. These runs give the evidence we have. Over every run of
 # sign-off's bench, every output port of the mutant must equal the RTL's in
 # every clk cycle.
 .PHONY: port-trace test-port-trace
