@@ -429,9 +429,19 @@ test-long-packets: $(LONG_PACKETS_MUTANT)/obj/bench
 	  LONG_PACKETS_BENCH=$< LONG_PACKETS_LOG=$(LONG_PACKETS_MUTANT)/run.log,$(LONG_PACKETS_MUTANT)/test,the long packet run with PACKET_COUNT bit 11 dropped,PACKET_COUNT (0054) reads)
 
 # Mutant proofs
-# Sign-off's proof on the whole top stops undecided on two mutants that change
-# no output, so each is proved here on its own module, against a copy of the
-# RTL with the mutation, by induction from an all-zero start.
+# Sign-off's proof on the whole top stops undecided on mutants that change no
+# output, so each is proved here on its own module, against a copy of the RTL
+# with the mutation, by induction from an all-zero start.
+#
+# In the peak search's mutant (#4) the ring column flag loads while the ring
+# peak of the columns is interpolated, not when that is done. It loads the same
+# value up to seven cycles early, and only the row pass reads it. Every register of the peak search
+# resets to zero and its reset is a free input of the proof, so the start is
+# the state that any core reset leaves. Equal outputs of the module then leave
+# every output of the top unchanged. The flags can differ in unreachable
+# states that stay hidden for any number of cycles, so plain induction never
+# closes here. The harness asserts the invariants that hold instead, and the
+# prover proves them along with the outputs.
 .PHONY: mutant-proofs test-mutant-proofs
 MUTANT_PROOFS := $(CHECKS)/mutant_proofs
 MUTANT_PROOF = $(PYTHON) flow/scripts/mutant_proof.py
@@ -443,14 +453,69 @@ mutant-proofs:
 	  --find "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(partial_low[n]);" \
 	  --replace "assign product[n] = (24'(partial_high[n]) <<< 5) + 24'(n == 0 ? partial_low[n] & ~20'sd1 : partial_low[n]);" \
 	  --out $(MUTANT_PROOFS)/mixer_partial_low
+	$(MUTANT_PROOF) --rtl rtl/pen_processor/peak_search.sv --top peak_search \
+	  --files rtl/pen_processor/peak_interpolator.sv rtl/pen_processor/peak_tracker.sv \
+	  --harness tests/proofs/peak_search_pair.sv --steps 12 \
+	  --find "ring_column_over <= ring_peak > limit;" --replace "" \
+	  --find "INTERPOLATE: begin" --replace "INTERPOLATE: begin if (!interpolated && ring_turn && !axis) ring_column_over <= ring_peak > limit;" \
+	  --out $(MUTANT_PROOFS)/ring_column_flag
 
-# Bit 0 of the decrement ends the hold a cycle early, which shows.
+# Bit 0 of the decrement ends the hold a cycle early, and a ring peak equal to
+# THRESHOLD sets the flag, both of which show.
 test-mutant-proofs:
-	@mkdir -p $(MUTANT_PROOFS)/test
+	@mkdir -p $(MUTANT_PROOFS)/test $(MUTANT_PROOFS)/test_ring
 	@$(call expect_failure,$(MUTANT_PROOF) --rtl rtl/pen_processor/strobe_capture.sv --top strobe_capture \
 	  --find "hold <= hold - 2'd1;" --replace "hold <= (hold - 2'd1) ^ 2'b01;" --out $(MUTANT_PROOFS)/test,$(MUTANT_PROOFS)/test/run,the hold decrement with bit 0 inverted,not proved equivalent)
+	@$(call expect_failure,$(MUTANT_PROOF) --rtl rtl/pen_processor/peak_search.sv --top peak_search \
+	  --files rtl/pen_processor/peak_interpolator.sv rtl/pen_processor/peak_tracker.sv \
+	  --harness tests/proofs/peak_search_pair.sv --steps 12 \
+	  --find "ring_column_over <= ring_peak > limit;" --replace "ring_column_over <= ring_peak >= limit;" \
+	  --out $(MUTANT_PROOFS)/test_ring,$(MUTANT_PROOFS)/test_ring/run,the ring column flag set at the threshold itself,not proved equivalent)
 
 test-checks: test-mutant-proofs
+
+# Port trace of a mutant
+# Partition 0 with its reset retiming flop bypassed (#23) enters and leaves
+# reset one cycle before the others. No port shows it, by our reading, but no
+# proof covers it: in that cycle the original partition can still write a
+# word to each accumulator SRAM, so after a reset in mid-slot its SRAMs differ
+# from the mutant's, and only the rule that a slot starts every channel from
+# zero hides that. These runs give the evidence we have. Over every run of
+# sign-off's bench, every output port of the mutant must equal the RTL's in
+# every clk cycle.
+.PHONY: port-trace test-port-trace
+PORT_TRACE := $(CHECKS)/port_trace
+PORT_TRACE_RTL := $(call rtl_files,pen_processor) tests/port_trace.sv
+PORT_TRACE_COMPARE = $(PYTHON) flow/scripts/compare_ports.py --design designs/pen_processor.json
+
+$(eval $(call check_bench,$(PORT_TRACE)/rtl,$(PORT_TRACE_RTL)))
+
+$(PORT_TRACE)/group0_reset/pen_processor.sv: rtl/pen_processor/pen_processor.sv
+	@mkdir -p $(@D)
+	sed "/channel_group u_group0 (/,/);/ s/\.test_mode       (test_mode),/.test_mode       (1'b1),/" $< > $@
+	@test $$(grep -c "(1'b1)," $@) -eq 1 || { echo "error: the bypass was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(PORT_TRACE)/group0_reset,$(filter-out rtl/pen_processor/pen_processor.sv,$(PORT_TRACE_RTL)) \
+  $(PORT_TRACE)/group0_reset/pen_processor.sv))
+
+port-trace: $(PORT_TRACE)/rtl/obj/bench $(PORT_TRACE)/group0_reset/obj/bench
+	$(PORT_TRACE_COMPARE) --reference $(word 1,$^) --changed $(word 2,$^) --out $(PORT_TRACE)/group0_reset/runs
+
+# Read data that changes while s_axi_rvalid is low, which the bench never
+# looks at, so only the trace shows it.
+$(PORT_TRACE)/read_data/axi_frontend.sv: rtl/pen_processor/axi_frontend.sv
+	@mkdir -p $(@D)
+	sed "s/assign s_axi_rdata = read_data;/assign s_axi_rdata = rvalid ? read_data : ~read_data;/" $< > $@
+	@test $$(grep -c "~read_data" $@) -eq 1 || { echo "error: the read data change was not applied to $@"; exit 1; }
+
+$(eval $(call check_bench,$(PORT_TRACE)/read_data,$(filter-out rtl/pen_processor/axi_frontend.sv,$(PORT_TRACE_RTL)) \
+  $(PORT_TRACE)/read_data/axi_frontend.sv))
+
+test-port-trace: $(PORT_TRACE)/rtl/obj/bench $(PORT_TRACE)/read_data/obj/bench
+	@$(call expect_failure,$(PORT_TRACE_COMPARE) --reference $(word 1,$^) --changed $(word 2,$^) \
+	  --out $(PORT_TRACE)/read_data/runs,$(PORT_TRACE)/read_data/test,the read data inverted while s_axi_rvalid is low,ports differ in cycle)
+
+test-checks: test-port-trace
 
 # Antennas by process step
 # Both levels' GDS must come out without markers of the process-step deck
