@@ -12,6 +12,12 @@ CHECKS = {
     "hold_rising": "hold",
     "removal_rising": "hold",
 }
+# The two clock-to-output arcs of a pin differ only in a condition on the
+# clock pin, which is never constant, so that the timer keeps both and takes
+# the latest for setup and the earliest for hold. Without a condition it keeps
+# one arc of a kind between two pins.
+CLOCK_CONDITION = "clk"
+
 TABLES = {
     "rise_constraint": "rise",
     "fall_constraint": "fall",
@@ -88,6 +94,12 @@ def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
         index = 0
         while index < len(block):
             line = block[index]
+            if arc.startswith("delay") and re.match(r"\s*timing_type\s*:", line):
+                out.append(line)
+                indent = line[: len(line) - len(line.lstrip())]
+                out.append(f'{indent}when : "{"!" if arc == "delay_min" else ""}{CLOCK_CONDITION}";')
+                index += 1
+                continue
             match = re.match(r"\s*(\w+)\((\w+)\)\s*\{", line)
             if match and match.group(1) in TABLES and (template == "view_check") == match.group(1).endswith("constraint"):
                 group, edge = match.group(1), TABLES[match.group(1)]
@@ -96,13 +108,36 @@ def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
                     fail(f"the view has a {group} arc on {pin} that the session did not time")
                 _, index = group_lines(block, index)
                 indent = line[: len(line) - len(line.lstrip())]
+                values = arcs[key]
+                if arc == "delay_min":
+                    values = earliest(values, columns)
                 out += table(indent, group, template, clock_slews, columns,
-                             grid(arcs[key], clock_slews, columns, f"{pin} {arc} {edge}"))
+                             grid(values, clock_slews, columns, f"{pin} {arc} {edge}"))
                 replaced.add(key)
                 continue
             out.append(line)
             index += 1
     return out
+
+
+def earliest(values, loads):
+    """The earliest arc at each load takes the delay at half that load.
+
+    The session lumps the parent's load at the pin, where a parent's
+    distributed wire shields part of it, and an earliest arc at the full load
+    read the output up to 0.03 ns late against flat timing. Half the load
+    keeps the arc early for any net whose driver sees at least half of its
+    capacitance."""
+    def at(slew, load):
+        for low, high in zip(loads, loads[1:]):
+            if load <= high:
+                break
+        low = min(low, load)
+        if load <= loads[0]:
+            return values[(slew, loads[0])]
+        share = (load - low) / (high - low)
+        return values[(slew, low)] + share * (values[(slew, high)] - values[(slew, low)])
+    return {(slew, load): at(slew, load / 2) for (slew, load) in values}
 
 
 def table(indent, group, template, rows, columns, lines):
