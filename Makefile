@@ -162,8 +162,8 @@ ci-early-pen_processor: ci-flow-channel_group
 	  > $(CI)/early-pen_processor.log 2>&1; echo "early-pen_processor $$?" >> $(CI)/tally
 
 ci-floorplan-channel_group: ci-flow-channel_group
-	@$(MAKE) --no-print-directory $(CG)/9_detail_place.odb > $(CI)/place-channel_group.log 2>&1 || true
-	@env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb \
+	@$(MAKE) --no-print-directory $(CG)/10_detail_place.odb > $(CI)/place-channel_group.log 2>&1 || true
+	@env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/10_detail_place.odb \
 	  > $(CI)/floorplan-channel_group.log 2>&1; echo "floorplan-channel_group $$?" >> $(CI)/tally
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -192,8 +192,8 @@ own-checks: tones6 fourstate flat-timing view-correlation clock-window mutant-pr
 own-scan-shift:
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
-own-floorplan-channel_group: $(CG)/9_detail_place.odb
-	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/9_detail_place.odb
+own-floorplan-channel_group: $(CG)/10_detail_place.odb
+	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/10_detail_place.odb
 own-approved-cells: $(CG)/final.v $(BUILD)/pen_processor/final.v
 	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 

@@ -30,6 +30,7 @@ CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=70 CORE_MARGIN=10 $(CG_GROWTH)
 CG_MACROS := NORTH_BAND=15.12 CHANNEL_UTILIZATION=0.65 MACRO_HALO=5 $(CG_GROWTH)
 CG_PINS := PIN_PITCH_TRACKS=2
 CG_SCAN := SCAN_CHAINS=4
+CG_SCAN_ENABLE := SCAN_ENABLE_FANOUT=8 SCAN_ENABLE_LEAF=sg13g2_buf_4 SCAN_ENABLE_BRANCH=sg13g2_buf_8
 CG_PLACE := PLACE_DENSITY=0.62
 CG_HOLD := HOLD_MARGIN=0.1
 CG_SLEW := MAX_TRANSITION=0.5
@@ -60,7 +61,7 @@ CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DI
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(CG_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
   NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) REPORT_DIR=$(CG)/reports \
-  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_PLACE) \
+  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_SCAN_ENABLE) $(CG_PLACE) \
     $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_ECO) $(CG_FINISH) $(CG_STRICT_ANTENNA)) $(CG_STREAM)
 
 CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
@@ -89,14 +90,15 @@ $(eval $(call cg_stage,4_scan_swap,scan_swap.tcl,$(CG)/3_pins.odb,$(CG_SCAN)))
 $(eval $(call cg_stage,5_pdn,pdn.tcl,$(CG)/4_scan_swap.odb,$(CG_MACROS)))
 $(eval $(call cg_stage,6_global_place,global_place.tcl,$(CG)/5_pdn.odb,$(CG_PLACE)))
 $(eval $(call cg_stage,7_scan_stitch,scan_stitch.py,$(CG)/6_global_place.odb,$(CG_SCAN)))
-$(eval $(call cg_stage,8_resize,resize.tcl,$(CG)/7_scan_stitch.odb,))
-$(eval $(call cg_stage,9_detail_place,detail_place.tcl,$(CG)/8_resize.odb,))
-$(eval $(call cg_stage,10_clock_tree,clock_tree.tcl,$(CG)/9_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
-$(eval $(call cg_stage,11_global_route,global_route.tcl,$(CG)/10_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
-$(eval $(call cg_stage,12_detail_route,detail_route.tcl,$(CG)/11_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS),flow/scripts/antenna_rounds.tcl))
-$(eval $(call cg_stage,13_eco,eco.tcl,$(CG)/12_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl))
-$(eval $(call cg_stage,14_antenna,antenna.tcl,$(CG)/13_eco.odb,$(CG_STRICT_ANTENNA),$(CG_ROUTE_THREADS),$(STRICT_ANTENNA_SCRIPTS) $(CG_GDS_INPUTS)))
-$(eval $(call cg_stage,final,finish.tcl,$(CG)/14_antenna.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
+$(eval $(call cg_stage,8_scan_enable,scan_enable.py,$(CG)/7_scan_stitch.odb,$(CG_SCAN_ENABLE)))
+$(eval $(call cg_stage,9_resize,resize.tcl,$(CG)/8_scan_enable.odb,))
+$(eval $(call cg_stage,10_detail_place,detail_place.tcl,$(CG)/9_resize.odb,))
+$(eval $(call cg_stage,11_clock_tree,clock_tree.tcl,$(CG)/10_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
+$(eval $(call cg_stage,12_global_route,global_route.tcl,$(CG)/11_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))
+$(eval $(call cg_stage,13_detail_route,detail_route.tcl,$(CG)/12_global_route.odb,$(CG_DETAIL_ROUTE),$(CG_ROUTE_THREADS),flow/scripts/antenna_rounds.tcl))
+$(eval $(call cg_stage,14_eco,eco.tcl,$(CG)/13_detail_route.odb,$(CG_ECO),$(CG_ROUTE_THREADS),flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl))
+$(eval $(call cg_stage,15_antenna,antenna.tcl,$(CG)/14_eco.odb,$(CG_STRICT_ANTENNA),$(CG_ROUTE_THREADS),$(STRICT_ANTENNA_SCRIPTS) $(CG_GDS_INPUTS)))
+$(eval $(call cg_stage,final,finish.tcl,$(CG)/15_antenna.odb,$(CG_FINISH),$(CG_ROUTE_THREADS)))
 
 floorplan-channel_group: $(CG)/5_pdn.odb
 
@@ -113,12 +115,12 @@ $(CG)/ci/%.pass: $(CG)/7_scan_stitch.odb $(CG_FLOW)/checks.tcl $(CG_COMMON) FORC
 ci-flow: test-cell-check $(CG)/ci/func.pass $(CG)/ci/shift.pass
 
 # Reports on the placed partition
-$(CG)/reports/inputs.sha256: $(CG)/9_detail_place.odb $(CG_FLOW)/report.tcl $(CG_COMMON) FORCE
+$(CG)/reports/inputs.sha256: $(CG)/10_detail_place.odb $(CG_FLOW)/report.tcl $(CG_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(CG)/reports/report.log: $(CG)/reports/inputs.sha256
 	@echo "channel_group reports in $(CG)/reports"
-	@env $(CG_ENV) STAGE_IN=$(CG)/9_detail_place.odb REPORT_DIR=$(CG)/reports \
+	@env $(CG_ENV) STAGE_IN=$(CG)/10_detail_place.odb REPORT_DIR=$(CG)/reports \
 	  $(OPENROAD) $(CG_FLOW)/report.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
 

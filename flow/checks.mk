@@ -61,7 +61,7 @@ fourstate: tests/fourstate_tb.sv $(FOURSTATE_NETLISTS) $(ICARUS_MODELS)
 # Netlists of the layout
 # Each level's netlist, and parasitics estimated from its placement, come
 # from the routed database once it exists and from the placed one until then.
-CHECK_ODB_channel_group := $(firstword $(wildcard $(BUILD)/channel_group/final.odb) $(BUILD)/channel_group/9_detail_place.odb)
+CHECK_ODB_channel_group := $(firstword $(wildcard $(BUILD)/channel_group/final.odb) $(BUILD)/channel_group/10_detail_place.odb)
 CHECK_ODB_pen_processor := $(firstword $(wildcard $(BUILD)/pen_processor/final.odb) $(BUILD)/pen_processor/8_detail_place.odb)
 CHECK_LIBS_channel_group := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(channel_group_MACROS))
 CHECK_LIBS_pen_processor := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(pen_processor_MACROS)) \
@@ -234,7 +234,7 @@ pp_route_setting = $(patsubst $(1)=%,%,$(filter $(1)=%,$(PP_ROUTE)))
 CONGESTION_ADJUST_channel_group := $(patsubst ROUTING_ADJUSTMENTS=%,%,$(filter ROUTING_ADJUSTMENTS=%,$(CG_ROUTING)))
 CONGESTION_ADJUST_pen_processor := Metal2:$(call pp_route_setting,ADJUST_METAL2),Metal3:$(call pp_route_setting,ADJUST_METAL3),$\
   Metal4:$(call pp_route_setting,ADJUST_UPPER),Metal5:$(call pp_route_setting,ADJUST_UPPER)
-CONGESTION_ODB_channel_group := $(BUILD)/channel_group/11_global_route.odb
+CONGESTION_ODB_channel_group := $(BUILD)/channel_group/12_global_route.odb
 CONGESTION_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
 
 define congestion_map
@@ -251,7 +251,7 @@ congestion: $(BUILD)/channel_group/reports/congestion.png $(BUILD)/pen_processor
 # The placed partition has no global routes, and the routed one read with
 # the top's Metal2 and Metal3 adjustments shows more free tracks than capacity.
 CONGESTION_TEST := $(CHECKS)/congestion_test
-CONGESTION_BAD_ODB ?= $(BUILD)/channel_group/10_clock_tree.odb
+CONGESTION_BAD_ODB ?= $(BUILD)/channel_group/11_clock_tree.odb
 test-checks: test-congestion
 
 test-congestion: flow/scripts/congestion_map.py $(CONGESTION_BAD_ODB) $(CONGESTION_ODB_channel_group)
@@ -299,8 +299,8 @@ test-cell-breakdown: flow/scripts/cell_breakdown.py tests/cases/unnamed_buffer.t
 .PHONY: correlation
 CORRELATION := $(CHECKS)/correlation
 CORRELATION_ENDPOINTS := 100
-CORRELATION_GR_ODB_channel_group := $(BUILD)/channel_group/11_global_route.odb
-CORRELATION_DR_ODB_channel_group := $(BUILD)/channel_group/12_detail_route.odb
+CORRELATION_GR_ODB_channel_group := $(BUILD)/channel_group/12_global_route.odb
+CORRELATION_DR_ODB_channel_group := $(BUILD)/channel_group/13_detail_route.odb
 CORRELATION_GR_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
 CORRELATION_DR_ODB_pen_processor := $(BUILD)/pen_processor/11_detail_route.odb
 CORRELATION_ENV_channel_group = $(CG_ENV)

@@ -16,7 +16,7 @@ sram_lib_typ ?= $(SRAM_DIR)/lib/$(1)_typ_1p20V_25C.lib
 # Partition abstract
 # The views come from the partition's placed database until it is routed.
 CG_ABSTRACT_DIR ?= $(BUILD)/channel_group
-CG_ABSTRACT_SOURCE ?= $(BUILD)/channel_group/9_detail_place.odb
+CG_ABSTRACT_SOURCE ?= $(BUILD)/channel_group/10_detail_place.odb
 CG_ABSTRACT_STAGE ?= place
 CG_ABSTRACT_SDC ?= constraints/channel_group_func.sdc
 CG_ABSTRACT_SPEF_SLOW ?=

@@ -8,9 +8,9 @@ report_tns
 
 # Slew, capacitance and fanout
 # The functional constraints hold scan_en and test_mode constant, and repair
-# leaves constant nets alone, so the scan enable would keep one buffer for
-# every flop. We lift the case analysis while repair runs and read the
-# constraints again after.
+# leaves constant nets alone. We lift the case analysis while repair runs and
+# read the constraints again after. The scan enable tree of the stage before
+# is marked, so repair leaves it as planned.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $::env(SDC)

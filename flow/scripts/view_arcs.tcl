@@ -89,7 +89,8 @@ foreach clock_slew $arc_clock_slews {
 set_input_transition 0 $data_inputs
 
 # Output delays
-# Arrival at the port from the clock edge at the clock port, underated.
+# Arrival at the port from the clock edge at the clock port, underated, and
+# the transition at the port.
 foreach kind {-early -late} {
   foreach type {-cell_delay -net_delay} {
     set_timing_derate $kind 1.0 $type
@@ -103,6 +104,8 @@ foreach clock_slew $arc_clock_slews {
       set name [get_full_name $port]
       foreach edge {rise fall} {
         foreach delay {max min} {
+          set slew [get_property $port slew_${delay}_$edge]
+          puts $arcs [join [list $name slew_$delay $edge $clock_slew $load [format %.5f $slew] ""] \t]
           set paths [find_timing_paths -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
           if {[llength $paths] == 0} continue
           set path [lindex $paths 0]

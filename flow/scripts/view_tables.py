@@ -23,6 +23,8 @@ TABLES = {
     "fall_constraint": "fall",
     "cell_rise": "rise",
     "cell_fall": "fall",
+    "rise_transition": "rise",
+    "fall_transition": "fall",
 }
 
 
@@ -46,7 +48,7 @@ def read_arcs(path):
             clock_slew, index, value = float(clock_slew), float(index), float(value)
             arcs[(pin, arc, edge)][(clock_slew, index)] = value
             clock_slews.add(clock_slew)
-            (loads if arc.startswith("delay") else check_slews).add(index)
+            (loads if arc.startswith(("delay", "slew")) else check_slews).add(index)
     if not arcs:
         fail(f"{path} holds no arcs")
     return arcs, sorted(clock_slews), sorted(check_slews), sorted(loads)
@@ -103,13 +105,14 @@ def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
             match = re.match(r"\s*(\w+)\((\w+)\)\s*\{", line)
             if match and match.group(1) in TABLES and (template == "view_check") == match.group(1).endswith("constraint"):
                 group, edge = match.group(1), TABLES[match.group(1)]
-                key = (pin, arc, edge)
+                kind = arc.replace("delay", "slew") if group.endswith("transition") else arc
+                key = (pin, kind, edge)
                 if key not in arcs:
                     fail(f"the view has a {group} arc on {pin} that the session did not time")
                 _, index = group_lines(block, index)
                 indent = line[: len(line) - len(line.lstrip())]
                 values = arcs[key]
-                if arc == "delay_min":
+                if kind in ("delay_min", "slew_min"):
                     values = earliest(values, columns)
                 out += table(indent, group, template, clock_slews, columns,
                              grid(values, clock_slews, columns, f"{pin} {arc} {edge}"))
@@ -206,7 +209,7 @@ def main():
     if not templates_written:
         fail(f"{args.lib} has no lu_table_template to follow")
     checks = {key for key in replaced if key[1] in ("setup", "hold")}
-    delays = replaced - checks
+    delays = {key for key in replaced if key[1].startswith("delay")}
     if not checks or not delays:
         fail(f"{args.lib}: {len(checks)} check arcs and {len(delays)} delay arcs replaced")
 
