@@ -55,6 +55,7 @@ print(f"scan enable: {len(loads)} loads")
 
 # Levels from the loads up
 level = [(iterm, center(iterm.getInst().getBBox())) for iterm in loads]
+tree = []
 depth = 0
 while len(level) > fanout:
     master = leaf_master if depth == 0 else branch_master
@@ -66,13 +67,12 @@ while len(level) > fanout:
         buffer = odb.dbInst.create(block, master, name)
         buffer.setLocation(x, y)
         buffer.setPlacementStatus("PLACED")
-        buffer.setDoNotTouch(True)
         net = odb.dbNet.create(block, name)
         buffer.findITerm("X").connect(net)
         for iterm, _ in group:
             iterm.disconnect()
             iterm.connect(net)
-        net.setDoNotTouch(True)
+        tree.append((buffer, net))
         upper.append((buffer.findITerm("A"), (x, y)))
     print(f"level {depth}: {len(upper)} {master.getName()} driving {len(level)} loads")
     level = upper
@@ -83,8 +83,12 @@ for iterm, _ in level:
         iterm.disconnect()
     iterm.connect(root_net)
 root.swapMaster(branch_master)
-root.setDoNotTouch(True)
-root_net.setDoNotTouch(True)
+tree.append((root, root_net))
+
+# Marked once wired, since a marked instance takes no new connection
+for buffer, net in tree:
+    buffer.setDoNotTouch(True)
+    net.setDoNotTouch(True)
 print(f"scan_en_buffer ({branch_master.getName()}) drives {len(level)} branch buffers")
 
 # Supplies of the new buffers, by the rules that the grid stage stored
