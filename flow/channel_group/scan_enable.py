@@ -5,8 +5,8 @@
 # past the 300 fF limit once shift mode timed scan_en. We split the enable's
 # loads into groups of at most eight by repeated halving along the longer
 # side, drive each group from a buffer at its centre, and repeat on those
-# buffers until eight or fewer are left for the port's buffer. The tree is
-# marked so that no later repair takes it apart.
+# buffers until eight or fewer are left for the port's buffer. The tree's
+# nets are marked so that no later repair takes it apart.
 import os
 
 import odb
@@ -85,9 +85,9 @@ for iterm, _ in level:
 root.swapMaster(branch_master)
 tree.append((root, root_net))
 
-# Marked once wired, since a marked instance takes no new connection
-for buffer, net in tree:
-    buffer.setDoNotTouch(True)
+# The nets are marked, so that repair neither buffers nor rewires them. The
+# buffers stay free to be placed and sized.
+for _, net in tree:
     net.setDoNotTouch(True)
 print(f"scan_en_buffer ({branch_master.getName()}) drives {len(level)} branch buffers")
 
