@@ -10,7 +10,7 @@ report_tns
 # The functional constraints hold scan_en and test_mode constant, and repair
 # leaves constant nets alone. We lift the case analysis while repair runs and
 # read the constraints again after. The scan enable tree of the stage before
-# is marked, so repair leaves it as planned.
+# meets the limits, so repair finds nothing to change on it.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $::env(SDC)

@@ -5,8 +5,10 @@
 # past the 300 fF limit once shift mode timed scan_en. We split the enable's
 # loads into groups of at most eight by repeated halving along the longer
 # side, drive each group from a buffer at its centre, and repeat on those
-# buffers until eight or fewer are left for the port's buffer. The tree's
-# nets are marked so that no later repair takes it apart.
+# buffers until eight or fewer are left for the port's buffer. Each net of
+# the tree meets the slew, capacitance and fanout limits, so the electrical
+# repair finds nothing to change on it. The nets are not marked, since the
+# antenna repair must be free to put diodes on them.
 import os
 
 import odb
@@ -55,7 +57,6 @@ print(f"scan enable: {len(loads)} loads")
 
 # Levels from the loads up
 level = [(iterm, center(iterm.getInst().getBBox())) for iterm in loads]
-tree = []
 depth = 0
 while len(level) > fanout:
     master = leaf_master if depth == 0 else branch_master
@@ -72,7 +73,6 @@ while len(level) > fanout:
         for iterm, _ in group:
             iterm.disconnect()
             iterm.connect(net)
-        tree.append((buffer, net))
         upper.append((buffer.findITerm("A"), (x, y)))
     print(f"level {depth}: {len(upper)} {master.getName()} driving {len(level)} loads")
     level = upper
@@ -83,13 +83,6 @@ for iterm, _ in level:
         iterm.disconnect()
     iterm.connect(root_net)
 root.swapMaster(branch_master)
-tree.append((root, root_net))
-
-# The nets are marked, so that repair neither buffers nor rewires them. The
-# buffers stay free to be placed and sized.
-for _, net in tree:
-    net.setDoNotTouch(True)
-print(f"scan_en_buffer ({branch_master.getName()}) drives {len(level)} branch buffers")
 
 # Supplies of the new buffers, by the rules that the grid stage stored
 if not block.getGlobalConnects():
