@@ -175,6 +175,7 @@ SIGNOFF_FLAGS ?=
 # Own checks that sign-off does not make
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/topview.mk
 
 # Whole sign-off of both levels from a clean checkout, then our own checks
 # The partition's run must pass before the top's check of its levels. The
