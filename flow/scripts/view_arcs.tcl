@@ -27,12 +27,27 @@ proc arc_ports {ports} {
   return $kept
 }
 
-proc port_clock {port delay} {
-  set paths [find_timing_paths -from $port -path_delay $delay -sort_by_slack -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
+proc clock_pin {clock} {
+  return [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+# Clocks with a path from an input or to an output
+# A port can reach registers of more than one clock, and each clock gets arcs
+# of its own, since the worst path over all of them may come from another
+# clock than the one a timing group names.
+proc port_clocks {port direction} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $port -to $clock -path_delay max]
+    } else {
+      set paths [find_timing_paths -from $clock -to $port -path_delay max]
+    }
+    if {[llength $paths] > 0} {
+      lappend clocks $clock
+    }
   }
-  return [lindex $paths 0]
+  return $clocks
 }
 
 # Arcs count from the clock edge at the clock port, without uncertainty or
@@ -53,8 +68,15 @@ foreach port $data_inputs {
   }
 }
 
+foreach port $data_inputs {
+  set port_clocks([get_full_name $port]) [port_clocks $port input]
+}
+foreach port $outputs {
+  set port_clocks([get_full_name $port]) [port_clocks $port output]
+}
+
 set arcs [open $::env(VIEW_ARCS) w]
-puts $arcs "pin\tarc\tedge\tclock_slew\tindex\tvalue\tclock"
+puts $arcs "pin\tarc\tedge\tclock_slew\tindex\tvalue\tclock_pin"
 
 # Input checks
 # A setup arc is the period less the slack and the port's own arrival, a hold
@@ -66,21 +88,21 @@ foreach clock_slew $arc_clock_slews {
     foreach port $data_inputs {
       set name [get_full_name $port]
       foreach {delay arc} {max setup min hold} {
-        foreach edge {rise fall} {
-          set paths [find_timing_paths -${edge}_from $port -path_delay $delay -sort_by_slack -group_path_count 1]
-          if {[llength $paths] == 0} continue
-          set path [lindex $paths 0]
-          set clock [get_property $path endpoint_clock]
-          if {$clock eq ""} continue
-          set period [get_property $clock period]
-          set slack [get_property $path slack]
-          set start [get_property [lindex [get_property $path points] 0] arrival]
-          if {$arc eq "setup"} {
-            set value [expr {$period - $slack - $start}]
-          } else {
-            set value [expr {$start - $slack}]
+        foreach clock $port_clocks($name) {
+          foreach edge {rise fall} {
+            set paths [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -sort_by_slack -group_path_count 1]
+            if {[llength $paths] == 0} continue
+            set path [lindex $paths 0]
+            set period [get_property $clock period]
+            set slack [get_property $path slack]
+            set start [get_property [lindex [get_property $path points] 0] arrival]
+            if {$arc eq "setup"} {
+              set value [expr {$period - $slack - $start}]
+            } else {
+              set value [expr {$start - $slack}]
+            }
+            puts $arcs [join [list $name $arc $edge $clock_slew $data_slew [format %.5f $value] [clock_pin $clock]] \t]
           }
-          puts $arcs [join [list $name $arc $edge $clock_slew $data_slew [format %.5f $value] [get_full_name $clock]] \t]
         }
       }
     }
@@ -101,15 +123,15 @@ foreach clock_slew $arc_clock_slews {
     set_load $load $outputs
     foreach port $outputs {
       set name [get_full_name $port]
-      foreach edge {rise fall} {
-        foreach delay {max min} {
-          set paths [find_timing_paths -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
-          if {[llength $paths] == 0} continue
-          set path [lindex $paths 0]
-          set clock [get_property $path startpoint_clock]
-          if {$clock eq ""} continue
-          set value [get_property [lindex [get_property $path points] end] arrival]
-          puts $arcs [join [list $name delay_$delay $edge $clock_slew $load [format %.5f $value] [get_full_name $clock]] \t]
+      foreach clock $port_clocks($name) {
+        foreach edge {rise fall} {
+          foreach delay {max min} {
+            set paths [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
+            if {[llength $paths] == 0} continue
+            set path [lindex $paths 0]
+            set value [get_property [lindex [get_property $path points] end] arrival]
+            puts $arcs [join [list $name delay_$delay $edge $clock_slew $load [format %.5f $value] [clock_pin $clock]] \t]
+          }
         }
       }
     }

@@ -36,9 +36,9 @@ def read_arcs(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 7:
                 fail(f"{path}:{number}: {len(fields)} fields, not 7")
-            pin, arc, edge, clock_slew, index, value, _ = fields
+            pin, arc, edge, clock_slew, index, value, clock_pin = fields
             clock_slew, index, value = float(clock_slew), float(index), float(value)
-            arcs[(pin, arc, edge)][(clock_slew, index)] = value
+            arcs[(pin, arc, edge, clock_pin)][(clock_slew, index)] = value
             clock_slews.add(clock_slew)
             (loads if arc.startswith("delay") else check_slews).add(index)
     if not arcs:
@@ -70,13 +70,18 @@ def group_lines(lines, index):
 
 def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
     """A timing group with its arcs as timed. A clock-to-output group comes out
-    twice, with the latest and with the earliest delays, and the timer takes
-    the larger of the two for setup and the smaller for hold."""
+    twice, with the latest and with the earliest delays. Note that OpenSTA
+    keeps only one timing group for each pin pair and kind, the latest one as
+    written here, so it times hold at the outputs with the latest delays."""
     timing_type = None
+    related = None
     for line in block:
         match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if match:
             timing_type = match.group(1)
+        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
+        if match:
+            related = match.group(1)
     if timing_type in CHECKS:
         versions = [(CHECKS[timing_type], "view_check", check_slews)]
     elif timing_type == "rising_edge":
@@ -91,9 +96,9 @@ def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
             match = re.match(r"\s*(\w+)\((\w+)\)\s*\{", line)
             if match and match.group(1) in TABLES and (template == "view_check") == match.group(1).endswith("constraint"):
                 group, edge = match.group(1), TABLES[match.group(1)]
-                key = (pin, arc, edge)
+                key = (pin, arc, edge, related)
                 if key not in arcs:
-                    fail(f"the view has a {group} arc on {pin} that the session did not time")
+                    fail(f"the view has a {group} arc on {pin} from {related} that the session did not time")
                 _, index = group_lines(block, index)
                 indent = line[: len(line) - len(line.lstrip())]
                 out += table(indent, group, template, clock_slews, columns,
@@ -177,13 +182,18 @@ def main():
 
     # Spread between the two clock-to-output arcs
     spread = 0.0
-    for (name, arc, edge), values in arcs.items():
+    for (name, arc, edge, clock_pin), values in arcs.items():
         if arc != "delay_min":
             continue
-        latest = arcs.get((name, "delay_max", edge))
+        latest = arcs.get((name, "delay_max", edge, clock_pin))
         if latest is None:
             fail(f"{name} has an earliest {edge} delay without a latest one")
         spread = max(spread, max(latest[point] - values[point] for point in values))
+    # A clock that reaches a pin without a timing group in the model has no
+    # arc in the view, so the parent does not see those paths.
+    unused = sorted({(key[0], key[3]) for key in arcs} - {(key[0], key[3]) for key in replaced})
+    for name, clock_pin in unused:
+        print(f"note: {name} has paths from or to {clock_pin} that the model has no arc for")
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"{args.out}: {len(checks)} check arcs and {len(delays)} delay arcs from {args.arcs}, "
