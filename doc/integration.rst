@@ -552,6 +552,79 @@ slow setup and up to 0.03 ns better at fast hold, and paths out of it up to
 parent that times the block on its views should keep margins of that order
 at the block's pins, or time it flat.
 
+``make topview-correlation`` does the same for the top's own hand-off
+Liberty (``build/handoff/pen_processor/pen_processor_slow.lib`` and
+``_fast.lib``). It times the worst setup and hold slack at every data port of
+the top twice, at the slow and fast corners: flat, on the platform's Liberty
+with sign-off's SPEF of both levels, and on the hand-off view placed alone in a
+wrapper netlist under the same budgets, loads, driving cells, derates and
+uncertainty. Flat, the budgets count from the register that the top on its
+partition views picks for each clock, as in sign-off. The view has no such
+register, so each budget is moved by the flat clock arrival there, late for
+``-max`` and early for ``-min``. The source latency of ``axi_aclk`` (0 to
+0.6 ns) is added by the port clock on both sides. The check fails where a
+port reads more than 10 ps more slack in the view than flat, and on a port or
+a path that only one side has.
+
+We ran it on release 1.2's top (run 016), with the partition views and the
+top's hand-off views written again from run 016's databases by the current
+scripts, which time each port once for every clock that reaches it. Before
+that, the three AXI ready outputs took the delay of a shorter ``clk`` path in
+their ``axi_aclk`` arcs and read 1.17 ns too much setup slack. Every figure is the view's slack minus the flat slack, so a positive
+one is optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Inputs, min / max (ns)
+     - Outputs, min / max (ns)
+     - Ports over +10 ps
+   * - slow
+     - setup
+     - -10.526 / +0.019
+     - -0.064 / -0.026
+     - 88 inputs
+   * - slow
+     - hold
+     - -0.069 / -0.023
+     - +0.022 / +1.375
+     - 243 outputs
+   * - fast
+     - setup
+     - -8.557 / +0.003
+     - -0.043 / -0.014
+     - none
+   * - fast
+     - hold
+     - -0.029 / -0.014
+     - +0.013 / +0.562
+     - 243 outputs
+
+The check fails on two causes. The view carries a latest and an earliest
+clock-to-output group for each output, but OpenSTA keeps only one timing group
+for each pin pair and kind, and times hold with the latest delays. The
+outputs that the partitions drive (``afeN_ctrl_*``) read up to 1.375 ns too
+much hold slack at the slow corner, ``rpt_valid`` and the three AXI ready
+outputs 0.88 to 1.01 ns, the other outputs 22 to 34 ps. With the earliest
+groups read as a separate ``-min`` library, no output was more than 2 ps
+optimistic at the slow corner. The partition views that the current scripts
+write carry the same two groups (the latest over the earliest by up to 46 ps
+on run 016's partition at the slow corner), so a top timed on them also sees
+the partition's outputs with their latest delays in hold. The other cause is
+the 88 AFE and core scan inputs at the slow corner (+14 to +19 ps), whose
+paths end in the partitions and go through the partition views' setup arcs.
+The large negative figures are the reset ports, bounded by ``set_max_delay``,
+where the view is pessimistic.
+
+The hand-off view is written on the kit's Liberty (revision 0.1.4), flat
+timing on the platform's (0.1.3). With ``TOPVIEW_REVISION=kit`` the flat
+side reads the kit's too. Output setup then agrees within 15 ps and input
+hold within 37 ps, both on the pessimistic side, while input setup reads up
+to 14 ps optimistic on the display inputs and up to 48 ps on the AFE inputs
+at the slow corner.
+
 What was run
 ------------
 
@@ -569,9 +642,10 @@ that it wrote equals the committed one. ``make view-correlation``, which
 compares the partition's views with flat timing (above), ran on run 015's
 layouts, which are the same databases.
 
-Not run on any layout: sign-off on the hand-off views themselves, a
-comparison of the top's Liberty views with flat timing, and any trial
-placement of the block in a chip. The hand-off timing run above reads the
+Not run on any layout: sign-off on the hand-off views themselves and any
+trial placement of the block in a chip. The comparison of the top's Liberty
+views with flat timing (above) ran on views written again from run 016, not
+on the views in its hand-off set. The hand-off timing run above reads the
 hand-off SDC with the hand-off netlist and SPEF, but with OpenSTA and the
 kit's Liberty, not with sign-off. The partition's Liberty views are those that
 the top was built on, written from the flow's own extraction, and were not

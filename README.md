@@ -137,6 +137,9 @@ fail. `make congestion`, `make cell-breakdown` and `make correlation` write the
 run records' congestion maps, cell counts by function, and the comparison of
 the flow's estimates with extraction, and `make view-correlation` compares
 the partition's Liberty views with flat timing at every partition pin.
+`make topview-correlation` compares the top's hand-off Liberty with flat
+timing at every port of the top and fails where the view reads more than
+10 ps more slack than flat (it needs `make handoff` first).
 
 `make route-channel_group gds-channel_group` and
 `make route-pen_processor gds-pen_processor` build each level under `build/`.
