@@ -177,6 +177,7 @@ SIGNOFF_FLAGS ?=
 -include flow/clock_window.mk
 -include flow/handoff.mk
 -include flow/figures.mk
+-include flow/topview.mk
 
 # Whole sign-off of both levels from a clean checkout, then our own checks
 # The partition's run must pass before the top's check of its levels. The
