@@ -62,13 +62,13 @@ while len(level) > fanout:
     master = leaf_master if depth == 0 else branch_master
     upper = []
     for index, group in enumerate(halve(level)):
-        name = f"scan_enable_tree_{depth}_{index}"
+        # A net named like an instance loses its parasitics in the SPEF
         x = sum(place[0] for _, place in group) // len(group)
         y = sum(place[1] for _, place in group) // len(group)
-        buffer = odb.dbInst.create(block, master, name)
+        buffer = odb.dbInst.create(block, master, f"scan_enable_buffer_{depth}_{index}")
         buffer.setLocation(x, y)
         buffer.setPlacementStatus("PLACED")
-        net = odb.dbNet.create(block, name)
+        net = odb.dbNet.create(block, f"scan_enable_{depth}_{index}")
         buffer.findITerm("X").connect(net)
         for iterm, _ in group:
             iterm.disconnect()
