@@ -186,15 +186,20 @@ SIGNOFF_FLAGS ?=
 # hold buffers and diodes besides.
 # Each own check is a prerequisite of its own, so that make -k runs every one
 # of them even where an earlier one failed.
-.PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells
+.PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells own-topview-correlation
 own-checks: tones6 fourstate flat-timing view-correlation clock-window mutant-proofs port-trace antenna-strict own-scan-shift \
   own-floorplan-channel_group check-floorplan-pen_processor check-route-pen_processor clock-pen_processor \
-  own-approved-cells
+  own-approved-cells own-topview-correlation
 own-scan-shift:
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor
 own-floorplan-channel_group: $(CG)/10_detail_place.odb
 	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/10_detail_place.odb
+# The top's hand-off Liberty is written here already, so that its comparison
+# with flat timing is part of the sign-off.
+own-topview-correlation:
+	$(MAKE) handoff-pen_processor
+	$(MAKE) topview-correlation
 own-approved-cells: $(CG)/final.v $(BUILD)/pen_processor/final.v
 	$(PYTHON) flow/scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(CG)/final.v $(BUILD)/pen_processor/final.v
 

@@ -63,16 +63,21 @@ handoff-$(1):
 	  --supply-layers $(HANDOFF_SUPPLY_LAYERS) --obstruction-layers $(HANDOFF_OBSTRUCTION_LAYERS) 2>&1 \
 	  | grep -v "ORD-0039\|memory leak" | tee $(HANDOFF)/$(1)/logs/lef_check.log
 
+	# The top's corners run side by side, each in a session of its own.
 	$(foreach corner,$(HANDOFF_CORNERS),$(if $(filter channel_group,$(1)),\
-	  cp $(call handoff_lib_source_channel_group,$(corner)) $(HANDOFF)/$(1)/$(1)_$(corner).lib,\
-	  $(HANDOFF_ENV) DESIGN=$(1) CORNER=$(corner) ODB=$(call handoff_odb,$(1)) \
+	  cp $(call handoff_lib_source_channel_group,$(corner)) $(HANDOFF)/$(1)/$(1)_$(corner).lib;,\
+	  { $(HANDOFF_ENV) DESIGN=$(1) CORNER=$(corner) ODB=$(call handoff_odb,$(1)) \
 	    LIBS="$(call handoff_libs_$(1),$(corner))" SPEF=$(call handoff_spef,$(1),$(corner)) SDC=$(call handoff_sdc,$(1),func) \
 	    VIEW_SDC=$(HANDOFF)/$(1)/logs/liberty_$(corner).sdc MODEL=$(HANDOFF)/$(1)/logs/liberty_$(corner).model.lib \
-	    VIEW_ARCS=$(HANDOFF)/$(1)/logs/liberty_$(corner).arcs.tsv $(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl > $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 \
-	    || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; };\
+	    VIEW_ARCS=$(HANDOFF)/$(1)/logs/liberty_$(corner).arcs.tsv $(HANDOFF_OPENROAD) flow/scripts/handoff_liberty.tcl \
+	    > $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 && \
 	  $(PYTHON) flow/scripts/view_tables.py --arcs $(HANDOFF)/$(1)/logs/liberty_$(corner).arcs.tsv \
 	    --lib $(HANDOFF)/$(1)/logs/liberty_$(corner).model.lib --out $(HANDOFF)/$(1)/$(1)_$(corner).lib \
-	    >> $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1 || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; });\
+	    >> $(HANDOFF)/$(1)/logs/liberty_$(corner).log 2>&1; \
+	  echo $$$$? > $(HANDOFF)/$(1)/logs/liberty_$(corner).status; } &)) wait
+	$(foreach corner,$(HANDOFF_CORNERS),$(if $(filter channel_group,$(1)),,\
+	  test "$$$$(cat $(HANDOFF)/$(1)/logs/liberty_$(corner).status 2>/dev/null)" = 0 \
+	    || { tail -5 $(HANDOFF)/$(1)/logs/liberty_$(corner).log; exit 1; };)\
 	  grep -q '^library *($(1)_$(corner))' $(HANDOFF)/$(1)/$(1)_$(corner).lib && grep -q '^ *cell *("$(1)")' $(HANDOFF)/$(1)/$(1)_$(corner).lib \
 	    || { echo "FAIL $(HANDOFF)/$(1)/$(1)_$(corner).lib is no $(corner) view of $(1)"; exit 1; };)
 
