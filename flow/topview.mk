@@ -54,7 +54,10 @@ $(TOPVIEW)/view_$(1).tsv: $(TOPVIEW)/flat_$(1).tsv $(TOPVIEW)/wrapper_$(1).v $(c
 endef
 $(foreach corner,$(TOPVIEW_CORNERS),$(eval $(call topview_corner,$(corner))))
 
-topview-correlation: $(foreach corner,$(TOPVIEW_CORNERS),$(TOPVIEW)/flat_$(corner).tsv $(TOPVIEW)/view_$(corner).tsv)
+# The wrappers come first, so that a build without the hand-off views stops
+# before the flat sessions.
+topview-correlation: $(foreach corner,$(TOPVIEW_CORNERS),$(TOPVIEW)/wrapper_$(corner).v) \
+  $(foreach corner,$(TOPVIEW_CORNERS),$(TOPVIEW)/flat_$(corner).tsv $(TOPVIEW)/view_$(corner).tsv)
 	$(PYTHON) flow/scripts/topview_correlation.py --supplies VDD VSS $(foreach corner,$(TOPVIEW_CORNERS),--corner $(corner) \
 	  $(TOPVIEW)/flat_$(corner).tsv $(TOPVIEW)/view_$(corner).tsv) | tee $(TOPVIEW)/summary.md
 
