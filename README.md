@@ -37,12 +37,14 @@ states, so that sign-off's draw of top mutants is caught 26 of 30
 ([run 016](runs/016_signed_off.rst)).
 
 The layouts and figures below are those of [run 016](runs/016_signed_off.rst)
-(release 1.2). Its routed databases equal run 015's byte for byte, since only
-the bench, the interface specification and `signoff/pending` changed between
-the two. The commits after `4166c82` change documents, run records and the
-release target (which now also runs `make handoff-timing`); none changes a
-stage of either level's flow, so `make` from `main` rebuilds the same
-layouts.
+(release 1.2), made from commit `4166c82`. The commits on `main` since then
+change both levels' flows, so `make` from `main` no longer rebuilds those
+layouts: the partition's and the top's timing views carry derated,
+slew-indexed port arcs, the partition's clock root buffer sits next to its
+pin, the partition builds its scan enable tree in a stage of its own
+(`8_scan_enable`, which moves the later stage numbers up by one), shift mode
+times `scan_en` as a tester input, and the top's hold repair sees it. No
+whole sign-off run of those commits is recorded yet.
 
 **Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
 `channel_group` with 29 checks and `pen_processor` with 30 (DRC, LVS,
