@@ -268,10 +268,11 @@ fast_1p32V_m40C). Every run holds the required window.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's own registers,
-not from the clock port. The chip's clock tree must therefore deliver each
-clock to its port early by the insertion delay in the table above, as it does
-for any hardened block with a balanced tree. In the hand-off SDC each budget
+Every budget counts from the balance point of its clock (the mean clock
+arrival at the block's own registers), not from the clock port. The chip's
+clock tree must therefore deliver ``clk`` and ``disp_clk`` to their ports
+early by the balance figures in the Clocks section, and ``axi_aclk`` within
+its window behind ``clk``, as for any hardened block with a balanced tree. In the hand-off SDC each budget
 hangs on one register clock pin (``-reference_pin``), the register nearest the
 mean arrival at all three corners, so the SDC carries this reference with it.
 
