@@ -313,7 +313,11 @@ edge, high for the shift cycles and low for the capture cycle, so both are
 timed. Every flop is on a chain and no chain mixes clock domains, because the
 approved list has no lockup latch. Clock gates are ``sg13g2_slgcp_1`` behind a
 wrapper, with the test enable on ``scan_en``. Chains are stitched by location
-and never end on a synchronizer's first stage.
+and never end on a synchronizer's first stage. The partition's scan enable is
+a planned tree: its loads are split by location into groups of at most eight,
+each driven by an ``sg13g2_buf_4``, and those buffers are driven the same way
+by ``sg13g2_buf_8`` up to the port's buffer. The top's enable tree is built by
+the electrical repair.
 
 Floorplan
 ---------
@@ -385,7 +389,9 @@ Clock trees
 
 IHP's fanout limit of 8 binds the tree, and the 16x buffers are not on the
 approved list, so the trees use ``sg13g2_buf_8`` and smaller in clusters of at
-most 8. The partition builds its own tree. The top's core tree drives its own
+most 8. The partition builds its own tree, and its root buffer is placed next
+to the clock pin, so that the pin drives no long wire that a parent's timing
+view would have to lump at the pin. The top's core tree drives its own
 flops and its SRAMs, and each of the four partition clock pins gets a buffered
 trunk of its own from the ``clk`` port, with an ``sg13g2_buf_8`` every 300 um.
 A partition's port flops see the clock at its pin's arrival plus their own
