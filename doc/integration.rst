@@ -10,12 +10,11 @@ of each reset are in the Glandon-PEN interface document, and the plan is in
 the Glandon-PEN specification.
 
 Both levels pass sign-off on their current layouts, which are those of
-release 1.2, run 016 in the run records: one ``make signoff`` and ``make
-release`` from a clean checkout, whose routed databases equal run 015's byte
-for byte. The block's release status is kept in the README. Every measured
-figure below names the report or run that it comes from; figures named as
-run 015's hold for these layouts unchanged. Figures named as an older run's
-were measured on an earlier layout and are marked so.
+release 1.3, run 017 in the run records: one ``make signoff`` and the steps
+of ``make release`` from a clean checkout. The block's release status is kept
+in the README. Every measured figure below names the report or run that it
+comes from. Figures named as an older run's were measured on an earlier
+layout and are marked so.
 
 Clocks
 ------
@@ -160,19 +159,20 @@ Partition clocks
 
 Each partition's clock pin has a trunk of its own from the ``clk`` port, with
 an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
-11 delay buffers at its root, so that the slowest trunk plus the partition's
+6 delay buffers at its root (run 017), so that the slowest trunk plus the partition's
 insertion delay meets the mean arrival at the top's core registers, and the
 nearer trunks have delay buffers at their start. The trunks are balanced on
 the mean latency of the partition's port registers in its timing view
-(1.470 ns at slow, 0.653 ns at fast, run 016). In the partition alone the
-mean clock arrival over all its registers is 1.739 ns at slow, 1.077 ns at
-typical and 0.709 ns at fast (sign-off's ``clocks`` check of the partition,
-run 016).
+(1.586 ns at slow, 0.694 ns at fast, run 017). In the partition alone the
+mean clock arrival over all its registers is 1.566 ns at slow, 0.989 ns at
+typical and 0.666 ns at fast (sign-off's ``clocks`` check of the partition,
+run 017). The partition's clock root buffer sits next to its clock pin, so
+the pin itself carries a short wire only.
 
-Measured flat on sign-off's extraction of both levels (``make flat-timing``,
-run 016), register by register, the partitions' port registers see the clock
--0.032 to +0.149 ns from the top's core registers' mean at slow and -0.007 to
-+0.097 ns at fast. Both levels' timing counts this, since the views carry each
+Measured flat on sign-off's extraction of both levels (``make flat-timing``
+with the kit's Liberty, run 017), register by register, the partitions' port
+registers see the clock -0.013 to +0.162 ns from the top's core registers'
+mean at slow and +0.003 to +0.103 ns at fast. Both levels' timing counts this, since the views carry each
 port's own clock path, and the chip's clock needs nothing more. The partition
 registers are not part of the top's balance point.
 
@@ -180,9 +180,11 @@ The top's clock report (``make clock-pen_processor``) is taken after the
 clock tree stage with placement parasitics. Its latencies are estimates
 before routing and are not the balance point.
 
-Sign-off's clock skew figure, over all registers, is 0.472 ns in the top and
-0.869 ns in the partition (run 016). The worst clock pin slew at the typical
-corner is 110 ps in the top and 117 ps in the partition (run 016).
+Sign-off's clock skew figure, over all registers, is 0.488 ns in the top and
+0.611 ns in the partition (run 017). The worst clock pin slew at the typical
+corner is 111 ps in the top and 138 ps in the partition (run 017, against
+117 ps in run 016, since the partition's root buffer now drives the wire
+that its pin drove before).
 
 AXI clock window
 ~~~~~~~~~~~~~~~~
@@ -683,112 +685,117 @@ sign-off's figures, which read the platform's copy:
 
 Shift mode passes at every corner with the same hold slacks.
 
-The Liberty views carry scalar setup and hold arcs, written with ideal
-transitions at the ports, so they cannot follow the slews that a parent
-drives into them. ``make view-correlation`` compares the partition's views
-with flat timing at every partition pin. On the layouts of run 015 the views
-read register paths into the partition 0.10 to 0.23 ns better than flat at
-slow setup and up to 0.03 ns better at fast hold, and paths out of it up to
-0.05 ns better at fast hold. The top's flat timing passes with at least
-+1.94 ns of setup and +0.197 ns of hold through every partition pin, so a
-parent that times the block on its views should keep margins of that order
-at the block's pins, or time it flat.
+The port arcs of every timing view, the partition's and the top's, are not
+``write_timing_model``'s, which leaves out the timing derates and takes an
+ideal transition at every port. The view's own session times each port
+again, derated as the constraints say, for every clock that reaches it, and
+writes the results as tables:
 
-``make topview-correlation`` does the same for the top's own hand-off
-Liberty (``build/handoff/pen_processor/pen_processor_slow.lib`` and
-``_fast.lib``). It times the worst setup and hold slack at every data port of
-the top twice, at the slow and fast corners: flat, on the platform's Liberty
-with sign-off's SPEF of both levels, and on the hand-off view placed alone in a
-wrapper netlist under the same budgets, loads, driving cells, derates and
-uncertainty. Flat, the budgets count from the register that the top on its
-partition views picks for each clock, as in sign-off. The view has no such
-register, so each budget is moved by the flat clock arrival there, late for
-``-max`` and early for ``-min``. The source latency of ``axi_aclk`` (0 to
-0.6 ns) is added by the port clock on both sides. The check fails where a
-port reads more than 10 ps more slack in the view than flat, and on a port or
-a path that only one side has.
+* setup and hold arcs indexed by the clock pin's transition and the data
+  pin's transition (0.01 to 0.5 ns), each the worst path from the pin;
+* two clock-to-output arcs on every output, indexed by the clock pin's
+  transition and the output load (0.001 to 0.3 pF): one with the latest
+  path and one with the earliest. The earliest arc takes the delay at half
+  the load, because the session lumps the parent's load at the pin, where a
+  parent's distributed wire shields part of it. The two arcs differ only in
+  a condition on their clock pin, which is never constant, so that the
+  timer keeps both and takes the larger for setup and the smaller for hold.
 
-We ran it on release 1.2's top (run 016), with the partition views and the
-top's hand-off views written again from run 016's databases by the current
-scripts, which time each port once for every clock that reaches it. Before
-that, the three AXI ready outputs took the delay of a shorter ``clk`` path in
-their ``axi_aclk`` arcs and read 1.17 ns too much setup slack. Every figure is the view's slack minus the flat slack, so a positive
-one is optimistic:
+The model still gives the view its pins, their capacitance and its clock
+tree paths. ``write_timing_model`` moved the clock-to-output arcs by 46 ps
+when a path search had run before it in the same session. Compared with flat
+timing on release 1.2's layouts, the arcs written first read the
+partition's outputs within 16 ps of flat at slow setup (mean +5 ps), those
+written after a search 34 to 101 ps pessimistic at setup and 23 to 80 ps
+optimistic at hold, so the first order was the right one. The port arcs no
+longer come from the model in either order.
 
-.. list-table::
-   :header-rows: 1
+The partition's clock root buffer is placed next to its clock pin, so that
+the pin drives short wires only. Before, the pin carried some 450 um of wire
+to the root, which a view can only lump, and the top then saw the partition's
+clock about 0.04 ns late at the slow corner against flat timing.
 
-   * - Corner
-     - Check
-     - Inputs, min / max (ns)
-     - Outputs, min / max (ns)
-     - Ports over +10 ps
-   * - slow
-     - setup
-     - -10.526 / +0.019
-     - -0.064 / -0.026
-     - 88 inputs
-   * - slow
-     - hold
-     - -0.069 / -0.023
-     - +0.022 / +1.375
-     - 243 outputs
-   * - fast
-     - setup
-     - -8.557 / +0.003
-     - -0.043 / -0.014
-     - none
-   * - fast
-     - hold
-     - -0.029 / -0.014
-     - +0.013 / +0.562
-     - 243 outputs
+``make view-correlation`` compares the partition's views with flat timing at
+every partition pin, and ``make topview-correlation`` the top's hand-off
+Liberty at every port of the top. Each times the worst setup and hold slack
+through every pin twice, at the slow and fast corners: flat, on the
+platform's Liberty that sign-off reads with sign-off's extraction of both
+levels, and on the view, under the same budgets. Flat, the budgets count from
+the register that the top on its partition views picks for each clock, as in
+sign-off, since the mean arrival would otherwise take in the partitions'
+registers too. The top's view has no registers, so its budgets are moved by
+the flat clock arrival at that register, late for ``-max`` and early for
+``-min``. Both checks run in ``make signoff`` and fail where a pin or port
+reads more than 10 ps more slack on the view than flat, or where a pin or a
+path is on one side only.
 
-The check fails on two causes. The view carries a latest and an earliest
-clock-to-output group for each output, but OpenSTA keeps only one timing group
-for each pin pair and kind, and times hold with the latest delays. The
-outputs that the partitions drive (``afeN_ctrl_*``) read up to 1.375 ns too
-much hold slack at the slow corner, ``rpt_valid`` and the three AXI ready
-outputs 0.88 to 1.01 ns, the other outputs 22 to 34 ps. With the earliest
-groups read as a separate ``-min`` library, no output was more than 2 ps
-optimistic at the slow corner. The partition views that the current scripts
-write carry the same two groups (the latest over the earliest by up to 46 ps
-on run 016's partition at the slow corner), so a top timed on them also sees
-the partition's outputs with their latest delays in hold. The other cause is
-the 88 AFE and core scan inputs at the slow corner (+14 to +19 ps), whose
-paths end in the partitions and go through the partition views' setup arcs.
-The large negative figures are the reset ports, bounded by ``set_max_delay``,
-where the view is pessimistic.
+The partition's views, as ``make view-correlation`` printed it in run 017
+(view slack minus flat slack per pin, so a positive figure is optimistic)::
 
-The hand-off view is written on the kit's Liberty (revision 0.1.4), flat
-timing on the platform's (0.1.3). With ``TOPVIEW_REVISION=kit`` the flat
-side reads the kit's too. Output setup then agrees within 15 ps and input
-hold within 37 ps, both on the pessimistic side, while input setup reads up
-to 14 ps optimistic on the display inputs and up to 48 ps on the AFE inputs
-at the slow corner.
+    | Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | Pins over the limit | Worst flat slack (ns) |
+    |---|---|---|---|---|---|---|---|
+    | slow_1p08V_125C | setup | input | port | 84 | -0.017 / -0.016 / -0.013 | 0 | +2.062 (u_group0/afe_channel[2]) |
+    | slow_1p08V_125C | setup | input | register | 168 | -0.022 / -0.016 / -0.012 | 0 | +2.746 (u_group0/cfg_addr[1]) |
+    | slow_1p08V_125C | setup | output | port | 32 | -0.086 / -0.040 / -0.026 | 0 | +2.127 (u_group2/afe_ctrl_slot) |
+    | slow_1p08V_125C | setup | output | register | 240 | -0.107 / -0.033 / -0.013 | 0 | +4.370 (u_group0/res_phase[9]) |
+    | slow_1p08V_125C | hold | input | port | 84 | -0.015 / -0.014 / -0.013 | 0 | +0.596 (u_group2/afe_channel[3]) |
+    | slow_1p08V_125C | hold | input | register | 168 | -0.017 / -0.015 / -0.011 | 0 | +0.853 (u_group2/seq_afe_ctrl[0]) |
+    | slow_1p08V_125C | hold | output | port | 32 | -0.033 / -0.023 / -0.000 | 0 | +0.782 (u_group0/afe_ctrl_gain[1]) |
+    | slow_1p08V_125C | hold | output | register | 240 | -0.253 / -0.083 / +0.033 | 4 | +0.532 (u_group0/stat_overrun) |
+    | fast_1p32V_m40C | setup | input | port | 84 | -0.010 / -0.009 / -0.008 | 0 | +3.062 (u_group0/afe_channel[2]) |
+    | fast_1p32V_m40C | setup | input | register | 168 | -0.011 / -0.009 / -0.007 | 0 | +5.378 (u_group0/cfg_addr[1]) |
+    | fast_1p32V_m40C | setup | output | port | 32 | -0.021 / -0.015 / -0.012 | 0 | +3.116 (u_group2/afe_ctrl_run) |
+    | fast_1p32V_m40C | setup | output | register | 240 | -0.043 / -0.015 / -0.008 | 0 | +6.034 (u_group0/res_phase[9]) |
+    | fast_1p32V_m40C | hold | input | port | 84 | -0.009 / -0.009 / -0.008 | 0 | +0.175 (u_group2/afe_channel[4]) |
+    | fast_1p32V_m40C | hold | input | register | 168 | -0.010 / -0.009 / -0.007 | 0 | +0.251 (u_group2/seq_afe_ctrl[0]) |
+    | fast_1p32V_m40C | hold | output | port | 32 | -0.016 / -0.012 / -0.006 | 0 | +0.276 (u_group0/afe_ctrl_gain[1]) |
+    | fast_1p32V_m40C | hold | output | register | 240 | -0.078 / -0.030 / +0.008 | 0 | +0.177 (u_group0/stat_overrun) |
+
+    Largest pessimism: the view reads 252.9 ps less slack than flat (slow_1p08V_125C hold, u_group2/res_magnitude[9]).
+    FAIL 4 pin checks read more than 10 ps optimistic, the worst 33.1 ps (slow_1p08V_125C hold, u_group0/res_magnitude[0])
+
+The four pins over the limit are result-link outputs at slow hold, each with
+at least +0.53 ns of hold slack flat. A 1x output buffer inside the partition
+drives each of them through its wire, and the view, which lumps the
+parent's load at the pin, gives the pin a slower transition (0.114 against
+0.080 ns at ``u_group0/res_magnitude[0]``) and a 15 ps later earliest arrival
+than flat, which the top's next cell turns into another 18 ps. Stronger
+drivers at the partition's output pins would remove the cause.
+
+On release 1.2's layouts and views, compared the same way, the views read up
+to 0.226 ns optimistic at slow setup on the link inputs and 0.089 ns on the
+AFE inputs. Run 015's comparison had read the AFE inputs 0.171 to 0.184 ns
+optimistic, because its flat session counted the budgets from a mean arrival
+that took in the partitions' registers, about 0.095 ns later than sign-off's.
+
+``make topview-correlation`` compares the top's hand-off Liberty with flat
+timing in the same way, at every port of the top. It did not finish in run
+017 (the run was stopped while the hand-off Liberty's arcs were still being
+timed). On views rewritten from release 1.2's layout, before the earliest
+clock-to-output arc was kept beside the latest, the top's outputs read up to
+1.375 ns optimistic at hold, and its inputs within 19 ps at slow setup.
 
 What was run
 ------------
 
-On the current layouts, from a clean checkout of release 1.2 (run 016):
-``make signoff`` with both levels' whole sign-off and our own checks (the
-top's clock report, flat timing on both Liberty revisions in both modes at the
-slow and fast corners with its clock measurement, the process-step antenna
-check on both levels' GDS, the scan shift through every chain, the
-four-state and six-tone simulations, the two mutant proofs, the floorplan and
-approved-cell checks), then ``make release``, with both levels' release
-sign-off and ``make handoff``. Every hand-off check passed: both LEF
-abstracts against their routed databases, the stand-alone SDC of each mode,
-the Liberty view of each corner and the display pin order. The pin table
-that it wrote equals the committed one. ``make view-correlation``, which
-compares the partition's views with flat timing (above), ran on run 015's
-layouts, which are the same databases.
+On the current layouts, from a clean checkout of release 1.3 (run 017):
+``make signoff SIGNOFF_FLAGS=--record`` with both levels' whole sign-off and
+our own checks (the top's clock report, flat timing on both Liberty revisions
+in both modes at the slow and fast corners with its clock measurement, the
+comparison of the partition's views and of the top's hand-off Liberty with
+flat timing, the ``axi_aclk`` window, the process-step antenna check on both
+levels' GDS, the scan shift through every chain, the four-state and six-tone
+simulations, the three mutant proofs and the port trace of mutant #23, the
+floorplan and approved-cell checks), then ``make release``, with both
+levels' release sign-off, ``make handoff`` and ``make handoff-timing``.
+Both levels' release sign-off runs passed and the partition's hand-off set
+was written. The top's hand-off set, ``make handoff-timing`` and the
+comparison of the top's hand-off Liberty with flat timing were stopped
+before they finished. The clock balance and window tables above, the power
+table and the hand-off timing figures name the run that they come from;
+those of run 016 were measured on release 1.2's layout.
 
 Not run on any layout: sign-off on the hand-off views themselves and any
-trial placement of the block in a chip. The comparison of the top's Liberty
-views with flat timing (above) ran on views written again from run 016, not
-on the views in its hand-off set. The hand-off timing run above reads the
+trial placement of the block in a chip. The hand-off timing run reads the
 hand-off SDC with the hand-off netlist and SPEF, but with OpenSTA and the
-kit's Liberty, not with sign-off. The partition's Liberty views are those that
-the top was built on, written from the flow's own extraction, and were not
-written again from sign-off's.
+kit's Liberty, not with sign-off.

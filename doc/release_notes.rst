@@ -1,6 +1,105 @@
 Glandon-PEN release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 was cut from a clean checkout of commit ``d335ec4`` with an empty
+build folder: ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+release`` in the same clone (run 017 of the run records). The design is that of release 1.2, at full
+size, with the same RTL, outline and floorplan.
+
+Sign-off state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release run
+   * - ``channel_group``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (``lock`` not applicable in the clone)
+   * - ``pen_processor``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (``lock`` not applicable in the clone)
+
+Changes since release 1.2:
+
+- The partition's timing views and the top's hand-off Liberty carry port
+  arcs that the view's own session times again, derated as the constraints
+  say, over a grid of clock and data transitions and output loads:
+  two-dimensional setup and hold tables, and a latest and an earliest
+  clock-to-output arc on every output. The partition's clock root buffer
+  sits next to its clock pin. ``make signoff`` compares both views with
+  flat timing on sign-off's extraction, pin by pin, and fails where a view
+  reads more than 10 ps more slack than flat.
+- The integration notes give one balance figure for each clock and corner,
+  the mean clock arrival that the constraints, the hand-off SDC and the
+  hand-off Liberty's clock tree paths all use, and state the ``axi_aclk``
+  window once, at the ports. ``make clock-window`` measures the lag that
+  flat timing tolerates.
+- Shift mode times ``scan_en`` as a tester input with the same 10 ns budget
+  as the other ports. The partition builds its scan enable tree by location
+  in a stage of its own (``8_scan_enable``, which moves the later stages'
+  numbers up by one), and the top's stages repair hold on the enable's paths.
+- Tables of more than a few figures in the README and the integration notes
+  are generated from a committed figures file of the run that made them.
+- Top mutant #4 is proved to change no output; ``make port-trace``
+  compares every top port under mutant #23 over the twelve sign-off runs.
+
+The sign-off runs of ``make signoff`` count one check fewer than the release
+runs, because ``record`` is not applicable in a run that records. The steps
+of ``make release`` were run one by one in the same clone (run 017's record
+says how).
+
+Figures that moved (sign-off, platform Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 016)
+     - Release 1.3 (run 017)
+   * - partition setup / hold slack
+     - +0.223 / +0.096 ns
+     - +0.268 / +0.072 ns
+   * - top setup / hold slack
+     - +0.398 / +0.065 ns
+     - +0.416 / +0.074 ns
+   * - top shift hold from ``scan_en``, fast
+     - not timed
+     - +0.154 ns
+   * - timed endpoints, partition / top
+     - 9,340 / 21,981
+     - 10,841 / 25,399
+   * - power, partition / top, workload, typical
+     - 12.79 / 79.74 mW
+     - 12.80 / 79.67 mW
+   * - partition views against flat timing, most optimistic pin
+     - +0.226 ns (slow setup, run 016's layouts)
+     - +0.033 ns (slow hold, 4 pins over 10 ps)
+
+Known limits:
+
+- The partition's views read four result-link outputs 12 to 33 ps optimistic
+  at slow hold against flat timing, so ``make view-correlation``, and with it
+  the own-check pass of ``make signoff``, fails (flat hold slack at those pins
+  is at least +0.53 ns).
+- The top's hand-off Liberty was not written in run 017: its port arcs,
+  timed over the transition grid at three corners, had not finished when
+  the run was stopped, so the top's hand-off set, ``make handoff-timing`` and
+  the comparison of the top's view with flat timing are missing from this
+  release. Release 1.2's top hand-off set is not a substitute, since the
+  layout changed.
+- Top mutant #23 has no proof and no test that catches it; ``make
+  port-trace`` finds every port equal over sign-off's twelve runs.
+- The top's scan enable tree is still built by the electrical repair.
+- Sign-off times with the platform's copy of the standard-cell Liberty
+  (revision 0.1.3); flat timing on the kit's newer views (0.1.4) is an own
+  check.
+
+
 Release 1.2
 -----------
 

@@ -231,3 +231,23 @@ the SRAMs.
      - 0
      - 0
      - 420,698
+   * - :doc:`017_release_1_3`
+     - d335ec4
+     - channel_group
+     - clean checkout, release 1.3, whole sign-off PASS (recorded), release sign-off PASS
+     - +0.268
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 245,260
+   * - :doc:`017_release_1_3`
+     - d335ec4
+     - pen_processor
+     - clean checkout, release 1.3, whole sign-off PASS (recorded, mutants 26 of 30), release sign-off PASS; own check view-correlation fails on 4 pins
+     - +0.416
+     - 0.000
+     - +0.074
+     - 0
+     - 0
+     - 421,984
