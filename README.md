@@ -225,7 +225,7 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   port arcs, timed over the transition grid at three corners side by side,
   had done about a fifth of the top's ports after 17 minutes, and the run
   was stopped to land this release in time. The check ran only on views
-  rewritten from release 1.2's layout (its helper runs), where the top's
+  rewritten from release 1.2's layout during development, where the top's
   outputs read up to 1.375 ns optimistic at hold before the earliest arc was
   kept beside the latest. So `make signoff` of run 017 ended with two own
   checks short, and `make handoff-pen_processor`, `make handoff-timing` and
