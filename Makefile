@@ -171,6 +171,9 @@ ci: $(addprefix ci-,$(CI_STEPS))
 
 # Extra options of both levels' whole sign-off runs (make signoff)
 SIGNOFF_FLAGS ?=
+# Own checks side by side in make signoff: each timing session takes
+# CHECK_THREADS threads, so three stay within the machine's cores.
+OWN_CHECK_JOBS := 3
 
 # Own checks that sign-off does not make
 -include flow/checks.mk
@@ -197,7 +200,7 @@ own-floorplan-channel_group: $(CG)/10_detail_place.odb
 	env $(CG_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level channel_group $(CG)/10_detail_place.odb
 # The top's hand-off Liberty is written here already, so that its comparison
 # with flat timing is part of the sign-off.
-own-topview-correlation:
+own-topview-correlation: $(foreach corner,$(FLAT_CORNERS),$(call flat_partition_spef,$(corner)))
 	$(MAKE) handoff-pen_processor
 	$(MAKE) topview-correlation
 own-approved-cells: $(CG)/final.v $(BUILD)/pen_processor/final.v
@@ -214,7 +217,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -j2 signoff-channel_group route-pen_processor gds-pen_processor || status=1; \
 	$(MAKE) signoff-pen_processor || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 

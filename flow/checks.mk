@@ -131,15 +131,34 @@ ifneq ($(FLAT_ROUTED),)
 FLAT_TOP_NETLIST := $(call flat_netlist,pen_processor)
 FLAT_PARTITION_NETLIST := $(call flat_netlist,channel_group)
 flat_top_spef = $(SIGNOFF_OUT)/pen_processor/parasitics/$(1).spef
-flat_partition_spef = $(SIGNOFF_OUT)/channel_group/parasitics/$(1).spef
+flat_partition_spef_source = $(SIGNOFF_OUT)/channel_group/parasitics/$(1).spef
 FLAT_CLOCK_TREE_BUILT := 1
 else
 FLAT_TOP_NETLIST := $(CHECKS)/pen_processor/layout.v
 FLAT_PARTITION_NETLIST := $(CHECKS)/channel_group/layout.v
 flat_top_spef = $(CHECKS)/pen_processor/estimated.spef
-flat_partition_spef = $(CHECKS)/channel_group/estimated.spef
+flat_partition_spef_source = $(CHECKS)/channel_group/estimated.spef
 FLAT_CLOCK_TREE_BUILT := $(if $(filter %/final.odb,$(CHECK_ODB_pen_processor)),1,0)
 endif
+
+# The partition's parasitics as the flat sessions read them, with its coupling
+# capacitance grounded (ground_coupling.py says why)
+flat_partition_spef = $(CHECKS)/flat_spef/channel_group_$(1).spef
+define flat_spef_rule
+$(call flat_partition_spef,$(1)): $(call flat_partition_spef_source,$(1)) flow/scripts/ground_coupling.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/ground_coupling.py $$< $$@.new
+	@mv $$@.new $$@
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef_rule,$(corner))))
+
+# A coupling capacitor with no node on the net that lists it must stop the copy
+.PHONY: test-ground-coupling
+test-checks: test-ground-coupling
+test-ground-coupling:
+	@mkdir -p $(CHECKS)/flat_spef/test
+	@printf '*D_NET *1 0.002\n*CONN\n*I *5:X O\n*CAP\n1 *1:1 0.001\n2 *2:3 *3:4 0.001\n*RES\n1 *5:X *1:1 1.0\n*END\n' > $(CHECKS)/flat_spef/test/stray.spef
+	@$(call expect_failure,$(PYTHON) flow/scripts/ground_coupling.py $(CHECKS)/flat_spef/test/stray.spef $(CHECKS)/flat_spef/test/out.spef,$(CHECKS)/flat_spef/test/run,a coupling capacitor between two other nets,has no node on it)
 
 # Each partition's port registers within 0.3 ns of the top's core registers
 FLAT_CLOCK_BOUND := 0.3

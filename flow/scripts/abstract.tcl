@@ -55,6 +55,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set spef_key ABSTRACT_SPEF_[string toupper $view]
 if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
   read_spef $::env($spef_key)
+  set view_parasitics [list read_spef $::env($spef_key)]
 } elseif {$::env(ABSTRACT_STAGE) eq "route"} {
   # The timer sees extracted parasitics only through a SPEF, which we keep as
   # the hand-off view of this corner.
@@ -75,8 +76,10 @@ if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
   puts -nonewline $handle $text
   close $handle
   read_spef $spef
+  set view_parasitics [list read_spef $spef]
 } else {
   estimate_parasitics -placement
+  set view_parasitics {estimate_parasitics -placement}
 }
 
 # Clocks

@@ -40,6 +40,7 @@ if {[regexp -line {^.*(?:not found|no valid objects).*$} $log miss]} {
 
 # Sign-off's extraction of this corner
 read_spef $::env(SPEF)
+set view_parasitics [list read_spef $::env(SPEF)]
 set_propagated_clock [all_clocks]
 
 # The model gives the view its pins and clock tree arcs, and its port arcs

@@ -11,7 +11,11 @@
 # arcs like those of any other cell.
 #
 # Inputs: the session holds the design, its parasitics and its constraints
-# with propagated clocks. VIEW_ARCS names the table to write.
+# with propagated clocks, and view_parasitics the command that loaded those
+# parasitics. VIEW_ARCS names the table to write.
+if {![info exists view_parasitics]} {
+  utl::error FLW 184 "view_arcs.tcl needs view_parasitics, the command that loads the session's parasitics"
+}
 
 set arc_clock_slews {0.01 0.1 0.2 0.35 0.5}
 set arc_data_slews {0.01 0.1 0.2 0.35 0.5}
@@ -81,21 +85,67 @@ puts $arcs "pin\tarc\tedge\tclock_slew\tindex\tvalue\tclock_pin"
 # Input checks
 # A setup arc is the period less the slack and the port's own arrival, a hold
 # arc the port's arrival less the slack, each for the worst path from the pin.
+# A path search from one port costs a search of its own, which over the
+# grid takes hours at the top, so a port that reaches one clock only reads
+# its worst slack from the port once the grid's first point has shown that
+# figure equal, within 1 ps, to the path search's on every port. Ports that
+# reach more than one clock search paths at every point. The port's own
+# arrival does not depend on the transitions and is taken at the first point.
+proc input_path {port clock edge delay} {
+  set paths [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_property [lindex [get_property $path points] 0] arrival]]
+}
+
+# The port's worst slack, or nothing where no path starts there
+proc input_port_slack {port edge delay} {
+  set slack [get_property $port slack_${delay}_$edge]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return {}
+  }
+  return $slack
+}
+
+set first_point 1
+set compared 0
 foreach clock_slew $arc_clock_slews {
   set_input_transition $clock_slew $clock_ports
   foreach data_slew $arc_data_slews {
     set_input_transition $data_slew $data_inputs
     foreach port $data_inputs {
       set name [get_full_name $port]
+      set single [expr {[llength $port_clocks($name)] == 1}]
       foreach {delay arc} {max setup min hold} {
         foreach clock $port_clocks($name) {
           foreach edge {rise fall} {
-            set paths [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -sort_by_slack -group_path_count 1]
-            if {[llength $paths] == 0} continue
-            set path [lindex $paths 0]
+            set key $name,[get_full_name $clock],$edge,$delay
+            if {$first_point || !$single} {
+              set found [input_path $port $clock $edge $delay]
+              if {$first_point} {
+                set start_arrival($key) [lindex $found 1]
+              }
+              if {$first_point && $single} {
+                set fast [input_port_slack $port $edge $delay]
+                if {($fast eq "") != ([llength $found] == 0) \
+                    || ([llength $found] && abs($fast - [lindex $found 0]) > 0.001)} {
+                  utl::error FLW 181 "$name $edge $delay: the port's worst slack reads '$fast', the path search '[lindex $found 0]'"
+                }
+                incr compared
+              }
+              if {[llength $found] == 0} continue
+              set slack [lindex $found 0]
+            } else {
+              if {$start_arrival($key) eq ""} continue
+              set slack [input_port_slack $port $edge $delay]
+              if {$slack eq ""} {
+                utl::error FLW 182 "$name $edge $delay has a path at the first point of the grid and none at $clock_slew / $data_slew ns"
+              }
+            }
+            set start $start_arrival($key)
             set period [get_property $clock period]
-            set slack [get_property $path slack]
-            set start [get_property [lindex [get_property $path points] 0] arrival]
             if {$arc eq "setup"} {
               set value [expr {$period - $slack - $start}]
             } else {
@@ -106,8 +156,10 @@ foreach clock_slew $arc_clock_slews {
         }
       }
     }
+    set first_point 0
   }
 }
+utl::info FLW 183 "the port's worst slack equals the path search's on $compared port, edge and check pairs"
 set_input_transition 0 $data_inputs
 
 # Output delays
@@ -118,18 +170,25 @@ foreach kind {-early -late} {
     set_timing_derate $kind 1.0 $type
   }
 }
-foreach clock_slew $arc_clock_slews {
-  set_input_transition $clock_slew $clock_ports
-  foreach load $arc_loads {
-    set_load $load $outputs
+# The timer reduces each net's parasitics once, with the port's load of that
+# moment, and keeps the reduction when set_load changes the load: in a run
+# of 2026-12-27 on the partition, a port timed first at 0.001 pF and then at
+# 0.0648 pF read its arrival 79 ps early and its transition 106 ps fast
+# against a session that timed 0.0648 pF first. The parasitics are therefore
+# loaded again after each change of load.
+foreach load $arc_loads {
+  set_load $load $outputs
+  eval $view_parasitics
+  foreach clock_slew $arc_clock_slews {
+    set_input_transition $clock_slew $clock_ports
     foreach port $outputs {
       set name [get_full_name $port]
       foreach clock $port_clocks($name) {
         foreach edge {rise fall} {
           foreach delay {max min} {
+            set paths [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
             set slew [get_property $port slew_${delay}_$edge]
             puts $arcs [join [list $name slew_$delay $edge $clock_slew $load [format %.5f $slew] [clock_pin $clock]] \t]
-            set paths [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -sort_by_slack -group_path_count 1]
             if {[llength $paths] == 0} continue
             set path [lindex $paths 0]
             set value [get_property [lindex [get_property $path points] end] arrival]

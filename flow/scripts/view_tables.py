@@ -75,10 +75,18 @@ def group_lines(lines, index):
             return block, index
 
 
-def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
+def timing_block(block, pin, capacitance, arcs, clock_slews, check_slews, loads, replaced):
     """A timing group with its arcs as timed. A clock-to-output group comes out
     twice, with the latest and with the earliest delays, and the timer takes
-    the larger of the two for setup and the smaller for hold."""
+    the larger of the two for setup and the smaller for hold.
+
+    The model gives an output pin the capacitance of the level's own wire
+    behind it, and the parent's timer counts that capacitance in the load at
+    which it reads the pin's delay and transition tables. The session timed
+    the same wire from its own parasitics, with the parent's load set on the
+    port, so each output table is indexed by that load plus the pin's
+    capacitance; indexed by the load alone, the parent would count the wire
+    twice."""
     timing_type = None
     related = None
     for line in block:
@@ -117,7 +125,8 @@ def timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced):
                 values = arcs[key]
                 if kind in ("delay_min", "slew_min"):
                     values = earliest(values, columns)
-                out += table(indent, group, template, clock_slews, columns,
+                index_columns = columns if template == "view_check" else [load + capacitance for load in columns]
+                out += table(indent, group, template, clock_slews, index_columns,
                              grid(values, clock_slews, columns, f"{pin} {kind} {edge}"))
                 replaced.add(key)
                 continue
@@ -130,10 +139,12 @@ def earliest(values, loads):
     """The earliest arc at each load takes the delay at half that load.
 
     The session lumps the parent's load at the pin, where a parent's
-    distributed wire shields part of it, and an earliest arc at the full load
-    read the output up to 0.03 ns late against flat timing. Half the load
-    keeps the arc early for any net whose driver sees at least half of its
-    capacitance."""
+    distributed wire shields part of it. Half the load keeps the arc early
+    for any net whose driver sees at least half of its capacitance. The
+    0.03 ns by which earliest arcs at the full load first read late against
+    flat timing came mostly from the pin's capacitance counted twice and from
+    loads timed on parasitics reduced for another load, both now fixed; the
+    half load stays as margin for hold."""
     def at(slew, load):
         for low, high in zip(loads, loads[1:]):
             if load <= high:
@@ -188,6 +199,7 @@ def main():
     lines = open(args.lib).read().split("\n")
     out = []
     pin = None
+    capacitance = {}
     replaced = set()
     templates_written = False
     index = 0
@@ -197,9 +209,14 @@ def main():
         match = re.match(r'pin\("?([^")]+)"?\)\s*\{', stripped)
         if match:
             pin = match.group(1)
+        match = re.match(r"capacitance\s*:\s*([-+0-9.eE]+)\s*;", stripped)
+        if match and pin is not None:
+            capacitance[pin] = float(match.group(1))
         if stripped.startswith("timing()") and pin is not None:
             block, index = group_lines(lines, index)
-            out += timing_block(block, pin, arcs, clock_slews, check_slews, loads, replaced)
+            if pin not in capacitance and any(re.match(r"\s*timing_type\s*:\s*rising_edge\s*;", line) for line in block):
+                fail(f"{args.lib}: output {pin} has no capacitance before its timing groups")
+            out += timing_block(block, pin, capacitance.get(pin, 0.0), arcs, clock_slews, check_slews, loads, replaced)
             continue
         out.append(line)
         if not templates_written and stripped.startswith("lu_table_template("):
