@@ -190,7 +190,7 @@ OWN_CHECK_JOBS := 3
 # Each own check is a prerequisite of its own, so that make -k runs every one
 # of them even where an earlier one failed.
 .PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells own-topview-correlation
-own-checks: tones6 fourstate flat-timing view-correlation clock-window mutant-proofs port-trace antenna-strict own-scan-shift \
+own-checks: tones6 fourstate flat-timing view-correlation clock-window mutant-proofs port-trace antenna-strict own-scan-shift check-test-trees \
   own-floorplan-channel_group check-floorplan-pen_processor check-route-pen_processor clock-pen_processor \
   own-approved-cells own-topview-correlation
 own-scan-shift:

@@ -40,9 +40,12 @@ Changes since release 1.2:
   window once, at the ports. ``make clock-window`` measures the lag that
   flat timing tolerates.
 - Shift mode times ``scan_en`` as a tester input with the same 10 ns budget
-  as the other ports. The partition builds its scan enable tree by location
-  in a stage of its own (``8_scan_enable``, which moves the later stages'
-  numbers up by one), and the top's stages repair hold on the enable's paths.
+  as the other ports. Both levels build the buffer trees of ``scan_en`` and
+  ``test_mode`` by location in a stage of their own (``8_test_trees``, which
+  moves the later stages' numbers up by one), with repeaters on connections
+  longer than 400 um; ``make check-test-trees`` shows that no repair cell
+  sits in them and no net of them drives more than eight loads. The top's
+  stages repair hold on the enable's paths.
 - Tables of more than a few figures in the README and the integration notes
   are generated from a committed figures file of the run that made them.
 - Top mutant #4 is proved to change no output; ``make port-trace``
@@ -94,7 +97,9 @@ Known limits:
   layout changed.
 - Top mutant #23 has no proof and no test that catches it; ``make
   port-trace`` finds every port equal over sign-off's twelve runs.
-- The top's scan enable tree is still built by the electrical repair.
+- The top's scan enable tree was built by the electrical repair in run 017;
+  the flow now plans it (``8_test_trees``), and no routed run has shown it
+  yet.
 - Sign-off times with the platform's copy of the standard-cell Liberty
   (revision 0.1.3); flat timing on the kit's newer views (0.1.4) is an own
   check.

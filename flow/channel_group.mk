@@ -30,7 +30,7 @@ CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=70 CORE_MARGIN=10 $(CG_GROWTH)
 CG_MACROS := NORTH_BAND=15.12 CHANNEL_UTILIZATION=0.65 MACRO_HALO=5 $(CG_GROWTH)
 CG_PINS := PIN_PITCH_TRACKS=2
 CG_SCAN := SCAN_CHAINS=4
-CG_SCAN_ENABLE := SCAN_ENABLE_FANOUT=8 SCAN_ENABLE_LEAF=sg13g2_buf_4 SCAN_ENABLE_BRANCH=sg13g2_buf_8
+CG_TEST_TREES := TREE_PORTS="scan_en test_mode" TREE_FANOUT=8 TREE_LEAF=sg13g2_buf_4 TREE_BRANCH=sg13g2_buf_8 TREE_REACH=400 TREE_NET_WIRE=800
 CG_PLACE := PLACE_DENSITY=0.62
 CG_HOLD := HOLD_MARGIN=0.1
 CG_SLEW := MAX_TRANSITION=0.5
@@ -61,7 +61,7 @@ CG_ENV := DESIGN=channel_group THREADS=$(THREADS) KIT_DIR=$(KIT_DIR) PLATFORM_DI
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(CG_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(CG_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(CG_MACRO_LIBS_FAST)" \
   NETLIST=$(CG_NETLIST) SDC=$(CHANNEL_GROUP_SDC) REPORT_DIR=$(CG)/reports \
-  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_SCAN_ENABLE) $(CG_PLACE) \
+  $(sort $(CG_FLOORPLAN) $(CG_MACROS) $(CG_PINS) $(CG_SCAN) $(CG_TEST_TREES) $(CG_PLACE) \
     $(CG_CLOCK_TREE) $(CG_GLOBAL_ROUTE) $(CG_DETAIL_ROUTE) $(CG_ECO) $(CG_FINISH) $(CG_STRICT_ANTENNA)) $(CG_STREAM)
 
 CG_COMMON := $(CG_FLOW)/setup.tcl $(KIT_OUTPUTS) $(CHANNEL_GROUP_SDC) $(TECH_LEF) $(STDCELL_LEF) \
@@ -90,8 +90,8 @@ $(eval $(call cg_stage,4_scan_swap,scan_swap.tcl,$(CG)/3_pins.odb,$(CG_SCAN)))
 $(eval $(call cg_stage,5_pdn,pdn.tcl,$(CG)/4_scan_swap.odb,$(CG_MACROS)))
 $(eval $(call cg_stage,6_global_place,global_place.tcl,$(CG)/5_pdn.odb,$(CG_PLACE)))
 $(eval $(call cg_stage,7_scan_stitch,scan_stitch.py,$(CG)/6_global_place.odb,$(CG_SCAN)))
-$(eval $(call cg_stage,8_scan_enable,scan_enable.py,$(CG)/7_scan_stitch.odb,$(CG_SCAN_ENABLE)))
-$(eval $(call cg_stage,9_resize,resize.tcl,$(CG)/8_scan_enable.odb,))
+$(eval $(call cg_stage,8_test_trees,../scripts/test_trees.py,$(CG)/7_scan_stitch.odb,$(CG_TEST_TREES)))
+$(eval $(call cg_stage,9_resize,resize.tcl,$(CG)/8_test_trees.odb,))
 $(eval $(call cg_stage,10_detail_place,detail_place.tcl,$(CG)/9_resize.odb,))
 $(eval $(call cg_stage,11_clock_tree,clock_tree.tcl,$(CG)/10_detail_place.odb,$(CG_CLOCK_TREE),$(CG_ROUTE_THREADS),$(CG_FLOW)/clock_figures.tcl))
 $(eval $(call cg_stage,12_global_route,global_route.tcl,$(CG)/11_clock_tree.odb,$(CG_GLOBAL_ROUTE),$(CG_ROUTE_THREADS)))

@@ -62,7 +62,7 @@ fourstate: tests/fourstate_tb.sv $(FOURSTATE_NETLISTS) $(ICARUS_MODELS)
 # Each level's netlist, and parasitics estimated from its placement, come
 # from the routed database once it exists and from the placed one until then.
 CHECK_ODB_channel_group := $(firstword $(wildcard $(BUILD)/channel_group/final.odb) $(BUILD)/channel_group/10_detail_place.odb)
-CHECK_ODB_pen_processor := $(firstword $(wildcard $(BUILD)/pen_processor/final.odb) $(BUILD)/pen_processor/8_detail_place.odb)
+CHECK_ODB_pen_processor := $(firstword $(wildcard $(BUILD)/pen_processor/final.odb) $(BUILD)/pen_processor/9_detail_place.odb)
 CHECK_LIBS_channel_group := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(channel_group_MACROS))
 CHECK_LIBS_pen_processor := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_lib_slow,$(pen_processor_MACROS)) \
   $(BUILD)/channel_group/channel_group_slow.lib
@@ -238,7 +238,7 @@ test-flat-clock: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) flow/scripts/flat
 
 # The top's clock report with a bound of 1 ps
 test-checks: test-clock-report
-test-clock-report: $(BUILD)/pen_processor/9_clock_tree.odb
+test-clock-report: $(BUILD)/pen_processor/10_clock_tree.odb
 	@mkdir -p $(CHECKS)/clock_test
 	@$(call expect_failure,env $(PP_ENV) CORNER=slow PARASITICS=-placement STAGE_IN=$< PARTITION_CLOCK_BOUND=0.001 \
 	  REPORT_DIR=$(CHECKS)/clock_test $(OPENROAD) $(PP_FLOW)/clock_report.tcl,$(CHECKS)/clock_test/run,the clock report with a 1 ps bound,partition clock pins out of the)
@@ -254,7 +254,7 @@ CONGESTION_ADJUST_channel_group := $(patsubst ROUTING_ADJUSTMENTS=%,%,$(filter R
 CONGESTION_ADJUST_pen_processor := Metal2:$(call pp_route_setting,ADJUST_METAL2),Metal3:$(call pp_route_setting,ADJUST_METAL3),$\
   Metal4:$(call pp_route_setting,ADJUST_UPPER),Metal5:$(call pp_route_setting,ADJUST_UPPER)
 CONGESTION_ODB_channel_group := $(BUILD)/channel_group/12_global_route.odb
-CONGESTION_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
+CONGESTION_ODB_pen_processor := $(BUILD)/pen_processor/11_global_route.odb
 
 define congestion_map
 $(BUILD)/$(1)/reports/congestion.png: flow/scripts/congestion_map.py $(CONGESTION_ODB_$(1))
@@ -310,6 +310,27 @@ test-cell-breakdown: flow/scripts/cell_breakdown.py tests/cases/unnamed_buffer.t
 	@$(call expect_failure,$(OPENROAD_PYTHON) flow/scripts/cell_breakdown.py --odb $(CELL_BREAKDOWN_TEST)/unnamed_buffer.odb \
 	  --out $(CELL_BREAKDOWN_TEST)/cells.txt,$(CELL_BREAKDOWN_TEST)/run,the partition with an unnamed buffer,spare_buffer_0)
 
+# Test signal trees
+# The routed databases keep the trees that 8_test_trees planned: no net of a
+# test signal's buffer cone drives more than the tree's fanout, and no repair
+# cell sits in it. The partition's database from before that stage must fail.
+.PHONY: check-test-trees test-check-test-trees
+TEST_TREES_PORTS := scan_en test_mode
+TEST_TREES_FANOUT := 8
+TEST_TREES := $(CHECKS)/test_trees
+check-test-trees: $(CG)/final.odb $(PP)/final.odb flow/scripts/check_test_trees.py
+	@mkdir -p $(TEST_TREES)
+	@status=0; for level in channel_group pen_processor; do \
+	  $(OPENROAD_PYTHON) flow/scripts/check_test_trees.py --odb $(BUILD)/$$level/final.odb --ports "$(TEST_TREES_PORTS)" \
+	    --fanout $(TEST_TREES_FANOUT) 2>&1 | grep -v "ORD-0039" | tee $(TEST_TREES)/$$level.log; \
+	  grep -q "^PASS" $(TEST_TREES)/$$level.log || status=1; done; exit $$status
+
+test-checks: test-check-test-trees
+test-check-test-trees: $(CG)/7_scan_stitch.odb flow/scripts/check_test_trees.py
+	@mkdir -p $(TEST_TREES)/test
+	@$(call expect_failure,$(OPENROAD_PYTHON) flow/scripts/check_test_trees.py --odb $(CG)/7_scan_stitch.odb \
+	  --ports "$(TEST_TREES_PORTS)" --fanout $(TEST_TREES_FANOUT),$(TEST_TREES)/test/run,the partition before its trees,drives)
+
 # Correlation of estimate and extraction
 # The global-route database is routed again and timed on global-route
 # parasitics, the detailed-route database on extracted wires, each as its own
@@ -320,8 +341,8 @@ CORRELATION := $(CHECKS)/correlation
 CORRELATION_ENDPOINTS := 100
 CORRELATION_GR_ODB_channel_group := $(BUILD)/channel_group/12_global_route.odb
 CORRELATION_DR_ODB_channel_group := $(BUILD)/channel_group/13_detail_route.odb
-CORRELATION_GR_ODB_pen_processor := $(BUILD)/pen_processor/10_global_route.odb
-CORRELATION_DR_ODB_pen_processor := $(BUILD)/pen_processor/11_detail_route.odb
+CORRELATION_GR_ODB_pen_processor := $(BUILD)/pen_processor/11_global_route.odb
+CORRELATION_DR_ODB_pen_processor := $(BUILD)/pen_processor/12_detail_route.odb
 CORRELATION_ENV_channel_group = $(CG_ENV)
 CORRELATION_ENV_pen_processor = $(PP_ENV)
 

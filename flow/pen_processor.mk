@@ -72,6 +72,7 @@ PP_PINS := PIN_EDGE_GAP=10 DISPLAY_PIN_FILE=$(PP)/pen_processor_display_pins.csv
 PP_SCAN := SCAN_CORE_CHAINS=4
 PP_PDN := STRAP_PITCH=75.6 TM2_WIDTH=4.0 TM2_PITCH=60.48 TM2_SPACING=6.0
 PP_PLACE := PLACE_DENSITY=0.60
+PP_TEST_TREES := TREE_PORTS="scan_en test_mode" TREE_FANOUT=8 TREE_LEAF=sg13g2_buf_4 TREE_BRANCH=sg13g2_buf_8 TREE_REACH=400 TREE_NET_WIRE=800
 PP_DETAIL := MAX_WIRE_LENGTH=500
 
 # Estimated wire capacitance by corner, as sign-off's extraction scales it
@@ -82,7 +83,7 @@ PP_ENV := DESIGN=pen_processor THREADS=$(THREADS) WIRE_CAP_SCALE=$(PP_WIRE_CAP_S
   TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$(PP_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$(PP_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$(PP_MACRO_LIBS_FAST)" \
   NETLIST=$(PP_NETLIST) SDC=$(PEN_PROCESSOR_SDC) SHIFT_SDC=$(PEN_PROCESSOR_SHIFT_SDC) \
-  $(PP_FLOORPLAN) $(PP_PINS) $(PP_SCAN) $(PP_PDN) $(PP_PLACE) $(PP_DETAIL)
+  $(PP_FLOORPLAN) $(PP_PINS) $(PP_SCAN) $(PP_PDN) $(PP_PLACE) $(PP_TEST_TREES) $(PP_DETAIL)
 
 PP_COMMON := $(PP_FLOW)/setup.tcl $(KIT_OUTPUTS) $(PEN_PROCESSOR_SDC) $(CG_ABSTRACT_VIEWS)
 
@@ -107,7 +108,8 @@ $(eval $(call pp_stage,4_scan_swap,scan_swap.tcl,$(PP)/3_pins.odb,$(PP_SCAN)))
 $(eval $(call pp_stage,5_pdn,pdn.tcl,$(PP)/4_scan_swap.odb,$(PP_PDN)))
 $(eval $(call pp_stage,6_global_place,global_place.tcl,$(PP)/5_pdn.odb,$(PP_PLACE)))
 $(eval $(call pp_stage,7_scan_stitch,scan_stitch.py,$(PP)/6_global_place.odb,$(PP_SCAN)))
-$(eval $(call pp_stage,8_detail_place,detail_place.tcl,$(PP)/7_scan_stitch.odb,$(PP_DETAIL)))
+$(eval $(call pp_stage,8_test_trees,../scripts/test_trees.py,$(PP)/7_scan_stitch.odb,$(PP_TEST_TREES)))
+$(eval $(call pp_stage,9_detail_place,detail_place.tcl,$(PP)/8_test_trees.odb,$(PP_DETAIL)))
 
 # The pin file is a hand-off view, written with the pins
 $(PP)/pen_processor_display_pins.csv: $(PP)/3_pins.odb
@@ -116,16 +118,16 @@ floorplan-pen_processor: $(PP)/2_floorplan.odb
 pins-pen_processor: $(PP)/3_pins.odb
 scan-pen_processor: $(PP)/4_scan_swap.odb
 pdn-pen_processor: $(PP)/5_pdn.odb
-place-pen_processor: $(PP)/8_detail_place.odb
+place-pen_processor: $(PP)/9_detail_place.odb
 
 # Floorplan and scan targets on the placed top
-$(PP)/reports/check_floorplan.log: $(PP)/8_detail_place.odb flow/scripts/check_floorplan.py FORCE
+$(PP)/reports/check_floorplan.log: $(PP)/9_detail_place.odb flow/scripts/check_floorplan.py FORCE
 	@mkdir -p $(PP)/reports
 	env $(PP_ENV) $(OPENROAD_PYTHON) flow/scripts/check_floorplan.py --level pen_processor $< 2>&1 | tee $@
 
 check-floorplan-pen_processor: $(PP)/reports/check_floorplan.log
 
-$(PP)/reports/%.log: $(PP)/8_detail_place.odb $(PP_FLOW)/report.tcl $(PP_COMMON) $(PEN_PROCESSOR_SHIFT_SDC)
+$(PP)/reports/%.log: $(PP)/9_detail_place.odb $(PP_FLOW)/report.tcl $(PP_COMMON) $(PEN_PROCESSOR_SHIFT_SDC)
 	@mkdir -p $(PP)/reports
 	env $(PP_ENV) SDC=$(if $(filter shift,$*),$(PEN_PROCESSOR_SHIFT_SDC),$(PEN_PROCESSOR_SDC)) MODE=$* \
 	  STAGE_IN=$< REPORT_DIR=$(PP)/reports $(OPENROAD) $(PP_FLOW)/report.tcl 2>&1 | tee $@.tmp
@@ -172,33 +174,33 @@ PP_ENV += SRAM_MASTER=$(pen_processor_MACROS) PARTITION_CLOCK_DIR=$(CG_ABSTRACT_
   REPORT_DIR=$(PP)/reports FINAL_DEF=$(PP)/final.def FINAL_NETLIST=$(PP)/final.v \
   $(PP_CLOCK) $(PP_ROUTE) $(PP_ECO) $(PP_FINISH)
 
-$(eval $(call pp_stage,9_clock_tree,clock_tree.tcl,$(PP)/8_detail_place.odb,$(PP_CLOCK)))
-$(PP)/9_clock_tree.sha256: $(call PP_PARTITION_CLOCK,slow)
-$(eval $(call pp_stage,10_global_route,global_route.tcl,$(PP)/9_clock_tree.odb,$(PP_ROUTE)))
-$(eval $(call pp_stage,11_detail_route,detail_route.tcl,$(PP)/10_global_route.odb,$(PP_ROUTE) flow/scripts/antenna_rounds.tcl))
+$(eval $(call pp_stage,10_clock_tree,clock_tree.tcl,$(PP)/9_detail_place.odb,$(PP_CLOCK)))
+$(PP)/10_clock_tree.sha256: $(call PP_PARTITION_CLOCK,slow)
+$(eval $(call pp_stage,11_global_route,global_route.tcl,$(PP)/10_clock_tree.odb,$(PP_ROUTE)))
+$(eval $(call pp_stage,12_detail_route,detail_route.tcl,$(PP)/11_global_route.odb,$(PP_ROUTE) flow/scripts/antenna_rounds.tcl))
 # The ECO routes on eight threads.
-$(eval $(call pp_stage,12_eco,eco.tcl,$(PP)/11_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
+$(eval $(call pp_stage,13_eco,eco.tcl,$(PP)/12_detail_route.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
 # A second round repairs what the new wires of the first left. On run 011's
 # top the first round left hold at +0.01 ns on the kit's views (scan hops into
 # the link entries); a second round on its database changed 35 cells and 70
 # nets, routed clean and left +0.04 ns (run 013).
-$(eval $(call pp_stage,13_eco2,eco.tcl,$(PP)/12_eco.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
+$(eval $(call pp_stage,14_eco2,eco.tcl,$(PP)/13_eco.odb,$(PP_ECO) $(PP_ROUTE) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/antenna_rounds.tcl,8))
 # The antenna stage streams the top with its partitions' layouts, routes on
 # eight threads, and starts diodes 1 um past the SRAMs' pin keep-out.
 PP_STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CG_ABSTRACT_DIR)/final.gds \
   $(foreach macro,$(pen_processor_MACROS) $(channel_group_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 PP_STRICT_ANTENNA := $(STRICT_ANTENNA) DIODE_GAP=8.5
 PP_ENV += $(PP_STRICT_ANTENNA) STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS)" STREAM_GDS="$(PP_STREAM_GDS)"
-$(eval $(call pp_stage,14_antenna,antenna.tcl,$(PP)/13_eco2.odb,$(PP_STRICT_ANTENNA) $(PP_ROUTE),8))
-$(PP)/14_antenna.sha256: $(STRICT_ANTENNA_SCRIPTS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+$(eval $(call pp_stage,15_antenna,antenna.tcl,$(PP)/14_eco2.odb,$(PP_STRICT_ANTENNA) $(PP_ROUTE),8))
+$(PP)/15_antenna.sha256: $(STRICT_ANTENNA_SCRIPTS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
   $(TECH_LEF) $(STDCELL_LEF) $(PP_MACRO_LEFS) $(PP_STREAM_GDS)
-$(eval $(call pp_stage,final,finish.tcl,$(PP)/14_antenna.odb,$(PP_FINISH)))
+$(eval $(call pp_stage,final,finish.tcl,$(PP)/15_antenna.odb,$(PP_FINISH)))
 
 $(PP)/final.def $(PP)/final.v: $(PP)/final.odb
 
 # Clock reports, one corner a session
 
-$(PP)/reports/clock_%.rpt: $(PP)/9_clock_tree.odb $(PP_FLOW)/clock_report.tcl $(call PP_PARTITION_CLOCK,%)
+$(PP)/reports/clock_%.rpt: $(PP)/10_clock_tree.odb $(PP_FLOW)/clock_report.tcl $(call PP_PARTITION_CLOCK,%)
 	@mkdir -p $(PP)/reports
 	env $(PP_ENV) CORNER=$* PARASITICS=-placement STAGE_IN=$< $(OPENROAD) $(PP_FLOW)/clock_report.tcl 2>&1 \
 	  | tee $(PP)/logs/clock_report_$*.log

@@ -321,10 +321,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# test_mode sits under case analysis in every mode, so buffer_ports left it
-# alone and one port drove 24 gates across the die (4.4 ns of slew). It gets a
-# port buffer here, and the electrical repair sees it with the case lifted.
-insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
+# test_mode sits under case analysis in every mode. Its loads hang on the
+# tree that 8_test_trees planned, port buffer included, and the electrical
+# repair sees the tree's nets with the case lifted, as it sees every other
+# net; make check-test-trees shows that it leaves them as they are.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 

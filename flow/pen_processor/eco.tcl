@@ -9,7 +9,7 @@ read_db $::env(STAGE_IN)
 read_wire_rc
 file mkdir $::env(REPORT_DIR)
 
-# Each ECO round is a stage of its own (12_eco, 13_eco2), and its reports take
+# Each ECO round is a stage of its own (13_eco, 14_eco2), and its reports take
 # the stage's name without its number (eco_*, eco2_*).
 regsub {^[0-9]+_} [file rootname [file tail $::env(STAGE_OUT)]] {} round
 set prefix $::env(REPORT_DIR)/$round

@@ -191,7 +191,7 @@ def antenna_figures(build, level, rules):
     if run.returncode not in (0, 1):
         raise Missing(f"antenna_report.py cannot judge {report}: {run.stdout.strip()} {run.stderr.strip()}")
     match = search(r"^(\d+) markers in \d+ rule categories", run.stdout, f"antenna_report.py on {report}", re.M)
-    stage_log = build / level / "logs" / {"channel_group": "15_antenna.log", "pen_processor": "14_antenna.log"}[level]
+    stage_log = build / level / "logs" / {"channel_group": "15_antenna.log", "pen_processor": "15_antenna.log"}[level]
     stage = read_text(stage_log)
     search(r"the strict antenna deck passes after \d+ rounds", stage, str(stage_log))
     return {"strict_antenna_markers": int(match.group(1)),

@@ -40,9 +40,10 @@ unchanged, and the hand-off was reworked where a chip team would push back:
 - The integration notes give one balance figure per clock and corner, the
   point that the SDC, the hand-off SDC and the hand-off Liberty all use, and
   `make clock-window` measures the `axi_aclk` lag that flat timing tolerates.
-- Shift mode times `scan_en` as a tester input, the partition builds its scan
-  enable tree in a stage of its own (`8_scan_enable`), and the top's hold
-  repair sees the enable's paths.
+- Shift mode times `scan_en` as a tester input, both levels build the buffer
+  trees of `scan_en` and `test_mode` by location in a stage of their own
+  (`8_test_trees`), `make check-test-trees` shows that no repair changed
+  them, and the top's hold repair sees the enable's paths.
 - Tables of more than a few figures in this README and the integration notes
   are generated from a committed figures file of the run (`runs/figures/`).
 - Top mutant #4 is proved to change no output, and `make port-trace` compares
@@ -131,7 +132,7 @@ on both levels' GDS), the floorplan and cell checks, and the top's hand-off
 Liberty, written by `make handoff-pen_processor` and compared with flat
 timing at every port by `make topview-correlation`. The same deck also
 runs inside each level's flow, in an antenna stage after the ECO
-(`15_antenna` in the partition, `14_antenna` in the top). It streams the routed database (the top's with its
+(`15_antenna` at both levels). It streams the routed database (the top's with its
 partitions' layouts), puts a diode at the input pin nearest each gate that
 the deck marks (at the top, for a gate inside a partition, on the top's net
 at the nearest partition pin), routes those nets again while every other net
@@ -244,8 +245,12 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   first-sample rule keeps out of reports. `make port-trace` finds every output
   port of the mutant cycle-identical to the RTL's over all twelve runs of
   sign-off's bench, which is evidence and not a proof.
-- The top's scan enable tree is still built by the electrical repair; only
-  the partition's is planned by location. It passes every limit in run 017.
+- The top's `scan_en` and `test_mode` trees are planned by location since
+  this commit; run 017 (before it) had the top's scan enable tree built by
+  the electrical repair, and no run has yet shown `make check-test-trees` on
+  the top's routed database. On a placement trial of the top (3,418 enable
+  loads) the planned trees kept all their cells through the clock tree
+  stage's repair.
 - The SDC drives every input from an `sg13g2_buf_4`, the clock ports
   included, so the `axi_aclk` window that the constraints model sits at that
   buffer's input, about 31 to 80 ps earlier than at the real pins (estimated
