@@ -40,7 +40,8 @@ leaf_master = db.findMaster(os.environ["TREE_LEAF"])
 branch_master = db.findMaster(os.environ["TREE_BRANCH"])
 if leaf_master is None or branch_master is None:
     raise SystemExit("error: a tree buffer cell is not in the libraries")
-ports = os.environ["TREE_PORTS"].split()
+# Comma-separated, since the partition's make file sorts its settings
+ports = [port for port in os.environ["TREE_PORTS"].split(",") if port]
 reach = float(os.environ["TREE_REACH"]) * block.getDbUnitsPerMicron()
 net_wire = float(os.environ["TREE_NET_WIRE"]) * block.getDbUnitsPerMicron()
 if not ports:
