@@ -30,12 +30,18 @@ CG_FLOORPLAN := CORE_UTILIZATION=0.52 SIDE_MARGIN=70 CORE_MARGIN=10 $(CG_GROWTH)
 CG_MACROS := NORTH_BAND=15.12 CHANNEL_UTILIZATION=0.65 MACRO_HALO=5 $(CG_GROWTH)
 CG_PINS := PIN_PITCH_TRACKS=2
 CG_SCAN := SCAN_CHAINS=4
-# No repeaters in the partition: with them (a reach of 400 um and 800 um of
-# wire a net), a clean run of 39806e4 put 24 repeaters on the scan enable
-# tree, and the ECO stage's global route then stopped on congestion
-# (GRT-0116). Run 017's partition, whose tree had the same groups and
-# no repeaters, routed clean, and the electrical repair left it alone.
-CG_TEST_TREES := TREE_PORTS=scan_en,test_mode TREE_FANOUT=8 TREE_LEAF=sg13g2_buf_4 TREE_BRANCH=sg13g2_buf_8 TREE_REACH=10000 TREE_NET_WIRE=100000
+# The partition keeps run 017's scan enable tree, names included: no
+# repeaters, loads placed at their cells' centres, and the cells and nets
+# named as that run's stage named them.
+# With repeaters (a reach of 400 um and 800 um of wire a net), a clean run of
+# 39806e4 put 24 of them on the tree and the ECO stage's global route then
+# stopped on congestion (GRT-0116); without them but with new names, a clean
+# run of ede90dd came to the ECO at -1.00 ns, where run 017 came at
+# -0.39 ns, and the ECO's repair stopped in the resizer (RSZ-0074). The
+# placement follows the names, so only the same names give back run 017's
+# partition, which routed clean and which its electrical repair left alone.
+CG_TEST_TREES := TREE_PORTS=scan_en,test_mode TREE_FANOUT=8 TREE_LEAF=sg13g2_buf_4 TREE_BRANCH=sg13g2_buf_8 TREE_REACH=10000 \
+  TREE_NET_WIRE=100000 TREE_NAMES=scan_en:scan_enable TREE_PLACE=cell
 CG_PLACE := PLACE_DENSITY=0.62
 CG_HOLD := HOLD_MARGIN=0.1
 CG_SLEW := MAX_TRANSITION=0.5

@@ -43,7 +43,7 @@ MASTER_CLASSES = [
 # load_slew), and timing-driven global placement keeps its repeaters as place*.
 NAME_CLASSES = [
     (r"(clkbuf|clkload|clock_tap|clock_trunk|clock_root_delay|clock_split|clock_reach|delaybuf|axi_clock_delay)", CLOCK_TREE),
-    (r"(scan_en|test_mode)_tree_(buffer|repeater)_", TEST_TREES),
+    (r"((scan_en|test_mode)_tree_(buffer|repeater)|scan_enable_buffer)_", TEST_TREES),
     (r"hold", HOLD),
     (r"(input|output|test_mode_port|scan_in_buffer|scan_out_buffer|scan_en_buffer)\d*", PORTS),
     (r"(wire|fanout|max_length|max_cap|load_slew|place)\d+", ELECTRICAL),

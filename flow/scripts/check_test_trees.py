@@ -17,7 +17,7 @@ import sys
 import odb
 
 REPAIR_NAME = r"(wire|fanout|max_length|max_cap|load_slew|split|rebuffer|clone)\d+"
-PLANNED_NAME = r"(scan_en|test_mode)_tree_(buffer|repeater)_\w+"
+PLANNED_NAME = r"((scan_en|test_mode)_tree_(buffer|repeater)|scan_enable_buffer)_\w+"
 
 
 def fail(message):

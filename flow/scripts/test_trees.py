@@ -26,7 +26,10 @@
 #
 # Inputs: STAGE_IN, STAGE_OUT, TREE_PORTS, TREE_FANOUT, TREE_LEAF (the cell
 # that drives the loads), TREE_BRANCH (the cell of every other level and of
-# the repeaters), TREE_REACH and TREE_NET_WIRE (um).
+# the repeaters), TREE_REACH and TREE_NET_WIRE (um), and TREE_NAMES (optional,
+# port:name pairs): a port's buffers are named NAME_buffer_LEVEL_INDEX and
+# their nets NAME_LEVEL_INDEX, with PORT_tree as the default name; TREE_PLACE
+# (optional, pin or cell) says where a load lies.
 import math
 import os
 
@@ -44,6 +47,7 @@ if leaf_master is None or branch_master is None:
 ports = [port for port in os.environ["TREE_PORTS"].split(",") if port]
 reach = float(os.environ["TREE_REACH"]) * block.getDbUnitsPerMicron()
 net_wire = float(os.environ["TREE_NET_WIRE"]) * block.getDbUnitsPerMicron()
+names = dict(pair.split(":") for pair in os.environ.get("TREE_NAMES", "").split(",") if pair)
 if not ports:
     raise SystemExit("error: TREE_PORTS names no port")
 
@@ -139,7 +143,12 @@ for port in ports:
     # Levels from the loads up
     # A load's place is its pin's: a partition's pin lies on its edge, where
     # the centre of the partition would draw the chain into its blockage.
-    level = [(iterm, center(iterm.getBBox())) for iterm in loads]
+    # TREE_PLACE=cell takes the centre of the load's cell, as run 017's
+    # partition stage did.
+    if os.environ.get("TREE_PLACE", "pin") == "cell":
+        level = [(iterm, center(iterm.getInst().getBBox())) for iterm in loads]
+    else:
+        level = [(iterm, center(iterm.getBBox())) for iterm in loads]
     depth = 0
     while len(level) > fanout:
         master = leaf_master if depth == 0 else branch_master
@@ -148,10 +157,11 @@ for port in ports:
             # A net named like an instance loses its parasitics in the SPEF
             x = sum(place[0] for _, place in group) // len(group)
             y = sum(place[1] for _, place in group) // len(group)
-            buffer = odb.dbInst.create(block, master, f"{port}_tree_buffer_{depth}_{index}")
+            name = names.get(port, f"{port}_tree")
+            buffer = odb.dbInst.create(block, master, f"{name}_buffer_{depth}_{index}")
             buffer.setLocation(x, y)
             buffer.setPlacementStatus("PLACED")
-            net = odb.dbNet.create(block, f"{port}_tree_{depth}_{index}")
+            net = odb.dbNet.create(block, f"{name}_{depth}_{index}")
             buffer.findITerm("X").connect(net)
             connect_all(port, group, net, (x, y))
             upper.append((buffer.findITerm("A"), (x, y)))
