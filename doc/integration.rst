@@ -10,8 +10,10 @@ of each reset are in the Glandon-PEN interface document, and the plan is in
 the Glandon-PEN specification.
 
 Both levels pass sign-off on their current layouts, which are those of
-release 1.3, run 017 in the run records: one ``make signoff`` and the steps
-of ``make release`` from a clean checkout. The block's release status is kept
+release 1.3, run 018 in the run records: one ``make signoff`` and the steps
+of ``make release`` from a clean checkout. The partition's layout is the
+same as run 017's, byte for byte up to its clock tree and in every sign-off
+figure, so figures of the partition named as run 017's hold for run 018. The block's release status is kept
 in the README. Every measured figure below names the report or run that it
 comes from. Figures named as an older run's were measured on an earlier
 layout and are marked so.
@@ -71,15 +73,14 @@ modelled buffer, can put it ahead of ``clk``.
 
 .. begin generated table: clock balance (flow/scripts/notes_clocks.py, do not edit by hand)
 
-Measured on run 016, from sign-off's timing of the top in functional mode with
+Measured on run 018, from sign-off's timing of the top in functional mode with
 its own extraction. Each figure is the mean clock arrival over every register
 of the tree (partitions and SRAMs left out), counted from the clock's own port
 as the SDC defines it, at the input of its ``sg13g2_buf_4``. Sign-off and the
 SDC count ``axi_aclk`` from the ``clk`` edge, so their figure is 0.300 ns
 higher (the middle of the window). The Liberty rows come from the hand-off
-views written by the Liberty step of make handoff as it is now, rerun on run
-016's layout. They count from the pin, without the buffer, and are 0.013 to
-0.184 ns lower.
+views written by run 018. They count from the pin, without the buffer, and are
+0.013 to 0.183 ns lower.
 
 .. list-table::
    :header-rows: 1
@@ -92,53 +93,53 @@ views written by the Liberty step of make handoff as it is now, rerun on run
      - Fast (ns)
    * - ``clk``
      - 3,009
-     - 2.833
-     - 1.770
-     - 1.192
+     - 2.858
+     - 1.783
+     - 1.197
    * - ``axi_aclk``
      - 162
-     - 2.719
-     - 1.710
-     - 1.176
+     - 2.733
+     - 1.719
+     - 1.182
    * - ``disp_clk``
      - 222
-     - 0.823
-     - 0.511
-     - 0.333
+     - 0.830
+     - 0.516
+     - 0.336
    * - ``axi_aclk`` behind ``clk`` at the ports, both delivered by these figures
      -
-     - 0.114
-     - 0.060
-     - 0.016
+     - 0.125
+     - 0.063
+     - 0.015
    * - ``clk`` in the hand-off Liberty view, from the pin
      -
-     - 2.717
-     - 1.698
-     - 1.148
+     - 2.742
+     - 1.711
+     - 1.153
    * - ``axi_aclk`` in the hand-off Liberty view, from the pin
      -
-     - 2.683
-     - 1.688
-     - 1.163
+     - 2.696
+     - 1.697
+     - 1.169
    * - ``disp_clk`` in the hand-off Liberty view, from the pin
      -
-     - 0.639
-     - 0.410
-     - 0.280
-   * - hand-off SDC reference of ``clk``, ``u_profile_unit/u_search/report_word1[0]``, off the point
+     - 0.646
+     - 0.415
+     - 0.283
+   * - hand-off SDC reference of ``clk``, ``u_register_file/overrun_count[30]``, off the point
      -
-     - -0.3 ps
-     - -0.4 ps
-     - -0.4 ps
-   * - hand-off SDC reference of ``axi_aclk``, ``u_axi_frontend/req_write``, off the point
+     - -0.2 ps
+     - -0.2 ps
+     - -0.1 ps
+   * - hand-off SDC reference of ``axi_aclk``, ``u_axi_frontend/req_wdata[24]``, off the point
      -
      - +0.3 ps
-     - -0.2 ps
-     - -0.4 ps
-   * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/stage1[7]``, off the point
+     - +0.4 ps
+     - +0.4 ps
+   * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/stage1[48]``, off the point
      -
-     - +0.0 ps
      - -0.1 ps
+     - +0.0 ps
      - -0.1 ps
 
 .. end generated table: clock balance
@@ -159,7 +160,7 @@ Partition clocks
 
 Each partition's clock pin has a trunk of its own from the ``clk`` port, with
 an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
-6 delay buffers at its root (run 017), so that the slowest trunk plus the partition's
+6 delay buffers at its root (runs 017 and 018), so that the slowest trunk plus the partition's
 insertion delay meets the mean arrival at the top's core registers, and the
 nearer trunks have delay buffers at their start. The trunks are balanced on
 the mean latency of the partition's port registers in its timing view
@@ -170,9 +171,9 @@ run 017). The partition's clock root buffer sits next to its clock pin, so
 the pin itself carries a short wire only.
 
 Measured flat on sign-off's extraction of both levels (``make flat-timing``
-with the kit's Liberty, run 017), register by register, the partitions' port
-registers see the clock -0.013 to +0.162 ns from the top's core registers'
-mean at slow and +0.003 to +0.103 ns at fast. Both levels' timing counts this, since the views carry each
+with the kit's Liberty, run 018), register by register, the partitions' port
+registers see the clock -0.044 to +0.130 ns from the top's core registers'
+mean at slow and +0.002 to +0.099 ns at fast. Both levels' timing counts this, since the views carry each
 port's own clock path, and the chip's clock needs nothing more. The partition
 registers are not part of the top's balance point.
 
@@ -180,11 +181,12 @@ The top's clock report (``make clock-pen_processor``) is taken after the
 clock tree stage with placement parasitics. Its latencies are estimates
 before routing and are not the balance point.
 
-Sign-off's clock skew figure, over all registers, is 0.488 ns in the top and
-0.611 ns in the partition (run 017). The worst clock pin slew at the typical
-corner is 111 ps in the top and 138 ps in the partition (run 017, against
-117 ps in run 016, since the partition's root buffer now drives the wire
-that its pin drove before).
+Sign-off's clock skew figure, over all registers, is 0.499 ns in the top and
+0.611 ns in the partition (run 018). Sign-off's worst clock pin slew at the
+typical corner is 62 ps in the top and 138 ps in the partition (run 018).
+The partition's is 117 ps in run 016, since its root buffer now drives the
+wire that its pin drove before; the top's was 111 ps in run 017, and why it
+fell in run 018 was not looked at.
 
 AXI clock window
 ~~~~~~~~~~~~~~~~
@@ -199,7 +201,7 @@ tolerates the required window.
 
 .. begin generated table: axi_aclk window (flow/scripts/notes_clocks.py, do not edit by hand)
 
-Measured flat on run 016 (``make clock-window``), both levels' netlists with
+Measured flat on run 018 (``make clock-window``), both levels' netlists with
 sign-off's extraction. Each edge is the lag at which the first path fails, and
 was confirmed by timing the whole design 1 ps inside and 1 ps outside it.
 
@@ -216,53 +218,53 @@ was confirmed by timing the whole design 1 ps inside and 1 ps outside it.
    * - kit
      - func
      - slow_1p08V_125C
-     - -0.157 to +1.806
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
-     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
+     - -0.130 to +1.937
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[9]``
    * - kit
      - func
      - fast_1p32V_m40C
-     - -0.050 to +0.757
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - -0.045 to +0.699
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
    * - kit
      - shift
      - slow_1p08V_125C
-     - -0.157 to +2.101
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[3]`` to ``u_axi_frontend/s_axi_rdata[3]``
+     - -0.130 to +2.115
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
    * - kit
      - shift
      - fast_1p32V_m40C
-     - -0.050 to +0.782
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - -0.045 to +0.809
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
      - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_valid`` to ``u_axi_frontend/req_valid``
    * - platform
      - func
      - slow_1p08V_125C
-     - -0.209 to +1.954
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
-     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[7]``
+     - -0.187 to +2.035
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
    * - platform
      - func
      - fast_1p32V_m40C
-     - -0.080 to +0.797
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
+     - -0.077 to +0.737
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
    * - platform
      - shift
      - slow_1p08V_125C
-     - -0.209 to +2.160
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[3]`` to ``u_axi_frontend/s_axi_rdata[3]``
+     - -0.187 to +2.175
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
    * - platform
      - shift
      - fast_1p32V_m40C
-     - -0.080 to +0.835
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[4]`` to ``u_register_file/mem_wdata[4]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_valid`` to ``u_axi_frontend/req_valid``
+     - -0.077 to +0.845
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
 
-The narrowest window is -0.050 to +0.757 ns (kit Liberty, func mode,
+The narrowest window is -0.045 to +0.699 ns (kit Liberty, func mode,
 fast_1p32V_m40C). Every run holds the required window.
 
 .. end generated table: axi_aclk window
@@ -406,9 +408,9 @@ The static drop of 3% of the supply is shared out as 1.5% inside the
 partition and 1.5% in the top, because the drops of the two levels add. The
 chip must deliver the supply to the straps within its own share.
 
-.. begin generated table: power (flow/scripts/doc_tables.py from runs/figures/run016.json)
+.. begin generated table: power (flow/scripts/doc_tables.py from runs/figures/run018.json)
 
-Measured in run 016 (release 1.2), from sign-off's ``ir`` and ``power`` checks
+Measured in run 018 (release 1.3), from sign-off's ``ir`` and ``power`` checks
 of both levels, static, with ideal supplies at the pins:
 
 .. list-table::
@@ -421,17 +423,17 @@ of both levels, static, with ideal supplies at the pins:
      - 11 VDD, 13 VSS, TopMetal1
      - 24 VDD, 24 VSS, TopMetal2
    * - worst static drop, VDD / VSS
-     - 0.125% / 0.101% (1.50 mV)
-     - 0.109% / 0.126% (1.52 mV)
+     - 0.113% / 0.082% (1.35 mV)
+     - 0.109% / 0.128% (1.53 mV)
    * - share of the 1.5% budget used
      - 8%
-     - 8%
+     - 9%
    * - power, bench workload, typical corner (estimate)
-     - 12.79 mW
-     - 79.74 mW with the four partitions at 12.79 mW each, and 4.24 mW of it in
+     - 12.80 mW
+     - 79.86 mW with the four partitions at 12.80 mW each, and 4.24 mW of it in
        the three SRAMs (sign-off's macro power less the partitions)
 
-The two levels together drop at most 0.25% of the supply (3.01 mV), against the
+The two levels together drop at most 0.24% of the supply (2.88 mV), against the
 3% that they share.
 
 .. end generated table: power
@@ -478,10 +480,10 @@ lockup latch.
      - ``disp_clk``
      - display pipeline and strobe capture
 
-.. begin generated table: scan-chains (flow/scripts/doc_tables.py from runs/figures/run016.json)
+.. begin generated table: scan-chains (flow/scripts/doc_tables.py from runs/figures/run018.json)
 
 Measured, from the partition's scan chain list and the top's scan stitching log
-of run 016:
+of run 018:
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +591,9 @@ west end) and centre, ordered by edge and position. ``make pin-table``
 writes it for both levels and checks the display bus order against the
 placement rule, and ``make doc-pin-table`` refreshes the committed copy.
 
-.. begin generated table: display-pins (flow/scripts/doc_tables.py from runs/figures/run016.json)
+.. begin generated table: display-pins (flow/scripts/doc_tables.py from runs/figures/run018.json)
 
-Measured, from the pin table of run 016 (positions in um from the south edge):
+Measured, from the pin table of run 018 (positions in um from the south edge):
 
 .. list-table::
    :header-rows: 1
@@ -729,71 +731,73 @@ the flat clock arrival at that register, late for ``-max`` and early for
 reads more than 10 ps more slack on the view than flat, or where a pin or a
 path is on one side only.
 
-The partition's views, as ``make view-correlation`` printed it in run 017
+The partition's views, as ``make view-correlation`` printed it in run 018
 (view slack minus flat slack per pin, so a positive figure is optimistic)::
 
     | Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | Pins over the limit | Worst flat slack (ns) |
     |---|---|---|---|---|---|---|---|
-    | slow_1p08V_125C | setup | input | port | 84 | -0.017 / -0.016 / -0.013 | 0 | +2.062 (u_group0/afe_channel[2]) |
-    | slow_1p08V_125C | setup | input | register | 168 | -0.022 / -0.016 / -0.012 | 0 | +2.746 (u_group0/cfg_addr[1]) |
-    | slow_1p08V_125C | setup | output | port | 32 | -0.086 / -0.040 / -0.026 | 0 | +2.127 (u_group2/afe_ctrl_slot) |
-    | slow_1p08V_125C | setup | output | register | 240 | -0.107 / -0.033 / -0.013 | 0 | +4.370 (u_group0/res_phase[9]) |
-    | slow_1p08V_125C | hold | input | port | 84 | -0.015 / -0.014 / -0.013 | 0 | +0.596 (u_group2/afe_channel[3]) |
-    | slow_1p08V_125C | hold | input | register | 168 | -0.017 / -0.015 / -0.011 | 0 | +0.853 (u_group2/seq_afe_ctrl[0]) |
-    | slow_1p08V_125C | hold | output | port | 32 | -0.033 / -0.023 / -0.000 | 0 | +0.782 (u_group0/afe_ctrl_gain[1]) |
-    | slow_1p08V_125C | hold | output | register | 240 | -0.253 / -0.083 / +0.033 | 4 | +0.532 (u_group0/stat_overrun) |
-    | fast_1p32V_m40C | setup | input | port | 84 | -0.010 / -0.009 / -0.008 | 0 | +3.062 (u_group0/afe_channel[2]) |
-    | fast_1p32V_m40C | setup | input | register | 168 | -0.011 / -0.009 / -0.007 | 0 | +5.378 (u_group0/cfg_addr[1]) |
-    | fast_1p32V_m40C | setup | output | port | 32 | -0.021 / -0.015 / -0.012 | 0 | +3.116 (u_group2/afe_ctrl_run) |
-    | fast_1p32V_m40C | setup | output | register | 240 | -0.043 / -0.015 / -0.008 | 0 | +6.034 (u_group0/res_phase[9]) |
-    | fast_1p32V_m40C | hold | input | port | 84 | -0.009 / -0.009 / -0.008 | 0 | +0.175 (u_group2/afe_channel[4]) |
-    | fast_1p32V_m40C | hold | input | register | 168 | -0.010 / -0.009 / -0.007 | 0 | +0.251 (u_group2/seq_afe_ctrl[0]) |
-    | fast_1p32V_m40C | hold | output | port | 32 | -0.016 / -0.012 / -0.006 | 0 | +0.276 (u_group0/afe_ctrl_gain[1]) |
-    | fast_1p32V_m40C | hold | output | register | 240 | -0.078 / -0.030 / +0.008 | 0 | +0.177 (u_group0/stat_overrun) |
+    | slow_1p08V_125C | setup | input | port | 84 | -0.017 / -0.016 / -0.014 | 0 | +2.031 (u_group0/afe_channel[2]) |
+    | slow_1p08V_125C | setup | input | register | 168 | -0.022 / -0.016 / -0.012 | 0 | +3.181 (u_group0/cfg_wdata[9]) |
+    | slow_1p08V_125C | setup | output | port | 32 | -0.017 / -0.015 / -0.014 | 0 | +2.107 (u_group2/afe_ctrl_slot) |
+    | slow_1p08V_125C | setup | output | register | 240 | -0.022 / -0.015 / -0.011 | 0 | +4.438 (u_group3/stat_slot_done) |
+    | slow_1p08V_125C | hold | input | port | 84 | -0.015 / -0.014 / -0.013 | 0 | +0.624 (u_group2/afe_channel[3]) |
+    | slow_1p08V_125C | hold | input | register | 168 | -0.017 / -0.015 / -0.011 | 0 | +0.818 (u_group2/seq_afe_ctrl[0]) |
+    | slow_1p08V_125C | hold | output | port | 32 | -0.037 / -0.032 / -0.026 | 0 | +0.761 (u_group0/afe_ctrl_gain[1]) |
+    | slow_1p08V_125C | hold | output | register | 240 | -0.268 / -0.088 / -0.026 | 0 | +0.610 (u_group1/res_phase[5]) |
+    | fast_1p32V_m40C | setup | input | port | 84 | -0.010 / -0.009 / -0.008 | 0 | +3.061 (u_group0/afe_channel[2]) |
+    | fast_1p32V_m40C | setup | input | register | 168 | -0.011 / -0.009 / -0.007 | 0 | +5.522 (u_group0/cfg_wdata[9]) |
+    | fast_1p32V_m40C | setup | output | port | 32 | -0.010 / -0.009 / -0.008 | 0 | +3.110 (u_group2/afe_ctrl_slot) |
+    | fast_1p32V_m40C | setup | output | register | 240 | -0.012 / -0.009 / -0.007 | 0 | +6.010 (u_group3/stat_slot_done) |
+    | fast_1p32V_m40C | hold | input | port | 84 | -0.009 / -0.009 / -0.008 | 0 | +0.179 (u_group2/afe_channel[4]) |
+    | fast_1p32V_m40C | hold | input | register | 168 | -0.010 / -0.009 / -0.007 | 0 | +0.230 (u_group2/seq_afe_ctrl[0]) |
+    | fast_1p32V_m40C | hold | output | port | 32 | -0.016 / -0.015 / -0.013 | 0 | +0.276 (u_group0/afe_ctrl_gain[1]) |
+    | fast_1p32V_m40C | hold | output | register | 240 | -0.081 / -0.032 / -0.013 | 0 | +0.219 (u_group1/res_phase[5]) |
+    
+    Largest pessimism: the view reads 268.4 ps less slack than flat (slow_1p08V_125C hold, u_group3/res_magnitude[8]).
+    PASS no pin reads more than 10 ps more slack on the view than flat
 
-    Largest pessimism: the view reads 252.9 ps less slack than flat (slow_1p08V_125C hold, u_group2/res_magnitude[9]).
-    FAIL 4 pin checks read more than 10 ps optimistic, the worst 33.1 ps (slow_1p08V_125C hold, u_group0/res_magnitude[0])
-
-The four pins over the limit are result-link outputs at slow hold, each with
-at least +0.53 ns of hold slack flat. A 1x output buffer inside the partition
-drives each of them through its wire, and the view, which lumps the
-parent's load at the pin, gives the pin a slower transition (0.114 against
-0.080 ns at ``u_group0/res_magnitude[0]``) and a 15 ps later earliest arrival
-than flat, which the top's next cell turns into another 18 ps. Stronger
-drivers at the partition's output pins would remove the cause.
-
-On release 1.2's layouts and views, compared the same way, the views read up
-to 0.226 ns optimistic at slow setup on the link inputs and 0.089 ns on the
-AFE inputs. Run 015's comparison had read the AFE inputs 0.171 to 0.184 ns
-optimistic, because its flat session counted the budgets from a mean arrival
-that took in the partitions' registers, about 0.095 ns later than sign-off's.
+The views' output arcs are timed on parasitics loaded again at every load
+and indexed past the output pin's own capacitance, and the flat side reads
+the partition's SPEF with its coupling capacitance grounded; run 018's
+record says what each of these changed. The largest pessimism, on the
+result-link outputs at slow hold, comes from the earliest clock-to-output
+arcs, which are read at half the parent's load.
 
 ``make topview-correlation`` compares the top's hand-off Liberty with flat
-timing in the same way, at every port of the top. It did not finish in run
-017 (the run was stopped while the hand-off Liberty's arcs were still being
-timed). On views rewritten from release 1.2's layout, before the earliest
-clock-to-output arc was kept beside the latest, the top's outputs read up to
-1.375 ns optimistic at hold, and its inputs within 19 ps at slow setup.
+timing in the same way, at every port of the top (run 018)::
+
+    | Corner | Check | Direction | Ports | View minus flat, min / mean / max (ns) | Over 10 ps optimistic | Most pessimistic | Most optimistic |
+    |---|---|---|---|---|---|---|---|
+    | slow_1p08V_125C | setup | input | 266 | -10.372 / -0.095 / +0.005 | 0 | axi_aresetn (-10.372) | scan_in[5] (+0.005) |
+    | slow_1p08V_125C | setup | output | 243 | -0.066 / -0.036 / -0.026 | 0 | afe2_ctrl_run (-0.066) | scan_out[4] (-0.026) |
+    | slow_1p08V_125C | hold | input | 263 | -0.047 / -0.029 / -0.024 | 0 | s_axi_arvalid (-0.047) | scan_in[4] (-0.024) |
+    | slow_1p08V_125C | hold | output | 243 | -1.557 / -0.164 / -0.002 | 0 | afe3_ctrl_run (-1.557) | disp_pixel_out[73] (-0.002) |
+    | fast_1p32V_m40C | setup | input | 266 | -8.511 / -0.073 / +0.003 | 0 | axi_aresetn (-8.511) | scan_in[5] (+0.003) |
+    | fast_1p32V_m40C | setup | output | 243 | -0.045 / -0.022 / -0.014 | 0 | afe2_ctrl_run (-0.045) | scan_out[4] (-0.014) |
+    | fast_1p32V_m40C | hold | input | 263 | -0.028 / -0.018 / -0.014 | 0 | s_axi_awvalid (-0.028) | scan_in[4] (-0.014) |
+    | fast_1p32V_m40C | hold | output | 243 | -0.704 / -0.077 / +0.000 | 0 | afe3_ctrl_run (-0.704) | disp_pixel_out[74] (+0.000) |
+    PASS no port reads more than 10 ps more slack in the view than flat
+
+The largest pessimisms, ``axi_aresetn`` at setup and the AFE control outputs
+at slow hold, were not examined.
 
 What was run
 ------------
 
-On the current layouts, from a clean checkout of release 1.3 (run 017):
+On the current layouts, from a clean checkout of release 1.3 (run 018):
 ``make signoff SIGNOFF_FLAGS=--record`` with both levels' whole sign-off and
 our own checks (the top's clock report, flat timing on both Liberty revisions
 in both modes at the slow and fast corners with its clock measurement, the
 comparison of the partition's views and of the top's hand-off Liberty with
 flat timing, the ``axi_aclk`` window, the process-step antenna check on both
-levels' GDS, the scan shift through every chain, the four-state and six-tone
-simulations, the three mutant proofs and the port trace of mutant #23, the
-floorplan and approved-cell checks), then ``make release``, with both
-levels' release sign-off, ``make handoff`` and ``make handoff-timing``.
-Both levels' release sign-off runs passed and the partition's hand-off set
-was written. The top's hand-off set, ``make handoff-timing`` and the
-comparison of the top's hand-off Liberty with flat timing were stopped
-before they finished. The clock balance and window tables above, the power
-table and the hand-off timing figures name the run that they come from;
-those of run 016 were measured on release 1.2's layout.
+levels' GDS, the scan shift through every chain, the test signal trees, the
+four-state and six-tone simulations, the three mutant proofs and the port
+trace of mutant #23, the floorplan and approved-cell checks), all passing,
+then the steps of ``make release`` one by one: both levels' release sign-off,
+the hand-off sets and ``make handoff-timing``, all passing. The clock balance
+and window tables above, the power table and the hand-off timing figures
+name the run that they come from; those of run 016 were measured on release
+1.2's layout.
 
 Not run on any layout: sign-off on the hand-off views themselves and any
 trial placement of the block in a chip. The hand-off timing run reads the

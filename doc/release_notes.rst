@@ -4,10 +4,13 @@ Glandon-PEN release notes
 Release 1.3
 -----------
 
-Release 1.3 was cut from a clean checkout of commit ``d335ec4`` with an empty
-build folder: ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
-release`` in the same clone (run 017 of the run records). The design is that of release 1.2, at full
-size, with the same RTL, outline and floorplan.
+Release 1.3 was cut from a clean checkout of commit ``78b427f`` with an empty
+build folder: ``make signoff SIGNOFF_FLAGS=--record`` and then the steps of
+``make release`` in the same clone (run 018 of the run records). A first cut
+from ``d335ec4`` (run 017) left the partition views' comparison with flat
+timing failing on four pins and the top's hand-off Liberty unwritten; run 018
+replaces it. The design is that of release 1.2, at full size, with the same
+RTL, outline and floorplan.
 
 Sign-off state:
 
@@ -31,9 +34,18 @@ Changes since release 1.2:
   say, over a grid of clock and data transitions and output loads:
   two-dimensional setup and hold tables, and a latest and an earliest
   clock-to-output arc on every output. The partition's clock root buffer
-  sits next to its clock pin. ``make signoff`` compares both views with
-  flat timing on sign-off's extraction, pin by pin, and fails where a view
-  reads more than 10 ps more slack than flat.
+  sits next to its clock pin. The output arcs are timed on parasitics loaded
+  again at every load, since the timer keeps a net's reduction from the
+  first load it saw, and indexed past the output pin's own capacitance,
+  which the parent adds to the load. Ports that reach one clock read their
+  slack from the port once the grid's first point has shown it equal to the
+  path search's, which brings the top's hand-off Liberty from over an hour
+  a corner to minutes. ``make signoff`` compares both views with flat timing
+  on sign-off's extraction, pin by pin, and fails where a view reads more
+  than 10 ps more slack than flat. The flat sessions read the partition's
+  SPEF with its coupling capacitance grounded, since OpenSTA as installed
+  here dropped the coupling of the partition's part of every net that
+  crosses its boundary (a probe on run 017's layout).
 - The integration notes give one balance figure for each clock and corner,
   the mean clock arrival that the constraints, the hand-off SDC and the
   hand-off Liberty's clock tree paths all use, and state the ``axi_aclk``
@@ -42,18 +54,20 @@ Changes since release 1.2:
 - Shift mode times ``scan_en`` as a tester input with the same 10 ns budget
   as the other ports. Both levels build the buffer trees of ``scan_en`` and
   ``test_mode`` by location in a stage of their own (``8_test_trees``, which
-  moves the later stages' numbers up by one), with repeaters on connections
-  longer than 400 um; ``make check-test-trees`` shows that no repair cell
-  sits in them and no net of them drives more than eight loads. The top's
-  stages repair hold on the enable's paths.
+  moves the later stages' numbers up by one). The top's trees have
+  repeaters on connections longer than 400 um; the partition's tree keeps
+  the form, and the names, of run 017's. ``make check-test-trees`` shows
+  that no repair cell sits in them and no net of them drives more than eight
+  loads. The top's stages repair hold on the enable's paths.
 - Tables of more than a few figures in the README and the integration notes
   are generated from a committed figures file of the run that made them.
 - Top mutant #4 is proved to change no output; ``make port-trace``
   compares every top port under mutant #23 over the twelve sign-off runs.
+- ``make signoff`` runs its own checks three at a time.
 
 The sign-off runs of ``make signoff`` count one check fewer than the release
 runs, because ``record`` is not applicable in a run that records. The steps
-of ``make release`` were run one by one in the same clone (run 017's record
+of ``make release`` were run one by one in the same clone (run 018's record
 says how).
 
 Figures that moved (sign-off, platform Liberty):
@@ -63,43 +77,49 @@ Figures that moved (sign-off, platform Liberty):
 
    * - Figure
      - Release 1.2 (run 016)
-     - Release 1.3 (run 017)
+     - Release 1.3 (run 018)
    * - partition setup / hold slack
      - +0.223 / +0.096 ns
      - +0.268 / +0.072 ns
    * - top setup / hold slack
      - +0.398 / +0.065 ns
-     - +0.416 / +0.074 ns
+     - +0.429 / +0.065 ns
    * - top shift hold from ``scan_en``, fast
      - not timed
-     - +0.154 ns
+     - +0.379 ns
    * - timed endpoints, partition / top
      - 9,340 / 21,981
-     - 10,841 / 25,399
+     - 10,841 / 25,403
+   * - top cell area
+     - 420,698 um2
+     - 432,310 um2
    * - power, partition / top, workload, typical
      - 12.79 / 79.74 mW
-     - 12.80 / 79.67 mW
+     - 12.80 / 79.86 mW
    * - partition views against flat timing, most optimistic pin
      - +0.226 ns (slow setup, run 016's layouts)
-     - +0.033 ns (slow hold, 4 pins over 10 ps)
+     - none optimistic; all 8 to 268 ps pessimistic
+   * - top hand-off Liberty against flat timing, most optimistic port
+     - not compared
+     - +0.005 ns (``scan_in[5]``, slow setup)
+   * - tolerated ``axi_aclk`` lag at the ports, narrowest run
+     - not measured
+     - -0.045 to +0.699 ns (kit Liberty, fast, func)
 
 Known limits:
 
-- The partition's views read four result-link outputs 12 to 33 ps optimistic
-  at slow hold against flat timing, so ``make view-correlation``, and with it
-  the own-check pass of ``make signoff``, fails (flat hold slack at those pins
-  is at least +0.53 ns).
-- The top's hand-off Liberty was not written in run 017: its port arcs,
-  timed over the transition grid at three corners, had not finished when
-  the run was stopped, so the top's hand-off set, ``make handoff-timing`` and
-  the comparison of the top's view with flat timing are missing from this
-  release. Release 1.2's top hand-off set is not a substitute, since the
-  layout changed.
+- The flat timing that the views are compared with reads the partition's
+  SPEF with its coupling grounded, because OpenSTA, reading it under each
+  partition instance, kept only the ground capacitance of the partition's
+  part of every boundary net.
+- The views' earliest clock-to-output arcs are read at half the parent's
+  load. The top's hand-off Liberty reads up to 1.56 ns less hold slack than
+  flat on the AFE control outputs and 10.4 ns less setup slack on
+  ``axi_aresetn``; these pessimisms were not examined.
+- The partition's scan enable tree keeps run 017's form and names, without
+  repeaters: two clean runs with other forms stopped in the partition's ECO.
 - Top mutant #23 has no proof and no test that catches it; ``make
   port-trace`` finds every port equal over sign-off's twelve runs.
-- The top's scan enable tree was built by the electrical repair in run 017;
-  the flow now plans it (``8_test_trees``), and no routed run has shown it
-  yet.
 - Sign-off times with the platform's copy of the standard-cell Liberty
   (revision 0.1.3); flat timing on the kit's newer views (0.1.4) is an own
   check.

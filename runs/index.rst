@@ -251,3 +251,23 @@ the SRAMs.
      - 0
      - 0
      - 421,984
+   * - :doc:`018_release_1_3`
+     - 78b427f
+     - channel_group
+     - clean checkout, release 1.3 (replaces run 017), whole sign-off PASS (recorded), release sign-off PASS; layout identical to run 017's
+     - +0.268
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 245,260
+   * - :doc:`018_release_1_3`
+     - 78b427f
+     - pen_processor
+     - clean checkout, release 1.3, whole sign-off PASS (recorded, mutants 26 of 30), release sign-off PASS; every own check passes; hand-off sets and hand-off timing pass
+     - +0.429
+     - 0.000
+     - +0.065
+     - 0
+     - 0
+     - 432,310

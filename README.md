@@ -9,23 +9,23 @@ sends 64-bit reports. Software reaches it over AXI4-Lite, and the display's
 foundry's approved cell subset at 137.5 MHz, as four hardened `channel_group`
 partitions under the `pen_processor` top, with 11 SRAMs.
 
-<img src="runs/pictures/pen_processor_routed_017.png" width="700" alt="pen_processor after routing, run 017">
+<img src="runs/pictures/pen_processor_routed_018.png" width="700" alt="pen_processor after routing, run 018">
 
 The routed top: the four partitions along the south edge, the three SRAMs along
 the north edge, the top's logic in the band between.
 
 **Release 1.3** is the current hand-off to chip integration. One `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `d335ec4` with
-`build/` empty gave SIGNOFF PASS at both levels, and every own check but one
-passed: the comparison of the partition's timing views with flat timing
-finds four pins over its 10 ps limit, and the comparison of the top's
-hand-off Liberty with flat timing was stopped before it finished, to land in
-time. Of the steps of `make release`, both levels' release sign-off runs
-gave SIGNOFF PASS and the partition's hand-off set was written; the top's
-hand-off set and `make handoff-timing` were not completed.
-It is recorded as [run 017](runs/017_release_1_3.rst). See
-the [release notes](doc/release_notes.rst). Release 1.2 (run 016, commit
-`4166c82`) was the hand-off before it.
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `78b427f` with
+`build/` empty gave SIGNOFF PASS at both levels, and every own check passed,
+among them the comparisons of the partition's views and of the top's
+hand-off Liberty with flat timing (no pin or port more than 10 ps
+optimistic) and the check that the test signal trees stay as planned. In the
+same clone the steps of `make release` were run one by one: both levels'
+release sign-off runs gave SIGNOFF PASS, and both hand-off sets and `make
+handoff-timing` passed. It is recorded as [run 018](runs/018_release_1_3.rst).
+See the [release notes](doc/release_notes.rst). A first cut of release 1.3
+from `d335ec4` (run 017) had left two own checks short; release 1.2 (run
+016, commit `4166c82`) was the hand-off before it.
 
 **Since release 1.2** the design, its RTL, outline and floorplan are
 unchanged, and the hand-off was reworked where a chip team would push back:
@@ -34,9 +34,12 @@ unchanged, and the hand-off was reworked where a chip team would push back:
   port arcs that the view's own session times again, derated, over a grid of
   clock and data transitions and output loads, with an earliest and a latest
   clock-to-output arc on every output. The partition's clock root buffer sits
-  next to its clock pin. `make signoff` compares both views with flat timing
-  on sign-off's extraction and fails where a view reads more than 10 ps more
-  slack than flat.
+  next to its clock pin. The output arcs are timed on parasitics loaded
+  again at every load and indexed past the output pin's own capacitance, and
+  the top's hand-off Liberty is timed in minutes. `make signoff` compares
+  both views with flat timing on sign-off's extraction, with the partition's
+  coupling grounded, and fails where a view reads more than 10 ps more slack
+  than flat.
 - The integration notes give one balance figure per clock and corner, the
   point that the SDC, the hand-off SDC and the hand-off Liberty all use, and
   `make clock-window` measures the `axi_aclk` lag that flat timing tolerates.
@@ -49,8 +52,8 @@ unchanged, and the hand-off was reworked where a chip team would push back:
 - Top mutant #4 is proved to change no output, and `make port-trace` compares
   every port under mutant #23 over sign-off's twelve bench runs.
 
-The layouts and figures below are those of [run 017](runs/017_release_1_3.rst)
-(release 1.3). The commits after `d335ec4` change documents and run records
+The layouts and figures below are those of [run 018](runs/018_release_1_3.rst)
+(release 1.3). The commits after `78b427f` change documents and run records
 only, so `make` from `main` rebuilds the same layouts.
 
 **Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
@@ -58,12 +61,8 @@ only, so `make` from `main` rebuilds the same layouts.
 gate-level simulation, mutants, the die-area goals and the top's check of its
 partition's verdict among them; `record` is not applicable in a run that
 records), and `signoff/pending` is empty. The block is signed off on the
-approved cell list at both levels. One own check of `make signoff` fails:
-`make view-correlation` finds four partition pins whose views read 12 to
-33 ps more hold slack than flat timing, and the top's hand-off Liberty check
-did not finish (see Open items), so release 1.3 does not meet its own bar of
-every own check passing, and its hand-off set is not complete. What else stays weak is
-listed under Open items below.
+approved cell list at both levels, and every own check of `make signoff`
+passes (run 018). What stays weak is listed under Open items below.
 
 RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
@@ -72,35 +71,32 @@ RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
 changes the flow and the constraints of shift mode, not the RTL or the
 bench.
 
-<!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run016.json and runs/figures/run016.json) -->
+<!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run016.json and runs/figures/run018.json) -->
 
-| Target | Specification | Release 1.2, run 016 (`4166c82`) | Release 1.2, run 016 (`4166c82`) |
+| Target | Specification | Release 1.2, run 016 (`4166c82`) | Release 1.3, run 018 (`78b427f`) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.223 ns, top +0.398 ns | partition +0.223 ns, top +0.398 ns |
-| hold, worst mode and corner, sign-off | >= 0 | partition +0.096 ns, top +0.065 ns | partition +0.096 ns, top +0.065 ns |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.117 ns, hold +0.047 ns | setup +0.117 ns, hold +0.047 ns |
-| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.223 ns, hold +0.065 ns | setup +0.223 ns, hold +0.065 ns |
-| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast |
-| clock-pin slew, typical corner | at most 150 ps | partition 117.1 ps, top 110.1 ps | partition 117.1 ps, top 110.1 ps |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.223 ns, top +0.398 ns | partition +0.268 ns, top +0.429 ns |
+| hold, worst mode and corner, sign-off | >= 0 | partition +0.096 ns, top +0.065 ns | partition +0.072 ns, top +0.065 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.117 ns, hold +0.047 ns | setup +0.121 ns, hold +0.045 ns |
+| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.223 ns, hold +0.065 ns | setup +0.268 ns, hold +0.065 ns |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast | -0.044 to +0.130 ns slow, +0.002 to +0.099 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 117.1 ps, top 110.1 ps | partition 138.2 ps, top 62.5 ps |
 | frame time | 64 cycles | 64 cycles | 64 cycles |
 | die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) |
-| partition cells | about 15,000 | 14,310 synthesized, 17,015 placed | 14,310 synthesized, 17,015 placed |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,749 placed | 12,123 synthesized, 20,749 placed |
-| static IR drop | 1.5% a level | partition 0.125%, top 0.126% | partition 0.125%, top 0.126% |
-| power, workload, typical | | partition 12.79 mW, top 79.74 mW | partition 12.79 mW, top 79.74 mW |
+| partition cells | about 15,000 | 14,310 synthesized, 17,015 placed | 14,310 synthesized, 16,924 placed |
+| top cells of its own | about 14,000 | 12,123 synthesized, 20,749 placed | 12,123 synthesized, 21,085 placed |
+| static IR drop | 1.5% a level | partition 0.125%, top 0.126% | partition 0.113%, top 0.128% |
+| power, workload, typical | | partition 12.79 mW, top 79.74 mW | partition 12.80 mW, top 79.86 mW |
 | DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
-| antennas by process step (own check) | no marker | both levels 0 markers (one diode each from the antenna stage) | both levels 0 markers (one diode each from the antenna stage) |
+| antennas by process step (own check) | no marker | both levels 0 markers (one diode each from the antenna stage) | both levels 0 markers (partition 1, top 0 diodes from the antenna stage) |
 | mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 26 and 18 | partition 27 and 15; top 26 and 18 |
 | approved cell list | no instance off the list | both levels pass | both levels pass |
 
 <!-- end generated table: status -->
 
 The table is written by `make doc-tables` from `runs/figures/run016.json`
-and still shows release 1.2 in both columns: `make run-figures` reads the
-top's hand-off set, which run 017 did not complete, so release 1.3 has no
-figures file yet. Release 1.3's sign-off figures are in `runs/signoff.csv`
-and, beside release 1.2's, in [run 017's record](runs/017_release_1_3.rst)
-and the [release notes](doc/release_notes.rst).
+and `runs/figures/run018.json`, which `make run-figures` wrote from each
+run's build.
 
 ## Using it
 
@@ -126,6 +122,9 @@ their modules), `make port-trace` (every top port under mutant #23 against
 the RTL's over sign-off's twelve runs),
 `make clock-pen_processor` (tree latencies after the clock tree stage, and
 each partition within 0.3 ns of the top's core registers),
+`make check-test-trees` (the `scan_en` and `test_mode` trees of both
+routed levels as `8_test_trees` planned them: no net over eight loads and no
+repair cell in them),
 `make antenna-strict` (the kit's antenna deck made stricter at run time, so
 that a diode protects a gate only from the layer at which it joins the net,
 on both levels' GDS), the floorplan and cell checks, and the top's hand-off
@@ -146,8 +145,8 @@ before they were merged, and the whole target was last run in run 016).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), each of which runs even where
 an earlier one failed, and the target fails where any failed. It took
-3 hours 20 minutes up to the stopped top-view check from an empty `build/`
-in run 017 (2 hours 43 minutes in run 016). `make signoff
+2 hours 55 minutes from an empty `build/` in run 018, with development
+sessions beside it on the same machine (2 hours 43 minutes in run 016). `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 `runs/signoff.csv`; a run whose figures move by more than sign-off's
 `record` check allows needs it, and the file is then committed. `make
@@ -204,37 +203,25 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The partition's timing views read 4 of the 2,096 pin checks more than
-  10 ps optimistic against flat timing in run 017, so `make view-correlation`
-  fails and with it the own-check pass of `make signoff`: hold at the slow
-  corner on four result-link outputs (`u_group0/res_magnitude[0]` +33.1 ps,
-  `u_group0/res_magnitude[1]` +26.3 ps, `u_group1/res_valid` +12.6 ps,
-  `u_group1/res_magnitude[1]` +11.6 ps), each with at least +0.53 ns of hold
-  slack flat. Every other pin reads within 10 ps or pessimistic (the largest
-  pessimism is 253 ps). Before release 1.3 the views read up to 0.18 ns
-  optimistic at the AFE inputs. The cause at those four pins: a 1x output
-  buffer inside the partition drives the pin through its wire, and the
-  view, which lumps the parent's load at the pin, gives the pin a slower
-  transition (0.114 against 0.080 ns) and a later earliest arrival (15 ps)
-  than flat, which the top's next cell turns into another 18 ps. Stronger
-  drivers at the partition's output pins would remove the cause; not tried.
-  Three attempts went into the views before this (derated, slew-indexed
-  arcs; the clock root at the pin; an earliest arc kept beside the latest
-  and taken at half the load).
-- The comparison of the top's hand-off Liberty with flat timing (`make
-  topview-correlation`) did not run on release 1.3: the hand-off Liberty's
-  port arcs, timed over the transition grid at three corners side by side,
-  had done about a fifth of the top's ports after 17 minutes, and the run
-  was stopped to land this release in time. The check ran only on views
-  rewritten from release 1.2's layout during development, where the top's
-  outputs read up to 1.375 ns optimistic at hold before the earliest arc was
-  kept beside the latest. So `make signoff` of run 017 ended with two own
-  checks short, and `make handoff-pen_processor`, `make handoff-timing` and
-  the clock and figure tables that read the top's hand-off set were not
-  renewed. The arc timing of the top needs a smaller grid or more threads
-  before it fits a run.
+- The views agree with flat timing only as flat timing is built here: the
+  flat sessions read each level's SPEF into OpenSTA, which, reading the
+  partition's SPEF under each partition instance, keeps only the ground
+  capacitance of the partition's part of a net that crosses the boundary
+  (8.9 fF of wire on `u_group0/res_magnitude[0]` at slow, where the two
+  SPEFs hold 3.9 and 15.3 fF). The flat sessions therefore read the
+  partition's SPEF with its coupling grounded, which the timer does anyway
+  at its coupling factor of 1; a merged flat SPEF from one extraction was
+  not built.
+- The views' earliest clock-to-output arcs are still read at half the
+  parent's load, a margin for the lumped load. The partition's views read
+  up to 0.27 ns less hold slack than flat at slow on the result-link outputs
+  (run 018). The top's hand-off Liberty reads up to 1.56 ns less hold slack
+  than flat at slow on the AFE control outputs and 10.4 ns less setup slack
+  on `axi_aresetn`; neither pessimism was examined. The 0.03 ns of optimism
+  that first led to the half load came from the two output faults fixed in
+  release 1.3.
 - The top's mutant bar is met with no margin: 26 of 30 caught against 26
-  (run 017). Four survivors stay in sign-off's count, since sign-off reads
+  (run 018). Four survivors stay in sign-off's count, since sign-off reads
   neither our proofs nor our traces. #8, #19 and #4 change no output, which
   `make mutant-proofs` proves on their modules while sign-off's proof on the
   whole design stops undecided. #23 (partition 0's reset retiming flop
@@ -245,12 +232,13 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   first-sample rule keeps out of reports. `make port-trace` finds every output
   port of the mutant cycle-identical to the RTL's over all twelve runs of
   sign-off's bench, which is evidence and not a proof.
-- The top's `scan_en` and `test_mode` trees are planned by location since
-  this commit; run 017 (before it) had the top's scan enable tree built by
-  the electrical repair, and no run has yet shown `make check-test-trees` on
-  the top's routed database. On a placement trial of the top (3,418 enable
-  loads) the planned trees kept all their cells through the clock tree
-  stage's repair.
+- The partition's scan enable tree has no repeaters and keeps run 017's
+  cell names and load places: with repeaters, and then under new names, two
+  clean runs stopped in the partition's ECO (congestion in its incremental
+  global route, GRT-0116; then -1.00 ns before the ECO, where run 017 had
+  -0.39 ns, and a resizer error, RSZ-0074). The partition's ECO depends on
+  cell names through the placement, and its resizer can stop on a net
+  whose global route it cannot rebuild; neither was worked on further.
 - The SDC drives every input from an `sg13g2_buf_4`, the clock ports
   included, so the `axi_aclk` window that the constraints model sits at that
   buffer's input, about 31 to 80 ps earlier than at the real pins (estimated
@@ -262,7 +250,8 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
 - Setup repair in the flow still aims 0.3 ns over, which the calibrated
   Metal5 estimate no longer needs.
 - The top's electrical repair adds about 5,000 cells, mostly fanout trees on
-  the scan enable and the resets and repeaters every 500 um (run 009).
+  the resets and repeaters every 500 um (run 009; the scan enable's and
+  `test_mode`'s fanout are planned trees since release 1.3).
 - The ECO stages keep the wires of untouched nets, but the top's still
   routes globally in full: its incremental global router stops inside the
   repair with GRT-0703 when the buffer chains are removed (run 013). The
