@@ -104,8 +104,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `51408ba` passed in 299 seconds here with an empty
-`HOME` (177 seconds at `0c6a92e` on an idle machine).
+a clean clone of commit `5b44cc5` passed in 252 seconds here with an empty
+`HOME` (7 of 7 steps; 177 seconds at `0c6a92e` on an idle machine).
 Sign-off's bench check takes one to three minutes.
 
 `make signoff` rebuilds both levels to GDS, ECOs included, and runs the whole
