@@ -151,6 +151,22 @@ module group_control
     end
   end
 
+`ifndef SYNTHESIS
+  // The sequencer starts a slot only once every partition reports its drain
+  // done. Checked only once the reset has reached this unit, because
+  // gate-level runs start it from arbitrary states.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!slot_start || state == IDLE)
+        else $error("group_control: slot start while the previous slot is busy");
+    end
+  end
+`endif
+
   // Configuration access
   assign gain_write = cfg_valid_q && cfg_write_q && !cfg_address[5];
   assign tone_write = cfg_valid_q && cfg_write_q && cfg_address[5:3] == 3'b100;

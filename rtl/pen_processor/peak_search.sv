@@ -287,4 +287,18 @@ module peak_search (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checked only once the core reset has reached this unit
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(search_start && state != IDLE))
+        else $error("peak_search: search started while busy");
+    end
+  end
+`endif
+
 endmodule
