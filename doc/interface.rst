@@ -449,10 +449,12 @@ Peak search and interpolation
 For the tip and the ring, the columns and the rows are searched separately.
 Over the 64 values m[0..63] of one axis, i is the lowest index holding the
 largest value, b = m[i], a = m[i - 1] (0 when i = 0) and c = m[i + 1] (0 when
-i = 63). With num = 32 (a - c) and den = 2 b - a - c, the offset is
-off = num / den, truncated towards zero, or 0 when den = 0. It lies in
--32..31. The position is i x 64 + off in 1/64 of the electrode pitch, limited
-below at 0, so it lies in 0..4063.
+i = 63). The parabola through (i - 1, a), (i, b) and (i + 1, c) has its
+vertex at i + (c - a) / (2 (2 b - a - c)), so with num = 32 (c - a) and
+den = 2 b - a - c the offset is off = num / den, truncated towards zero, or 0
+when den = 0. It lies in -31..32 and points towards the larger neighbour. The
+position is i x 64 + off in 1/64 of the electrode pitch, so it lies in
+0..4032.
 
 The tip is valid when both its column peak b and its row peak b are greater
 than ``THRESHOLD``, and likewise the ring. When both are valid, the tilt is

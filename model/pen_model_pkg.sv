@@ -266,15 +266,11 @@ package pen_model_pkg;
     c = (index == AXIS_CHANNELS - 1) ? 0 : int'(m[index + 1]);
 
     // SystemVerilog integer division truncates towards zero, as required
-    numerator = 32 * (a - c);
+    numerator = 32 * (c - a);
     denominator = 2 * b - a - c;
     offset = (denominator == 0) ? 0 : numerator / denominator;
 
     position = index * 64 + offset;
-    if (position < 0)
-      position = 0;
-    if (position > 4095)
-      position = 4095;
 
     peak.index = 6'(index);
     peak.a = 16'(a);
@@ -637,19 +633,27 @@ package pen_model_pkg;
     failures += self_test_check(baseline(16'd120, 16'd120) == 16'd0, "baseline at floor");
     failures += self_test_check(baseline(16'd100, 16'd120) == 16'd0, "baseline below floor");
 
-    // Peak, a = 100, b = 200, c = 50: 1600 / 250 = 6.4, offset 6, position 646
+    // Peak, a = 50, b = 200, c = 100: 1600 / 250 = 6.4, offset 6, position 646
     m = '{default: 16'd0};
-    m[9] = 16'd100;
+    m[9] = 16'd50;
     m[10] = 16'd200;
-    m[11] = 16'd50;
+    m[11] = 16'd100;
     peak = peak_axis(m);
     failures += self_test_check(peak.index == 6'd10 && peak.offset == 7'sd6 && peak.position == 12'd646, "peak +6.4");
 
     // Mirrored: -1600 / 250 = -6.4 truncates to -6, position 634
-    m[9] = 16'd50;
-    m[11] = 16'd100;
+    m[9] = 16'd100;
+    m[11] = 16'd50;
     peak = peak_axis(m);
     failures += self_test_check(peak.offset == -7'sd6 && peak.position == 12'd634, "peak -6.4");
+
+    // a = 100, b = 200, c = 180: 2560 / 120 = 21.3, position 1280 + 21 = 1301
+    m = '{default: 16'd0};
+    m[19] = 16'd100;
+    m[20] = 16'd200;
+    m[21] = 16'd180;
+    peak = peak_axis(m);
+    failures += self_test_check(peak.offset == 7'sd21 && peak.position == 12'd1301, "peak towards the larger neighbour");
 
     // Equal peaks take the lower index
     m = '{default: 16'd0};
@@ -658,19 +662,19 @@ package pen_model_pkg;
     peak = peak_axis(m);
     failures += self_test_check(peak.index == 6'd5 && peak.position == 12'd320, "peak tie");
 
-    // Edge at 0: a = 0, c = 80, -2560 / 120 = -21.3, offset -21, position limited to 0
+    // Edge at 0: a = 0, c = 80, 2560 / 120 = 21.3, offset 21, position 21
     m = '{default: 16'd0};
     m[0] = 16'd100;
     m[1] = 16'd80;
     peak = peak_axis(m);
-    failures += self_test_check(peak.offset == -7'sd21 && peak.position == 12'd0, "peak at 0");
+    failures += self_test_check(peak.offset == 7'sd21 && peak.position == 12'd21, "peak at 0");
 
-    // Edge at 63: a = 80, c = 0, offset 21, position 4032 + 21 = 4053
+    // Edge at 63: a = 80, c = 0, offset -21, position 4032 - 21 = 4011
     m = '{default: 16'd0};
     m[63] = 16'd100;
     m[62] = 16'd80;
     peak = peak_axis(m);
-    failures += self_test_check(peak.index == 6'd63 && peak.offset == 7'sd21 && peak.position == 12'd4053, "peak at 63");
+    failures += self_test_check(peak.index == 6'd63 && peak.offset == -7'sd21 && peak.position == 12'd4011, "peak at 63");
 
     // Single channel: den = 2b, offset 0; all zero: den = 0, offset 0
     m = '{default: 16'd0};
@@ -681,12 +685,17 @@ package pen_model_pkg;
     peak = peak_axis(m);
     failures += self_test_check(peak.index == 6'd0 && peak.b == 16'd0 && peak.position == 12'd0, "peak all zero");
 
-    // Widest offset: a = b, c = 0 gives 32 b / b = 32
+    // Widest offsets: c = b gives 32, and a just under b gives -31
+    m = '{default: 16'd0};
+    m[31] = 16'd900;
+    m[32] = 16'd900;
+    peak = peak_axis(m);
+    failures += self_test_check(peak.index == 6'd31 && peak.offset == 7'sd32 && peak.position == 12'd2016, "peak at +32");
     m = '{default: 16'd0};
     m[30] = 16'd900;
     m[31] = 16'd901;
     peak = peak_axis(m);
-    failures += self_test_check(peak.offset == 7'sd31 && peak.position == 12'd2015, "peak near 32");
+    failures += self_test_check(peak.offset == -7'sd31 && peak.position == 12'd1953, "peak near -32");
 
     // Tilt
     failures += self_test_check(tilt(12'd1000, 12'd1500) == 8'sd125, "tilt +125");

@@ -1,7 +1,8 @@
 // Parabolic interpolation of one peak to 1/64 pitch.
-// We divide 32 |a - c| by 2b - a - c with a restoring divider, one quotient
-// bit a cycle, and add the signed offset to the peak's position. The caller
-// holds index, left, peak and right from start until done.
+// We divide 32 |c - a| by 2b - a - c with a restoring divider, one quotient
+// bit a cycle, and add the signed offset to the peak's position, towards the
+// larger neighbour. The caller holds index, left, peak and right from start
+// until done.
 
 module peak_interpolator (
   input  logic        clk,
@@ -19,7 +20,7 @@ module peak_interpolator (
 
   localparam int QUOTIENT_BITS = 6;
 
-  logic        negative;
+  logic        leftward;
   logic [15:0] difference;
   logic [16:0] spread;
 
@@ -32,11 +33,11 @@ module peak_interpolator (
   logic        fits;
 
   logic [6:0]  offset;
-  logic [12:0] sum;
+
 
   // Operands
-  assign negative = left < right;
-  assign difference = negative ? right - left : left - right;
+  assign leftward = left > right;
+  assign difference = leftward ? left - right : right - left;
   assign spread = {peak, 1'b0} - 17'(left) - 17'(right);
 
   // Division
@@ -67,10 +68,11 @@ module peak_interpolator (
     end
   end
 
-  // Position, which can only leave 0..4095 at the low end
+  // Position
+  // The offset points away from the edge at electrodes 0 and 63, whose
+  // missing neighbour reads 0, so the sum stays in 0..4032.
   assign done = busy && step == 3'(QUOTIENT_BITS);
-  assign offset = negative ? -7'(quotient) : 7'(quotient);
-  assign sum = {1'b0, index, 6'b0} + {{6{offset[6]}}, offset};
-  assign position = sum[12] ? '0 : sum[11:0];
+  assign offset = leftward ? -7'(quotient) : 7'(quotient);
+  assign position = {index, 6'b0} + {{5{offset[6]}}, offset};
 
 endmodule
