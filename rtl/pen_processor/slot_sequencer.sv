@@ -1,10 +1,13 @@
 // We start a pen slot at a blanking window once the display runs, a vsync has
 // armed us and the last slot, its drain and its search are over. The slot stays
-// open until every partition reports its accumulation done, or is aborted by
-// the timeout, and then we wait for every partition's drain and an idle profile
-// writer before we hand the bank to the peak search.
+// open until every partition reports its accumulation done, or is cut at the
+// timeout, and then we wait for every partition's drain and an idle profile
+// writer before we hand the bank to the peak search. A cut slot counts as timed
+// out only if a partition was still short of its samples at the cut.
 
-module slot_sequencer (
+module slot_sequencer
+  import pen_pkg::*;
+(
   input  logic        clk,
   input  logic        core_rst_n,
 
@@ -54,11 +57,15 @@ module slot_sequencer (
   logic [5:0]  frames_used;
   logic        slot_end;
   logic        expire;
+  logic        judge;
+  logic        short;
   logic        drain_end;
   logic        intrst;
   logic [3:0]  intrst_count;
   logic [13:0] timer;
+  logic        cut;
   logic        timed_out;
+  logic        timeout_event;
   logic [1:0]  afe_type;
   logic [2:0]  afe_gain;
   logic [10:0] slot_line;
@@ -74,7 +81,7 @@ module slot_sequencer (
   // Done flags are read only after the integrator reset, which outlasts the
   // four cycles that the stale flags of the last slot need to clear.
   assign slot_end = slot_open && !intrst && (&slot_done);
-  assign expire = slot_open && !timed_out && (timer == 14'd0);
+  assign expire = slot_open && !cut && (timer == 14'd0);
   assign drain_end = draining && (&drain_done) && writer_idle;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -125,11 +132,24 @@ module slot_sequencer (
     end
   end
 
-  // Timeout after frames x 128 + 512 cycles
+  // Cut after frames x 128 + 512 cycles
+  // A partition's done flag comes after its flush of FLUSH_CYCLES. It reaches
+  // us JUDGE_CYCLES after the cut at the latest when the partition's last
+  // sample came before the cut, and one cycle later when the cut ended its
+  // slot. So we judge the timeout in that cycle, while the timer counts down
+  // past zero.
+  localparam int FLUSH_CYCLES = NUM_PAIRS + 4;
+  localparam int JUDGE_CYCLES = FLUSH_CYCLES + 5;
+
+  assign judge = slot_open && cut && (timer == 14'(-JUDGE_CYCLES));
+  assign short = !(&slot_done);
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       timer <= 14'd0;
+      cut <= 1'b0;
       timed_out <= 1'b0;
+      timeout_event <= 1'b0;
     end else begin
       if (slot_start) begin
         timer <= {frames_used + 7'd4, 7'd0};
@@ -137,10 +157,16 @@ module slot_sequencer (
         timer <= timer - 14'd1;
       end
       if (slot_start) begin
-        timed_out <= 1'b0;
+        cut <= 1'b0;
       end else if (expire) begin
+        cut <= 1'b1;
+      end
+      if (slot_start) begin
+        timed_out <= 1'b0;
+      end else if (judge && short) begin
         timed_out <= 1'b1;
       end
+      timeout_event <= judge && short;
     end
   end
 
@@ -176,6 +202,6 @@ module slot_sequencer (
   assign search_timeout = timed_out;
   assign search_line = slot_line;
   assign slot_completed = search_start;
-  assign slot_timeout = seq_abort;
+  assign slot_timeout = timeout_event;
 
 endmodule
