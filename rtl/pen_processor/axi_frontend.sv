@@ -2,7 +2,9 @@
 // read address, serves one transfer at a time, and alternates between a
 // complete write and a waiting read. It hands the chosen transfer to the
 // register file as a level request and returns the core's answer. While the
-// core is in reset it accepts nothing and answers what it holds with SLVERR.
+// core is in reset it accepts nothing, and it answers every transfer that it
+// held while the core was in reset with SLVERR, also one that starts only
+// after the reset because it waited behind an untaken response.
 
 module axi_frontend (
   input  logic        axi_aclk,
@@ -49,6 +51,8 @@ module axi_frontend (
   logic [3:0]  w_strobe;
   logic [13:0] ar_address;
   logic        last_was_write;
+  logic        write_stale;
+  logic        read_stale;
   logic        write_complete;
   logic        pick_write;
   logic        pick_read;
@@ -88,7 +92,7 @@ module axi_frontend (
   assign pick_read = ar_full && !pick_write;
   assign idle = !grant_write && !grant_read && !req_valid && !rsp_valid && !bvalid && !rvalid;
   assign start = idle && (write_complete || ar_full);
-  assign reject = start && core_in_reset;
+  assign reject = start && (core_in_reset || (pick_write && write_stale) || (pick_read && read_stale));
 
   // Core answer or abort
   assign finish = req_valid && (rsp_valid || core_in_reset);
@@ -103,6 +107,8 @@ module axi_frontend (
       w_full <= 1'b0;
       ar_full <= 1'b0;
       last_was_write <= 1'b0;
+      write_stale <= 1'b0;
+      read_stale <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       response_error <= 1'b0;
@@ -115,6 +121,10 @@ module axi_frontend (
       if (start) begin
         last_was_write <= pick_write;
       end
+
+      // Held through a core reset
+      write_stale <= (write_stale || core_in_reset) && write_complete && !(start && pick_write);
+      read_stale <= (read_stale || core_in_reset) && ar_full && !(start && pick_read);
 
       bvalid <= answer_write || (bvalid && !s_axi_bready);
       rvalid <= answer_read || (rvalid && !s_axi_rready);
@@ -174,8 +184,8 @@ module axi_frontend (
       req_wdata <= '0;
       req_wstrb <= '0;
     end else begin
-      grant_write <= start && !core_in_reset && pick_write;
-      grant_read <= start && !core_in_reset && pick_read;
+      grant_write <= start && !reject && pick_write;
+      grant_read <= start && !reject && pick_read;
 
       if (grant_write || grant_read) begin
         req_valid <= 1'b1;
