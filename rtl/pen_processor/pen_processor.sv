@@ -97,6 +97,8 @@ module pen_processor (
   logic axi_rst_n;
   logic axi_rst_sync_n;
   logic disp_rst_sync_n;
+  logic disp_run;
+  logic disp_rst_data_n;
   logic output_enable;
 
   reset_control u_reset_control (
@@ -118,6 +120,15 @@ module pen_processor (
     .test_mode (test_mode),
     .rst_n_out (disp_rst_sync_n)
   );
+
+  // Display reset as data, for the strobe capture's flops that steer its word
+  sync_2ff u_disp_sync (
+    .clk (disp_clk),
+    .d   (disp_rst_n),
+    .q   (disp_run)
+  );
+
+  assign disp_rst_data_n = test_mode ? disp_rst_n : disp_run;
 
   // Bridge between the AXI and core domains
   logic        req_valid;
@@ -271,6 +282,7 @@ module pen_processor (
   strobe_capture u_strobe_capture (
     .clk         (disp_clk),
     .rst_n       (disp_rst_sync_n),
+    .rst_sync_n  (disp_rst_data_n),
     .vsync       (disp_vsync),
     .hsync       (disp_hsync),
     .de          (disp_de),

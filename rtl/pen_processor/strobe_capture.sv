@@ -8,6 +8,7 @@
 module strobe_capture (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       rst_sync_n,
   input  logic       vsync,
   input  logic       hsync,
   input  logic       de,
@@ -44,8 +45,11 @@ module strobe_capture (
   assign hsync_now = hsync_pending | (hsync_sample & ~hsync_last);
   assign send = (hold == 2'd0) & (vsync_now | hsync_now | (de_sample ^ word[0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These steer the unreset word flops, so the reset clears them only on an
+  // edge. Cleared at once, they would change the word's D inputs inside their
+  // setup window and could hand the core a half-old word.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       vsync_pending <= 1'b0;
       hsync_pending <= 1'b0;
       // A busy hold counter is what stops the capture during a reset
