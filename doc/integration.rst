@@ -353,7 +353,8 @@ timed against a clock edge outside the block.
        enters reset six cycles after ``rst_n`` falls and the partitions two
        cycles later. Reports, an open slot and a drain are dropped, SRAM
        contents are kept. The AXI front end answers a transfer
-       that it had accepted with SLVERR. The display domain runs on.
+       that it had accepted with SLVERR, unless the core had already
+       answered it. The display domain runs on.
    * - ``axi_aresetn``
      - 8 ``axi_aclk`` cycles
      - The AXI outputs go low at once and a transfer in progress is

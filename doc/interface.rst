@@ -87,7 +87,7 @@ its port registers.
      - in
      - ``clk``
      - south
-     - the sample starts a frame
+     - the sample starts a frame (read only with ``afe<g>_valid`` high)
    * - ``afe<g>_valid``
      - in
      - ``clk``
@@ -203,9 +203,10 @@ ports act directly.
        slot and a running drain are dropped. SRAM contents are kept. The AXI
        front end stays out of reset: it accepts nothing while the core is in
        reset, and answers a transfer that it accepted before with SLVERR
-       (read data 0), unless the core had already answered it. The display
-       domain runs on. After release, the AXI ready outputs rise again
-       within four ``axi_aclk`` cycles.
+       (read data 0), unless the core had already answered it. A write
+       counts as accepted at the later of its AW and W handshakes. The
+       display domain runs on. After release, the AXI ready outputs rise
+       again within four ``axi_aclk`` cycles.
    * - ``axi_aresetn``
      - 8 ``axi_aclk`` cycles
      - The AXI outputs go low at once, and the front end forgets any
@@ -223,11 +224,15 @@ ports act directly.
    * - ``disp_rst_n``
      - 8 ``disp_clk`` cycles
      - The pixel pipeline clears at once and ``disp_pixel_out`` is zero
-       until two cycles after release. Strobe capture stops and the strobe
-       word that the core last received is kept, so a display reset never
-       looks like a blanking window or a sync. The display heartbeat stops,
-       so ``STATUS.display_running`` falls 256 ``clk`` cycles later at the
-       latest.
+       until two cycles after release. Strobe capture stops within two
+       ``disp_clk`` cycles and the strobe word that the core last received
+       is kept, so a display reset never looks like a blanking window or a
+       sync. Events while ``disp_rst_n`` is low are lost, except that an
+       event in the first two ``disp_clk`` cycles after it falls may still
+       be sent. After release, de is compared with the last word's de, so a
+       de fall during the reset starts a window once the reset has ended.
+       The display heartbeat stops, so ``STATUS.display_running`` falls 256
+       ``clk`` cycles later at the latest.
 
 No port accepts a transfer while the logic behind it is in reset. When several
 resets overlap, each acts as above.
@@ -295,10 +300,11 @@ Display strobes and slot placement
 The display domain captures ``disp_vsync``, ``disp_hsync`` and ``disp_de``
 and sends the core a strobe word {vsync event, hsync event, de} under a single
 toggle. A vsync event is a rising edge of ``disp_vsync``, and likewise for
-hsync. A word is sent as soon as an event comes or de changes, unless the last
-word was sent fewer than three ``disp_clk`` cycles before. Then the word is
-held, and everything that comes until the three cycles are over is merged into
-the next word, which is sent when they are. Events within those three cycles
+hsync. A word is sent as soon as an event comes or de differs from the de of
+the last word sent, unless the last word was sent fewer than three
+``disp_clk`` cycles before. Then the word is held, and everything that comes
+until the three cycles are over is merged into the next word, which is sent
+when they are. Events within those three cycles
 (40 ns) therefore arrive in the core together, and two events of one kind that
 are merged into one word count once. The core applies a word that carries both
 events as a vsync that starts line 0.
@@ -323,19 +329,26 @@ Slots
 When a slot starts, ``afe<g>_ctrl_slot`` rises on all four groups in the same
 cycle, with ``afe<g>_ctrl_type`` and ``afe<g>_ctrl_gain`` from ``SLOT_CFG``,
 and ``afe<g>_ctrl_intrst`` high for the first 16 cycles. ``SLOT_CFG`` is read
-once, at the slot start.
+once, at the slot start. A group takes samples from the ``clk`` edge at which
+``afe<g>_ctrl_slot`` rises, so a sample presented in the cycle before can be
+the first.
 
 Each group then ignores samples until one with ``afe<g>_frame`` high, which it
-takes as the first sample of the slot. From there it takes the next
-``frames`` x 32 samples that have ``afe<g>_valid`` high, in any channel order,
-and ignores the rest. ``afe<g>_frame`` has no effect after the first sample.
-A sample that follows the last taken sample by fewer than two cycles (three
-with five or six tones) is dropped and counted as an overrun of its group.
-Samples outside a slot are ignored and not counted.
+takes as the first of the slot's ``frames`` x 32 samples. It takes the others
+from the samples that follow with ``afe<g>_valid`` high, in any channel order,
+and ignores any after them. ``afe<g>_frame`` has no effect after the first
+sample. A sample that follows the last taken sample by fewer than two cycles
+(three with five or six tones) is dropped and counted as an overrun of its
+group while the group still takes samples; samples after its last are ignored
+and not counted. Samples outside a slot are ignored and not counted.
 
-``afe<g>_ctrl_slot`` falls once all four groups have taken their samples. If
-they have not after ``frames`` x 128 + 512 cycles, the slot is cut short: the
-samples taken so far are used and the report carries the timeout flag.
+``afe<g>_ctrl_slot`` falls once all four groups have taken their samples. It
+falls 14 cycles (15 with five or six tones) after the last group's last
+sample. If they have not after ``frames`` x 128 + 512 cycles, the slot is cut
+short: the samples taken so far are used and the report carries the timeout
+flag. After a timeout the groups take samples until ``frames`` x 128 + 512
+cycles after the edge at which ``afe<g>_ctrl_slot`` rose, and it falls 13
+cycles (14) later. Samples in between are ignored and not counted.
 
 The frame time is measured at the ports as the number of cycles from one
 frame's first sample to the next frame's first sample. At one sample every two
@@ -355,7 +368,8 @@ where e - e0 counts ``clk`` edges. ``afe<g>_ctrl_run`` is high while
 ``CTRL.enable`` is set and stays high until a slot in progress has finished
 after ``CTRL.enable`` is cleared. ``TONE_INC`` must only be written while
 ``afe<g>_ctrl_run`` is low. A write while it is high takes effect at once and
-breaks the phase relation above.
+breaks the phase relation above. A ``TONE_INC`` write answered before the
+write that sets ``CTRL.enable`` applies from e0.
 
 Because each sample is mixed with the phase of its own sampling time, the phase
 seen on an electrode depends on its place in the frame. A tone that is steady in
@@ -534,7 +548,8 @@ slot processing never waits for the receiver.
    * - 11
      - slot cut short by the timeout
    * - 10:0
-     - line count at the slot start, modulo 2048
+     - line count at the slot start, before the events of the word that
+       starts the window, modulo 2048
 
 Positions are reported whether or not they are valid.
 
@@ -545,7 +560,8 @@ The 14-bit byte address maps registers at 0x0000 to 0x0FFF and the three SRAMs
 from 0x2000. Accesses are 32 bits wide at aligned addresses (address bits 1:0
 are ignored). A write honours ``s_axi_wstrb`` byte by byte. An address that
 maps nothing answers SLVERR, reads as 0 and writes nothing. A write to a
-read-only register is ignored and answered OKAY.
+read-only register is ignored and answered OKAY. Bits that a register's row
+does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +648,14 @@ read-only register is ignored and answered OKAY.
      - ``TIP_POS``
      - RO
      - 0
-     - [11:0] x, [27:16] y of the last report
+     - [11:0] x, [27:16] y of the last slot's report, whether it was sent
+       or dropped
    * - 0x0064
      - ``RING_POS``
      - RO
      - 0
-     - [11:0] x, [27:16] y of the last report
+     - [11:0] x, [27:16] y of the last slot's report, whether it was sent
+       or dropped
    * - 0x0068
      - ``PEN_DATA``
      - RO
@@ -647,7 +665,8 @@ read-only register is ignored and answered OKAY.
      - ``LAST_FLAGS``
      - RO
      - 0
-     - [4:0] bits 15 to 11 of the last report's word 1
+     - [4:0] bits 15 to 11 of word 1 of the last slot's report, whether it
+       was sent or dropped
    * - 0x0070
      - ``LINE``
      - RO
@@ -675,7 +694,7 @@ read-only register is ignored and answered OKAY.
      - none
      - as above
 
-The counters wrap at 65536 and read 0 in bits 31:16.
+The counters wrap at 65536.
 
 SRAM word layout
 ~~~~~~~~~~~~~~~~
@@ -708,15 +727,16 @@ Arbitration
      - ``SLOT_CFG`` applies from the next slot start. ``THRESHOLD`` applies
        to the next peak search.
    * - AXI write to ``GAIN_TRIM`` during a slot
-     - The gain applies to samples taken from a few cycles after the write
-       response. Which sample is the first is not specified.
+     - The gain applies to every sample taken 8 or more ``clk`` cycles
+       after the write response. An earlier sample may use either gain.
    * - AXI read and AXI write waiting together
      - One transfer is served at a time. When both are waiting, the one that
        did not go last goes first.
    * - A blanking window while a slot, drain or search is busy
      - No slot starts, the window is counted in ``SKIP_COUNT``.
    * - ``CTRL.enable`` cleared during a slot
-     - The slot, its drain, search and report complete. Then
+     - The slot, its drain, search and report complete (the report is
+       queued or dropped, and the receiver is not waited for). Then
        ``afe<g>_ctrl_run`` falls.
    * - Report stream full
      - The report is dropped whole and counted. Slot processing never
@@ -813,4 +833,4 @@ The accumulator address is {buffer, tone pair, channel}: each
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` holds the even tones (``u_acc_even``) or
 the odd tones (``u_acc_odd``) of two buffers, with I in bits 31:16 and Q in
 15:0. The drain reads the buffer of the finished slot in the order tone pair 0
-to 2, channel 0 to 31, one CORDIC engine per SRAM.
+upwards, channel 0 to 31, one CORDIC engine per SRAM.

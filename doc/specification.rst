@@ -459,7 +459,8 @@ the chip's to balance (see the integration notes). The budgets that bind:
      - flops at both pins
    * - CORDIC drain after a slot
      - until every partition reports its drain done
-     - 64 words an engine at 18 cycles, 1,152 cycles (8.4 us)
+     - 32 words an engine a tone pair at 18 cycles: 1,152 cycles (8.4 us)
+       with 3 or 4 tones, 1,728 with 5 or 6
 
 The trunks clock the partitions' port registers within 0.17 ns of the top's
 core registers at the slow corner (flat timing, run 011), so the link has a
@@ -478,9 +479,11 @@ slot only when every partition reports its drain done, so no timed gap can cut
 a drain short.
 
 A slot of ``frames`` frames takes ``frames`` x 64 cycles of accumulation, then
-the 1,152-cycle drain and a peak search of about 300 cycles. With the reset
-value of four frames that is about 1,700 cycles, or 12.4 us. Blanking windows
-that start within that time are skipped and counted.
+the drain and a peak search of about 300 cycles. The drain takes 32 words an
+engine a tone pair at 18 cycles: 1,152 cycles (8.4 us) with 3 or 4 tones, 1,728
+with 5 or 6. With the reset value of four frames and four tones a slot takes
+about 1,700 cycles, or 12.4 us. Blanking windows that start within that time
+are skipped and counted.
 
 Cell list
 ---------
