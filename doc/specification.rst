@@ -284,8 +284,10 @@ is in the interface document.
        edges.
    * - ``disp_rst_n``
      - A reset synchronizer on ``disp_clk`` that asserts at once clears the
-       pixel pipeline and the heartbeat. The strobe word and toggle keep their
-       values.
+       pixel pipeline and the heartbeat. The strobe capture's hold counter and
+       pending events, which steer the strobe word, are cleared by a copy of
+       the reset that changes only on ``disp_clk`` edges. The strobe word and
+       toggle keep their values.
 
 The core reset enters on the clock rather than at once. That way nothing that
 the AXI domain samples from the core, and nothing that the core samples from the
