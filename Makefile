@@ -192,7 +192,7 @@ OWN_CHECK_JOBS := 3
 .PHONY: signoff own-checks own-scan-shift own-floorplan-channel_group own-approved-cells own-topview-correlation
 own-checks: tones6 fourstate flat-timing view-correlation clock-window mutant-proofs port-trace antenna-strict own-scan-shift check-test-trees \
   own-floorplan-channel_group check-floorplan-pen_processor check-route-pen_processor clock-pen_processor \
-  own-approved-cells own-topview-correlation
+  own-approved-cells own-topview-correlation reset-steering
 own-scan-shift:
 	$(MAKE) scan-shift LEVEL=channel_group
 	$(MAKE) scan-shift LEVEL=pen_processor

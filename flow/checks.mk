@@ -674,3 +674,25 @@ test-checks: test-worst-paths-scan
 test-worst-paths-scan: flow/scripts/worst_paths.py tests/cases/scan_en_constant/report.json
 	@mkdir -p $(CHECKS)/worst_paths_test
 	@$(call expect_failure,$(PYTHON) flow/scripts/worst_paths.py tests/cases/scan_en_constant/report.json,$(CHECKS)/worst_paths_test/scan_en_constant,a shift run with scan_en held constant,no scan enable setup path in mode shift)
+
+# Reset steering
+# A flop that a reset does not clear must not take an input that the same
+# reset changes at once, or it loads in the middle of the change. The check
+# reads the flattened RTL in functional mode. A gated clock counts as the clock
+# it gates, clock gate enables and SRAM inputs are checked like flop inputs,
+# and latches are traced through as logic. Each exemption gives its reason.
+.PHONY: reset-steering test-reset-steering
+RESET_STEERING := $(CHECKS)/reset_steering
+RESET_STEERING_CHECK = $(PYTHON) flow/scripts/reset_steering.py --design designs/pen_processor.json \
+  --libs $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SYNTH_MACRO_LIBS) --exemptions flow/reset_steering.txt
+
+reset-steering:
+	$(RESET_STEERING_CHECK) --out $(RESET_STEERING)
+
+# The strobe capture with its hold counter and pending flags cleared at once
+test-checks: test-reset-steering
+test-reset-steering:
+	@mkdir -p $(RESET_STEERING)/test
+	@$(call expect_failure,$(RESET_STEERING_CHECK) --replace rtl/pen_processor/strobe_capture.sv tests/cases/strobe_capture_async_clear.sv \
+	  --out $(RESET_STEERING)/test,$(RESET_STEERING)/test/run,the strobe capture cleared by the display reset,> u_strobe_capture.word\[2:0\])
+	@grep -q -- "-> u_strobe_capture.word_toggle" $(RESET_STEERING)/test/run.out || { echo "FAIL the check did not name u_strobe_capture.word_toggle"; exit 1; }
