@@ -9,6 +9,7 @@
 module strobe_capture (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       rst_sync_n,
   input  logic       vsync,
   input  logic       hsync,
   input  logic       de,
