@@ -41,14 +41,14 @@
     "plusargs": [
       "+test=workload +seed=1 +axi_delay_ps=300 +disp_phase_ps=1700",
       "+test=registers +seed=2 +axi_delay_ps=0 +disp_phase_ps=900",
-      "+test=accumulate +seed=3 +axi_delay_ps=600 +disp_phase_ps=4100",
-      "+test=overrun +seed=4 +axi_delay_ps=150 +disp_phase_ps=6300",
+      "+test=accumulate,interpolation +seed=3 +axi_delay_ps=600 +disp_phase_ps=4100",
+      "+test=overrun,timeout_boundary +seed=4 +axi_delay_ps=150 +disp_phase_ps=6300",
       "+test=skip +seed=5 +axi_delay_ps=450 +disp_phase_ps=2500",
       "+test=backpressure +seed=6 +axi_delay_ps=50 +disp_phase_ps=11000",
       "+test=strobes +seed=7 +axi_delay_ps=550 +disp_phase_ps=3300",
       "+test=reset_traffic +seed=8 +axi_delay_ps=0 +disp_phase_ps=7700",
-      "+test=reset_minimum +seed=9 +axi_delay_ps=250 +disp_phase_ps=5200",
-      "+test=reset_axi +seed=10 +axi_delay_ps=600 +disp_phase_ps=100",
+      "+test=reset_entry,reset_minimum +seed=9 +axi_delay_ps=250 +disp_phase_ps=5200",
+      "+test=reset_axi,reset_pending +seed=10 +axi_delay_ps=600 +disp_phase_ps=100",
       "+test=display +seed=11 +axi_delay_ps=350 +disp_phase_ps=8800",
       "+test=packets +seed=12 +axi_delay_ps=200 +disp_phase_ps=12000"
     ],

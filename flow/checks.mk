@@ -11,7 +11,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
 # The bench is built as sign-off builds it, with the kit's SRAM models and our
 # own clock gate model, and its workload run must end in BENCH PASS.
 TONES6 := $(CHECKS)/tones6
-TONES6_RUN ?= +test=workload
+TONES6_RUN ?= +test=workload,timeout_boundary
 TONES6_BENCH := model/pen_model_pkg.sv tb/pen_tb_pkg.sv \
   $(filter-out tb/pen_tb_pkg.sv tb/pen_tb.sv,$(sort $(wildcard tb/*.sv))) tb/pen_tb.sv
 TONES6_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

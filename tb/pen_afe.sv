@@ -23,6 +23,7 @@ module pen_afe #(
   int countdown;
   int index;
   int tight_done;
+  longint unsigned slot_edge;
   int order [GROUP_CHANNELS];
 
   initial begin
@@ -36,6 +37,7 @@ module pen_afe #(
     countdown = 0;
     index = 0;
     tight_done = 0;
+    slot_edge = 0;
     plan = default_plan();
     for (int c = 0; c < GROUP_CHANNELS; c++)
       order[c] = c;
@@ -84,6 +86,12 @@ module pen_afe #(
     return plan.spacing;
   endfunction
 
+  // The slot control rose one edge before this model saw it, and a sample
+  // driven now is captured at the next edge.
+  function automatic bit held_back();
+    return index == plan.held_index && edge_count + 2 < slot_edge + longint'(plan.held_edge);
+  endfunction
+
   always @(posedge clk) begin
     logic first_of_frame;
     int next_channel;
@@ -117,6 +125,7 @@ module pen_afe #(
         sending = 1'b1;
         index = 0;
         tight_done = 0;
+        slot_edge = edge_count;
         countdown = plan.start_min + int'($urandom_range(plan.start_max - plan.start_min));
       end
       if (!ctrl_slot)
@@ -129,7 +138,7 @@ module pen_afe #(
       if (sending && (plan.stop_after < 0 || index < plan.stop_after)) begin
         if (countdown > 0)
           countdown--;
-        if (countdown == 0) begin
+        if (countdown == 0 && !held_back()) begin
           next_channel = channel_of(index, first_of_frame);
           valid <= 1'b1;
           frame <= first_of_frame;

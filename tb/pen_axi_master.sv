@@ -28,6 +28,14 @@ module pen_axi_master (
 
   int max_delay;
   int response_limit;
+
+  // Set by the tests: the write address waits while address_hold is set, and
+  // a response ready stays low until its valid has been seen at that many
+  // edges (0 for the usual random wait).
+  bit address_hold;
+  int write_ready_hold;
+  int read_ready_hold;
+
   int reset_epoch;
   int write_stage;
   int read_stage;
@@ -65,6 +73,9 @@ module pen_axi_master (
     rready = 1'b0;
     max_delay = 3;
     response_limit = 400;
+    address_hold = 1'b0;
+    write_ready_hold = 0;
+    read_ready_hold = 0;
     reset_epoch = 0;
     write_stage = 0;
     read_stage = 0;
@@ -91,6 +102,8 @@ module pen_axi_master (
     seen_response_write = 1'b0;
     seen_address_read = 1'b0;
     seen_response_read = 1'b0;
+    seen_bvalid = 1'b0;
+    seen_rvalid = 1'b0;
     seen_bresp = '0;
     seen_rresp = '0;
     seen_rdata = '0;
@@ -113,6 +126,8 @@ module pen_axi_master (
   bit seen_response_write;
   bit seen_address_read;
   bit seen_response_read;
+  bit seen_bvalid;
+  bit seen_rvalid;
   logic [1:0] seen_bresp;
   logic [1:0] seen_rresp;
   logic [31:0] seen_rdata;
@@ -146,7 +161,7 @@ module pen_axi_master (
       return;
     end
     write_stage = 1;
-    if (address_wait == 0) begin
+    if (address_wait == 0 && !address_hold) begin
       awaddr = address;
       awvalid = 1'b1;
     end
@@ -175,7 +190,7 @@ module pen_axi_master (
       end else if (!address_done && !awvalid) begin
         if (address_wait > 0)
           address_wait--;
-        if (address_wait == 0) begin
+        if (address_wait == 0 && !address_hold) begin
           awaddr = address;
           awvalid = 1'b1;
         end
@@ -195,7 +210,7 @@ module pen_axi_master (
     end
 
     write_stage = 2;
-    response_wait = pick_delay();
+    response_wait = (write_ready_hold > 0) ? write_ready_hold : pick_delay();
     bready = (response_wait == 0);
     waited = 0;
     forever begin
@@ -217,7 +232,7 @@ module pen_axi_master (
         return;
       end
       if (!bready) begin
-        if (response_wait > 0)
+        if (response_wait > 0 && (write_ready_hold == 0 || seen_bvalid))
           response_wait--;
         if (response_wait == 0)
           bready = 1'b1;
@@ -280,7 +295,7 @@ module pen_axi_master (
     end
 
     read_stage = 2;
-    response_wait = pick_delay();
+    response_wait = (read_ready_hold > 0) ? read_ready_hold : pick_delay();
     rready = (response_wait == 0);
     waited = 0;
     forever begin
@@ -305,7 +320,7 @@ module pen_axi_master (
         return;
       end
       if (!rready) begin
-        if (response_wait > 0)
+        if (response_wait > 0 && (read_ready_hold == 0 || seen_rvalid))
           response_wait--;
         if (response_wait == 0)
           rready = 1'b1;
@@ -343,6 +358,8 @@ module pen_axi_master (
     seen_response_write = bvalid && bready;
     seen_address_read = arvalid && arready;
     seen_response_read = rvalid && rready;
+    seen_bvalid = bvalid;
+    seen_rvalid = rvalid;
     seen_bresp = bresp;
     seen_rresp = rresp;
     seen_rdata = rdata;

@@ -23,6 +23,7 @@ module pen_report_monitor (
   int received;
   int dropped;
   int last_slot;
+  report_t last_words;
 
   logic [63:0] first_word;
   bit have_first;
@@ -39,6 +40,7 @@ module pen_report_monitor (
     received = 0;
     dropped = 0;
     last_slot = -1;
+    last_words = '0;
     first_word = '0;
     have_first = 1'b0;
     holding = 1'b0;
@@ -82,6 +84,8 @@ module pen_report_monitor (
     void'(expected.pop_front());
     received++;
     last_slot = slot;
+    last_words[0] = word0;
+    last_words[1] = word1;
   endfunction
 
   always @(posedge clk) begin

@@ -881,6 +881,7 @@ module pen_tb;
     longint unsigned last_edge;
     longint unsigned latest_edge;
     longint unsigned frame_edge;
+    longint unsigned cut_edge;
     longint unsigned since_run;
     logic signed [14:0] trimmed;
     logic [7:0] index;
@@ -898,12 +899,15 @@ module pen_tb;
 
     frames = (slot_config[5:0] == 0) ? 1 : int'(slot_config[5:0]);
     quota = frames * GROUP_CHANNELS;
+    limit = frames * 128 + 512;
     timeout = 1'b0;
     latest_edge = slot_rise_edge;
     for (int c = 0; c < NUM_CHANNELS; c++)
       sampled[c] = 1'b0;
 
-    // Intake as each group sees it
+    // Intake as each group sees it. The slot control rose one edge before
+    // slot_rise_edge, and a sample captured at the cut edge is not taken.
+    cut_edge = slot_rise_edge - 1 + longint'(limit);
     for (int g = 0; g < GROUPS; g++) begin
       started = 1'b0;
       taken = 0;
@@ -911,7 +915,7 @@ module pen_tb;
       frame_edge = 0;
       for (int n = 0; n < afe_log[g].size(); n++) begin
         sample = afe_log[g][n];
-        if (taken >= quota)
+        if (taken >= quota || sample.edge_index >= cut_edge)
           break;
         if (!started) begin
           if (!sample.frame)
@@ -948,7 +952,6 @@ module pen_tb;
     // Slot control timing
     elapsed = int'(slot_fall_edge - slot_rise_edge);
     if (timeout) begin
-      limit = frames * 128 + 512;
       if (elapsed < limit - 8 || elapsed > limit + 24)
         bench_fail($sformatf("slot %0d closed after %0d cycles with samples missing; the timeout is %0d cycles",
                              slot_number, elapsed, limit));
@@ -1385,7 +1388,7 @@ module pen_tb;
         return 200.0 + 800.0 * count;
       end
       "packets": return 2500.0;
-      "reset_traffic", "reset_minimum", "display", "reset_entry": return 700.0;
+      "reset_traffic", "reset_minimum", "display", "reset_entry", "timeout_boundary": return 700.0;
       "strobes", "registers", "workload", "backpressure": return 500.0;
       default: return 350.0;
     endcase
@@ -1490,6 +1493,9 @@ module pen_tb;
       "packets": fork run_packets(); join
       "reset_entry": fork run_reset_entry(); join
       "long_packets": fork run_long_packets(); join
+      "interpolation": fork run_interpolation(); join
+      "timeout_boundary": fork run_timeout_boundary(); join
+      "reset_pending": fork run_reset_pending(); join
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
   endtask

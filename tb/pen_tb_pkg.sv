@@ -67,6 +67,8 @@ package pen_tb_pkg;
     int tight_every;        // every n-th sample comes one cycle early
     int tight_limit;        // number of early samples per slot
     int stop_after;         // samples sent before the AFE goes quiet, -1 for never
+    int held_index;         // sample held back to a set edge, -1 for none
+    int held_edge;          // its capture edge, counted from the edge at which the slot control rose
     int burst_channel;      // channel sent for a whole frame, -1 for none
     int burst_frame;
   } afe_plan_t;
@@ -133,6 +135,8 @@ package pen_tb_pkg;
     plan.tight_every = 0;
     plan.tight_limit = 0;
     plan.stop_after = -1;
+    plan.held_index = -1;
+    plan.held_edge = 0;
     plan.burst_channel = -1;
     plan.burst_frame = 0;
     return plan;

@@ -1036,3 +1036,386 @@
       bench_fail($sformatf("%0d packets sent, %0d decoded with %0d CRC errors, last pressure %h buttons %h",
                            wanted, packets, crc_errors, decoder.pressure, decoder.buttons));
   endtask
+
+  // A display left running by an earlier run of the list keeps its timing. A
+  // restart in mid-frame can bring an hsync and a fall of de in one strobe
+  // word, and the interface does not say which line a slot started by that
+  // word belongs to.
+  task automatic start_display_once();
+    if (!u_display.started)
+      u_display.start();
+  endtask
+
+  // Peak interpolation against positions worked out by hand. Every sample is
+  // 8191 and every tone increment 0, so all channels and tones read the same
+  // magnitude, and the noise floors cut the four search profiles out of it:
+  // 0 tip columns, 1 tip rows, 2 ring columns, 3 ring rows.
+  int peak_profile [4][64];
+
+  function automatic void clear_profiles();
+    for (int axis = 0; axis < 4; axis++)
+      for (int k = 0; k < 64; k++)
+        peak_profile[axis][k] = 0;
+  endfunction
+
+  function automatic void set_parabola(int axis, real centre);
+    real value;
+    for (int k = 0; k < 64; k++) begin
+      value = 640.0 - 160.0 * (real'(k) - centre) * (real'(k) - centre);
+      peak_profile[axis][k] = (value > 0.0) ? $rtoi(value + 0.5) : 0;
+    end
+  endfunction
+
+  task automatic write_profile_floors(logic [15:0] level);
+    logic [63:0] value;
+    int m;
+    for (int w = 0; w < ((NUM_TONES > 4) ? 192 : 128); w++) begin
+      value = '1;
+      for (int t = 0; t < 2 && w < 128; t++) begin
+        m = peak_profile[2 * t + w / 64][w % 64];
+        if (m > 0)
+          value[16 * t +: 16] = level - 16'(m);
+      end
+      if (!sram_known[0][w] || sram_shadow[0][w] !== value) begin
+        sram_known[0][w] = 1'b1;
+        sram_write_word(ADDR_NOISE_FLOOR + 14'(8 * w), value);
+      end
+    end
+  endtask
+
+  // Positions of the last report (tip x, tip y, ring x, ring y), with the tip
+  // and the ring both valid
+  task automatic check_positions(int slot, int expected [4], int tolerance, output int got [4]);
+    string names [4];
+    logic [63:0] word0;
+    logic [63:0] word1;
+    logic signed [7:0] tilt_x;
+    logic signed [7:0] tilt_y;
+
+    names = '{"tip x", "tip y", "ring x", "ring y"};
+    word0 = u_report.last_words[0];
+    word1 = u_report.last_words[1];
+    got = '{int'(word0[63:52]), int'(word0[51:40]), int'(word0[39:28]), int'(word0[27:16])};
+    if (u_report.last_slot != slot)
+      bench_fail($sformatf("the last report is of slot %0d, expected slot %0d", u_report.last_slot, slot));
+    for (int k = 0; k < 4; k++)
+      if (got[k] < expected[k] - tolerance || got[k] > expected[k] + tolerance)
+        bench_fail($sformatf("slot %0d: %s is %0d, the parabola through the peak gives %0d", slot, names[k], got[k],
+                             expected[k]));
+    tilt_x = tilt(12'(got[0]), 12'(got[2]));
+    tilt_y = tilt(12'(got[1]), 12'(got[3]));
+    if (word1[15:14] !== 2'b11 || word1[63:56] !== tilt_x || word1[55:48] !== tilt_y)
+      bench_fail($sformatf("slot %0d: valid flags %b, tilt %0d %0d, expected 11 and %0d %0d", slot, word1[15:14],
+                           $signed(word1[63:56]), $signed(word1[55:48]), tilt_x, tilt_y));
+    reg_check(ADDR_TIP_POS, {4'd0, 12'(got[1]), 4'd0, 12'(got[0])}, "TIP_POS against the report");
+    reg_check(ADDR_RING_POS, {4'd0, 12'(got[3]), 4'd0, 12'(got[2])}, "RING_POS against the report");
+  endtask
+
+  task automatic run_interpolation();
+    logic [15:0] level;
+    int expected [4];
+    int positions [4];
+    int previous [4];
+    int direction [4];
+    real centre [4];
+    int slots;
+
+    scene.tip_amplitude = 0.0;
+    scene.ring_amplitude = 0.0;
+    scene.data_amplitude = 0.0;
+    scene.hum_amplitude = 8191.0;
+    scene.noise = 0;
+    scene.tone_offset[TONE_NOISE] = 0;
+    for (int k = 0; k < 6; k++)
+      scene.tone_inc[k] = 16'd0;
+    level = cordic(accumulate(16'sd0, mix_i(trim(14'h1FFF, 8'd128), 8'd0), 1'b1),
+                   accumulate(16'sd0, mix_q(trim(14'h1FFF, 8'd128), 8'd0), 1'b1)).magnitude;
+    set_plans(default_plan());
+    configure(1, 0, 0, 50);
+
+    // Slot 0: the peak on either side, and peaks on the first and last electrode
+    clear_profiles();
+    peak_profile[0][5] = 120;
+    peak_profile[0][19] = 100;
+    peak_profile[0][20] = 200;
+    peak_profile[0][21] = 180;
+    peak_profile[0][50] = 150;
+    peak_profile[1][10] = 90;
+    peak_profile[1][40] = 180;
+    peak_profile[1][41] = 200;
+    peak_profile[1][42] = 100;
+    peak_profile[2][0] = 300;
+    peak_profile[2][1] = 150;
+    peak_profile[2][30] = 200;
+    peak_profile[3][20] = 100;
+    peak_profile[3][62] = 240;
+    peak_profile[3][63] = 300;
+    write_profile_floors(level);
+    set_enable(1'b1);
+    start_display_once();
+    wait_open(0);
+    u_display.freeze();
+    wait_idle(8000);
+    check_positions(0, '{1301, 2603, 10, 4011}, 0, positions);
+
+    // Slot 1: a near tie on the right, a tie, and offsets that truncate towards zero
+    clear_profiles();
+    peak_profile[0][33] = 50;
+    peak_profile[0][34] = 400;
+    peak_profile[0][35] = 399;
+    peak_profile[1][9] = 100;
+    peak_profile[1][10] = 250;
+    peak_profile[1][11] = 250;
+    peak_profile[2][36] = 120;
+    peak_profile[2][37] = 310;
+    peak_profile[2][38] = 90;
+    peak_profile[3][12] = 200;
+    peak_profile[3][13] = 220;
+    peak_profile[3][14] = 30;
+    write_profile_floors(level);
+    u_display.resume();
+    wait_open(1);
+    u_display.freeze();
+    wait_idle(8000);
+    check_positions(1, '{2207, 672, 2366, 807}, 0, positions);
+
+    // Parabolas moving across an electrode in steps of 1/8 pitch
+    direction = '{1, -1, 1, -1};
+    slots = 2;
+    for (int step = 0; step <= 8; step++) begin
+      centre = '{24.0 + step / 8.0, 50.0 - step / 8.0, 26.25 + step / 8.0, 47.75 - step / 8.0};
+      for (int axis = 0; axis < 4; axis++) begin
+        set_parabola(axis, centre[axis]);
+        expected[axis] = $rtoi(64.0 * centre[axis] + 0.5);
+      end
+      write_profile_floors(level);
+      u_display.resume();
+      wait_open(slots);
+      u_display.freeze();
+      wait_idle(8000);
+      check_positions(slots, expected, 2, positions);
+      for (int axis = 0; axis < 4; axis++)
+        if (step > 0 && (positions[axis] - previous[axis]) * direction[axis] <= 0)
+          bench_fail($sformatf("slot %0d: the parabola moved by 1/8 pitch, position %0d went from %0d to %0d", slots,
+                               axis, previous[axis], positions[axis]));
+      previous = positions;
+      slots++;
+    end
+    u_display.resume();
+    settle();
+  endtask
+
+  // A slot whose last owed sample comes k cycles before the cut is not cut
+  // short; at the cut edge or later, or with a sample missing, it is.
+  task automatic run_timeout_boundary();
+    int leads [$];
+    int cut;
+    int lead;
+    int timeouts_expected;
+    bit cut_expected;
+    afe_plan_t plan;
+    logic [13:0] bank_word;
+    longint unsigned planned_edge;
+    longint unsigned last_edge;
+
+    leads = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 0, -1};
+    cut = 1 * 128 + 512;
+    scene.tip_x = 31.0;
+    scene.ring_x = 29.4;
+    write_floors(40);
+    write_gain_trims(100, 156);
+    configure(1, 1, 2, 100);
+    timeouts_expected = 0;
+
+    for (int n = 0; n <= leads.size(); n++) begin
+      plan = default_plan();
+      plan.stop_after = GROUP_CHANNELS;
+      set_plans(plan);
+      if (n < leads.size()) begin
+        lead = leads[n];
+        afe_plan[0].held_index = GROUP_CHANNELS - 1;
+        afe_plan[0].held_edge = cut - lead;
+      end else begin
+        afe_plan[2].stop_after = GROUP_CHANNELS - 1;
+      end
+      if (n == 0) begin
+        set_enable(1'b1);
+        start_display_once();
+      end else begin
+        u_display.resume();
+      end
+      wait_open(n);
+      u_display.freeze();
+      wait_idle(8000);
+
+      cut_expected = n == leads.size() || lead <= 0;
+      if (cut_expected)
+        timeouts_expected++;
+      if (n < leads.size() && lead >= 0) begin
+        planned_edge = slot_rise_edge - 1 + longint'(cut - lead);
+        last_edge = (afe_log[0].size() > 0) ? afe_log[0][$].edge_index : 0;
+        if (afe_log[0].size() != GROUP_CHANNELS || last_edge != planned_edge)
+          bench_fail($sformatf("slot %0d: group 0 sent %0d samples, the last at edge %0d instead of %0d", n,
+                               afe_log[0].size(), last_edge, planned_edge));
+      end
+      if (n < leads.size())
+        reg_check(ADDR_TIMEOUT_COUNT, 32'(timeouts_expected),
+                  $sformatf("TIMEOUT_COUNT after slot %0d, its last sample %0d cycles before the cut", n, lead));
+      else
+        reg_check(ADDR_TIMEOUT_COUNT, 32'(timeouts_expected), "TIMEOUT_COUNT after a slot with a sample missing");
+      reg_check(ADDR_LAST_FLAGS, {31'd0, cut_expected}, $sformatf("timeout flag of slot %0d in LAST_FLAGS", n), 32'h1);
+      bank_word = ((n % 2 == 0) ? ADDR_SLOT_BANK0 : ADDR_SLOT_BANK1) + 14'(8 * (GROUP_CHANNELS - 1));
+      reg_check_shadow(bank_word, $sformatf("slot %0d bank word of column 31, low half", n));
+      reg_check_shadow(bank_word + 14'd4, $sformatf("slot %0d bank word of column 31, high half", n));
+    end
+    if (timeouts != timeouts_expected)
+      bench_fail($sformatf("the bench's intake counted %0d timeouts, the plan %0d", timeouts, timeouts_expected));
+    u_display.resume();
+    settle();
+  endtask
+
+  // Transfers accepted before a core reset and held behind a response that
+  // the master has not taken. GAIN_TRIM[1][1] is set away from its reset
+  // value first, so a read that the core served after the reset shows.
+  localparam logic [13:0] ADDR_HELD_GAIN = ADDR_GAIN_TRIM + 14'h084;
+  localparam logic [31:0] HELD_GAIN = 32'h0000005A;
+
+  task automatic check_one_edge(string what);
+    if (u_axi.read_accept_edge != u_axi.write_accept_edge || u_axi.write_accept_edge != u_axi.write_data_edge)
+      bench_fail($sformatf("%s: AR, AW and W were taken at AXI edges %0d, %0d and %0d, not at one", what,
+                           u_axi.read_accept_edge, u_axi.write_accept_edge, u_axi.write_data_edge));
+  endtask
+
+  task automatic clear_handshake_edges();
+    u_axi.read_accept_edge = 0;
+    u_axi.write_accept_edge = 0;
+    u_axi.write_data_edge = 0;
+  endtask
+
+  function automatic void check_held_read(string what, logic [31:0] data, int outcome);
+    if (!((outcome == int'(RESP_OKAY) && data === HELD_GAIN) || (outcome == int'(RESP_SLVERR) && data === '0)))
+      bench_fail($sformatf("%s: the read of GAIN_TRIM[1][1] gave %h with response %0d, expected %h and OKAY or 0 and SLVERR",
+                           what, data, outcome, HELD_GAIN));
+  endfunction
+
+  // A write taken with a read, which goes first. The master takes the read
+  // response only after the core has left reset.
+  task automatic write_behind_read(int fall_cycles);
+    logic [31:0] data;
+    int read_outcome;
+    int write_outcome;
+    string what;
+
+    what = $sformatf("write held behind a read, rst_n falling %0d cycles after", fall_cycles);
+    reg_write(ADDR_HELD_GAIN, HELD_GAIN);
+    u_axi.max_delay = 0;
+    u_axi.read_ready_hold = 12;
+    clear_handshake_edges();
+    @(posedge axi_aclk);
+    fork
+      u_axi.read(ADDR_HELD_GAIN, data, read_outcome);
+      u_axi.write(ADDR_THRESHOLD, 32'h0000B02C, 4'hF, write_outcome);
+      begin
+        @(posedge axi_aclk);
+        #(fall_cycles * clk_period + 0.1);
+        rst_n = 1'b0;
+        #(19.0 * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+    u_axi.read_ready_hold = 0;
+    u_axi.max_delay = 3;
+    wait (core_up);
+
+    // With rst_n seven cycles after the handshakes, the core answers the read
+    // as the front end takes the reset, and the write must be refused.
+    check_one_edge(what);
+    check_held_read(what, data, read_outcome);
+    if (fall_cycles == 7 && write_outcome != int'(RESP_SLVERR))
+      bench_fail($sformatf("%s: the write answered %0d, expected SLVERR", what, write_outcome));
+    reg_check(ADDR_THRESHOLD, 32'h00000100, $sformatf("THRESHOLD after a %s", what));
+  endtask
+
+  // A read taken with a write, which goes first, just before rst_n falls. The
+  // master takes the write response only after the core has left reset.
+  task automatic read_behind_write();
+    logic [31:0] data;
+    int read_outcome;
+    int write_outcome;
+    int outcome;
+
+    reg_write(ADDR_HELD_GAIN, HELD_GAIN);
+    reg_read(ADDR_ID, data, outcome);
+    u_axi.max_delay = 0;
+    u_axi.write_ready_hold = $urandom_range(32, 24);
+    clear_handshake_edges();
+    @(posedge axi_aclk);
+    fork
+      u_axi.write(ADDR_THRESHOLD, 32'h0000C0DE, 4'hF, write_outcome);
+      u_axi.read(ADDR_HELD_GAIN, data, read_outcome);
+      begin
+        @(posedge axi_aclk);
+        #1.0;
+        rst_n = 1'b0;
+        #(19.0 * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+    u_axi.write_ready_hold = 0;
+    u_axi.max_delay = 3;
+    wait (core_up);
+
+    // One transfer is served at a time, so a read behind a refused write was
+    // never answered by the core either.
+    check_one_edge("read held behind a write");
+    check_held_read("read held behind a write", data, read_outcome);
+    if (write_outcome == int'(RESP_SLVERR) && read_outcome != int'(RESP_SLVERR))
+      bench_fail($sformatf("read held behind a write answered SLVERR gave %h with response %0d, expected 0 and SLVERR",
+                           data, read_outcome));
+    reg_check(ADDR_THRESHOLD, 32'h00000100, "THRESHOLD after a write met by a core reset");
+  endtask
+
+  // W before the reset and AW after it: the write is accepted after the reset
+  task automatic address_after_reset();
+    int outcome;
+    longint unsigned fall_edge;
+    longint unsigned release_edge;
+
+    u_axi.max_delay = 0;
+    u_axi.address_hold = 1'b1;
+    clear_handshake_edges();
+    @(posedge axi_aclk);
+    fork
+      u_axi.write(ADDR_THRESHOLD, 32'h00000345, 4'hF, outcome);
+      begin
+        @(posedge axi_aclk);
+        #1.0;
+        fall_edge = u_axi.edge_index;
+        rst_n = 1'b0;
+        #(19.0 * clk_period);
+        rst_n = 1'b1;
+        release_edge = u_axi.edge_index;
+        u_axi.address_hold = 1'b0;
+      end
+    join
+    u_axi.max_delay = 3;
+    wait (core_up);
+
+    if (u_axi.write_data_edge == 0 || u_axi.write_data_edge >= fall_edge || u_axi.write_accept_edge < release_edge)
+      bench_fail($sformatf("W taken at AXI edge %0d and AW at %0d; rst_n fell at %0d and rose at %0d",
+                           u_axi.write_data_edge, u_axi.write_accept_edge, fall_edge, release_edge));
+    if (outcome != int'(RESP_OKAY))
+      bench_fail($sformatf("write with its address after the core reset answered %0d", outcome));
+    reg_shadow[ADDR_THRESHOLD >> 2] = 32'h00000345;
+    reg_known[ADDR_THRESHOLD >> 2] = 1'b1;
+    reg_check_shadow(ADDR_THRESHOLD, "THRESHOLD written with its address after the core reset");
+  endtask
+
+  task automatic run_reset_pending();
+    int falls [$];
+    falls = '{7, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12};
+    foreach (falls[n])
+      write_behind_read(falls[n]);
+    read_behind_write();
+    address_after_reset();
+  endtask
