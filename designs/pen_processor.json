@@ -70,7 +70,7 @@
       "+test=reset_traffic +seed=8 +axi_delay_ps=0 +disp_phase_ps=7700",
       "+test=reset_entry,reset_minimum +seed=9 +axi_delay_ps=250 +disp_phase_ps=5200",
       "+test=reset_axi +seed=10 +axi_delay_ps=600 +disp_phase_ps=100",
-      "+test=display +seed=11 +axi_delay_ps=350 +disp_phase_ps=8800",
+      "+test=display,reset_strobes +seed=11 +axi_delay_ps=350 +disp_phase_ps=8800",
       "+test=packets +seed=12 +axi_delay_ps=200 +disp_phase_ps=12000"
     ],
     "timescale": "1ns/1ps"

@@ -1487,6 +1487,7 @@ module pen_tb;
       "reset_minimum": fork run_reset_minimum(); join
       "reset_axi": fork run_reset_axi(); join
       "display": fork run_display(); join
+      "reset_strobes": fork run_reset_strobes(); join
       "packets": fork run_packets(); join
       "reset_entry": fork run_reset_entry(); join
       "long_packets": fork run_long_packets(); join

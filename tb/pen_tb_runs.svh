@@ -856,6 +856,120 @@
     settle();
   endtask
 
+  // Strobe events in a display reset, all more than two disp_clk cycles after
+  // the fall, where the capture must have stopped
+  task automatic run_reset_strobes();
+    logic [31:0] status;
+    longint unsigned released;
+    longint unsigned target;
+    realtime release_time;
+    realtime status_time;
+    int line_before;
+    int started;
+    int waited;
+    int outcome;
+
+    set_plans(default_plan());
+    strict_placement = 1'b1;
+    write_floors(40);
+    configure(1, 1, 1, 256);
+    set_enable(1'b1);
+    u_display.start();
+    wait_slots(2, 8000);
+
+    // vsync and hsync pulses, de held high
+    u_display.wait_line(8);
+    u_display.freeze();
+    wait_idle(4000);
+    line_before = u_display.line_count;
+    reg_check(ADDR_LINE, 32'(line_before), "LINE before the display reset");
+    started = slots_started;
+    @(posedge disp_clk);
+    #0.4;
+    disp_rst_n = 1'b0;
+    for (int cycle = 1; cycle <= 32; cycle++) begin
+      @(posedge disp_clk);
+      #0.4;
+      case (cycle)
+        4: u_display.vsync = 1'b1;
+        8, 12, 16: u_display.hsync = 1'b1;
+        10, 14, 18: u_display.hsync = 1'b0;
+        20: u_display.vsync = 1'b0;
+        default: ;
+      endcase
+    end
+    disp_rst_n = 1'b1;
+    released = u_display.edge_index;
+
+    repeat (40) @(posedge clk);
+    reg_check(ADDR_LINE, 32'(line_before), "LINE after a vsync and three hsyncs inside a display reset");
+    if (slots_started != started)
+      bench_fail("a slot opened at a display reset with de held high");
+
+    // The display model drops the line count at any event in a reset, since
+    // one in the first two cycles may still be sent. These came later, so the
+    // count from before the reset stands and later reports check it.
+    u_display.line_known = 1'b1;
+    u_display.resume();
+
+    // de falls in the reset
+    // The heartbeat count restarts at the release, so the first heartbeat
+    // comes at the 66th edge after it (two synchronizer edges and 64 counts).
+    // We place the fall 16 cycles after a heartbeat. With 32 cycles in reset
+    // the next one then comes some 114 disp_clk cycles after the last, under
+    // the 256 clk cycles (140 disp_clk) after which the display stops counting
+    // as running, and the window after release can start a slot.
+    u_display.wait_line(8);
+    u_display.freeze();
+    wait_idle(4000);
+    started = slots_started;
+    target = released + 66 + 16;
+    while (target < u_display.edge_index + 2)
+      target += 64;
+    do begin
+      @(posedge disp_clk);
+      #0.4;
+    end while (u_display.edge_index < target);
+    disp_rst_n = 1'b0;
+    fork
+      begin
+        repeat (12) @(posedge disp_clk);
+        reg_read(ADDR_STATUS, status, outcome);
+        status_time = $realtime;
+      end
+      begin
+        for (int cycle = 1; cycle <= 32; cycle++) begin
+          @(posedge disp_clk);
+          #0.4;
+          if (cycle == 4)
+            u_display.de = 1'b0;
+        end
+        disp_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    if (status_time > release_time + 5.0 * disp_period)
+      bench_fail($sformatf("the STATUS read in the display reset came back %.1f ns after release",
+                           status_time - release_time));
+    if (outcome != int'(RESP_OKAY) || status !== 32'h00000011)
+      bench_fail($sformatf("STATUS reads %h with response %0d in a display reset after de fell, expected 11",
+                           status, outcome));
+    if (slots_started != started)
+      bench_fail("a slot opened while the display domain was in reset");
+    waited = 0;
+    while (slots_started == started && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slots_started == started)
+      bench_fail("no slot opened after release at the window of the de fall inside the display reset");
+
+    u_display.resume();
+    wait_slots(slots_done + 2, 12000);
+    settle();
+  endtask
+
   // Packets with a good and a bad CRC, at irregular slot spacing
   task automatic run_packets();
     logic [47:0] items [0:15];
