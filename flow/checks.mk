@@ -9,7 +9,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
 
 # Six tones
 # The bench is built as sign-off builds it, with the kit's SRAM models and our
-# own clock gate model, and its workload run must end in BENCH PASS.
+# own clock gate model, and its run of the workload and the timeout boundary must end in BENCH PASS.
 TONES6 := $(CHECKS)/tones6
 TONES6_RUN ?= +test=workload,timeout_boundary
 TONES6_BENCH := model/pen_model_pkg.sv tb/pen_tb_pkg.sv \
