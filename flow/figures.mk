@@ -3,7 +3,8 @@
 # hand-off views) and writes runs/figures/runNNN.json, which is committed.
 # doc-tables then writes every table between generated-table markers in the
 # README and the integration notes from those files: the README's status table
-# from run 016 and RELEASE_RUN, the notes' tables from RELEASE_RUN.
+# from PREVIOUS_RUN (016 unless given) and RELEASE_RUN, the notes' tables from
+# RELEASE_RUN.
 .PHONY: run-figures doc-tables check-doc-tables test-doc-tables test-run-figures
 FIGURES := runs/figures
 
@@ -14,7 +15,7 @@ run-figures:
 
 doc-tables:
 	@test -n "$(RELEASE_RUN)" || { echo "error: make doc-tables needs RELEASE_RUN=NNN"; exit 1; }
-	$(PYTHON) flow/scripts/doc_tables.py --release-run $(RELEASE_RUN)
+	$(PYTHON) flow/scripts/doc_tables.py --release-run $(RELEASE_RUN) $(if $(PREVIOUS_RUN),--previous-run $(PREVIOUS_RUN))
 
 # Without RELEASE_RUN each table is rendered from the files that its marker names
 check-doc-tables:
