@@ -77,8 +77,8 @@ reason = "the AXI reset enters through a reset synchronizer for the front end an
 scheme = "reset"
 modes = ["func"]
 from = ["disp_rst_n"]
-to = ["u_disp_reset_sync.stage1", "u_disp_reset_sync.stage2"]
-reason = "the display reset enters through a reset synchronizer on disp_clk"
+to = ["u_disp_reset_sync.stage1", "u_disp_reset_sync.stage2", "u_disp_sync.stage1"]
+reason = "the display reset enters through a reset synchronizer on disp_clk for the pixel pipeline and the heartbeat, and a two-flop copy for the strobe capture's flops that steer its word"
 
 [[crossing]]
 scheme = "synchroniser"
