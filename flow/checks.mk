@@ -515,7 +515,7 @@ test-mutant-proofs:
 test-checks: test-mutant-proofs
 
 # Port trace of a mutant
-# Partition 0 with its reset retiming flop bypassed (#23) enters and leaves
+# Partition 0 with its reset retiming flop bypassed (#24) enters and leaves
 # reset one cycle before the others. No port shows it, by our reading, but no
 # proof covers it: in that cycle the original partition can still write a
 # word to each accumulator SRAM, so after a reset in mid-slot its SRAMs differ

@@ -118,13 +118,17 @@ partition's views against flat timing at every partition pin, failing over
 10 ps of optimism), `make clock-window` (the `axi_aclk` lag that flat timing
 tolerates, which must contain the required 0 to 0.6 ns), `make
 mutant-proofs` (the three top mutants that sign-off cannot decide, proved on
-their modules), `make port-trace` (every top port under mutant #23 against
+their modules), `make port-trace` (every top port under mutant #24 against
 the RTL's over sign-off's twelve runs),
 `make clock-pen_processor` (tree latencies after the clock tree stage, and
 each partition within 0.3 ns of the top's core registers),
 `make check-test-trees` (the `scan_en` and `test_mode` trees of both
 routed levels as `8_test_trees` planned them: no net over eight loads and no
-repair cell in them),
+repair cell in them), `make reset-steering` (no flop takes a D, enable or
+synchronous reset input that an asynchronously asserting reset changes
+unless that reset also clears it, on the RTL of the whole design in
+function, with the exemptions and their reasons in
+`flow/reset_steering.txt`),
 `make antenna-strict` (the kit's antenna deck made stricter at run time, so
 that a diode protects a gate only from the layer at which it joins the net,
 on both levels' GDS), the floorplan and cell checks, and the top's hand-off
@@ -139,9 +143,10 @@ keeps its wires, and repeats until the deck finds nothing. After three rounds
 with markers left, or on a marker that a diode cannot mend, the stage fails. Flat timing also
 measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
-`make test-checks` shows each of our checks failing on a bad input (23
+`make test-checks` shows each of our checks failing on a bad input (26
 targets; the new and changed ones were seen to fail on their bad inputs
-before they were merged, and the whole target was last run in run 016).
+before they were merged, and the whole target was last run on run 018's
+build, before `test-reset-steering` joined it).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), each of which runs even where
 an earlier one failed, and the target fails where any failed. It took
@@ -221,10 +226,10 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   that first led to the half load came from the two output faults fixed in
   release 1.3.
 - The top's mutant bar is met with no margin: 26 of 30 caught against 26
-  (run 018). Four survivors stay in sign-off's count, since sign-off reads
-  neither our proofs nor our traces. #8, #19 and #4 change no output, which
+  (run 019). Four survivors stay in sign-off's count, since sign-off reads
+  neither our proofs nor our traces. #9, #20 and #4 change no output, which
   `make mutant-proofs` proves on their modules while sign-off's proof on the
-  whole design stops undecided. #23 (partition 0's reset retiming flop
+  whole design stops undecided. #24 (partition 0's reset retiming flop
   bypassed) has no proof and no test that catches it: partition 0 enters and
   leaves reset one cycle before the others, which the core reset and the
   output gating hide, and after a reset in mid-slot the original partition
@@ -232,6 +237,32 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   first-sample rule keeps out of reports. `make port-trace` finds every output
   port of the mutant cycle-identical to the RTL's over all twelve runs of
   sign-off's bench, which is evidence and not a proof.
+- `make reset-steering` exempts the AXI front end, with reasons: the AXI
+  reset clears the port state at once, and the port state steers the grant
+  flops and the load enables of the held address and data, which that reset
+  does not clear. One grant flop decides, and a field that may be loaded in
+  part is never read, so a write whose grant edge meets the fall of
+  `axi_aresetn` is handed over or dropped as a whole. The interface
+  document's rule (a write handed over before `axi_aresetn` fell is
+  performed) holds only outside that edge's setup window. No simulation
+  shows this, and the front end was not changed.
+- The sequencer judges a timeout from the cycle at which the partitions'
+  done flags arrive, so it repeats the partitions' flush length and the
+  link's one register (`FLUSH_CYCLES` in `slot_sequencer.sv` and
+  `group_control.sv`). The bench's timeout boundary program covers both
+  four and six tones, each cycle on both sides of the cut.
+- Two checks of the bench's core reset runs (`reset_axi` and
+  `reset_traffic`) still accept results that would mean a transfer held
+  through the reset was performed after it (THRESHOLD 0x777 after a core
+  reset met its write, or a read of 0x100 or 0x555). The RTL did not
+  produce them in instrumented runs, and the program for transfers held
+  through a core reset checks that case exactly, but those two checks were
+  not tightened.
+- The bench's display model was not checked against the line rule for a
+  word that carries both an event and the fall of de that starts a window:
+  the slot programs avoid restarting a display in mid-frame. The display
+  reset program assumes the first heartbeat after a release at the 66th
+  `disp_clk` edge, which the interface document does not state.
 - The partition's scan enable tree has no repeaters and keeps run 017's
   cell names and load places: with repeaters, and then under new names, two
   clean runs stopped in the partition's ECO (congestion in its incremental
