@@ -10,10 +10,11 @@ of each reset are in the Glandon-PEN interface document, and the plan is in
 the Glandon-PEN specification.
 
 Both levels pass sign-off on their current layouts, which are those of
-release 1.3, run 018 in the run records: one ``make signoff`` and the steps
-of ``make release`` from a clean checkout. The partition's layout is the
-same as run 017's, byte for byte up to its clock tree and in every sign-off
-figure, so figures of the partition named as run 017's hold for run 018. The block's release status is kept
+release 1.4, run 019 in the run records: one ``make signoff`` and ``make
+release`` in a clean clone. The partition's layout is the same as runs 017
+and 018's, byte for byte up to its clock tree and in every sign-off figure,
+so figures of the partition named as run 017's or 018's hold for run 019.
+The block's release status is kept
 in the README. Every measured figure below names the report or run that it
 comes from. Figures named as an older run's were measured on an earlier
 layout and are marked so.
@@ -73,14 +74,14 @@ modelled buffer, can put it ahead of ``clk``.
 
 .. begin generated table: clock balance (flow/scripts/notes_clocks.py, do not edit by hand)
 
-Measured on run 018, from sign-off's timing of the top in functional mode with
+Measured on run 019, from sign-off's timing of the top in functional mode with
 its own extraction. Each figure is the mean clock arrival over every register
 of the tree (partitions and SRAMs left out), counted from the clock's own port
 as the SDC defines it, at the input of its ``sg13g2_buf_4``. Sign-off and the
 SDC count ``axi_aclk`` from the ``clk`` edge, so their figure is 0.300 ns
 higher (the middle of the window). The Liberty rows come from the hand-off
-views written by run 018. They count from the pin, without the buffer, and are
-0.013 to 0.183 ns lower.
+views written by run 019. They count from the pin, without the buffer, and are
+0.013 to 0.189 ns lower.
 
 .. list-table::
    :header-rows: 1
@@ -92,55 +93,55 @@ views written by run 018. They count from the pin, without the buffer, and are
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 3,009
-     - 2.858
-     - 1.783
-     - 1.197
+     - 3,011
+     - 2.821
+     - 1.765
+     - 1.188
    * - ``axi_aclk``
-     - 162
-     - 2.733
-     - 1.719
-     - 1.182
+     - 164
+     - 2.632
+     - 1.656
+     - 1.139
    * - ``disp_clk``
-     - 222
-     - 0.830
-     - 0.516
-     - 0.336
+     - 224
+     - 0.844
+     - 0.523
+     - 0.339
    * - ``axi_aclk`` behind ``clk`` at the ports, both delivered by these figures
      -
-     - 0.125
-     - 0.063
-     - 0.015
+     - 0.189
+     - 0.109
+     - 0.049
    * - ``clk`` in the hand-off Liberty view, from the pin
      -
-     - 2.742
-     - 1.711
-     - 1.153
+     - 2.708
+     - 1.696
+     - 1.146
    * - ``axi_aclk`` in the hand-off Liberty view, from the pin
      -
-     - 2.696
-     - 1.697
-     - 1.169
+     - 2.595
+     - 1.634
+     - 1.126
    * - ``disp_clk`` in the hand-off Liberty view, from the pin
      -
-     - 0.646
-     - 0.415
-     - 0.283
-   * - hand-off SDC reference of ``clk``, ``u_register_file/overrun_count[30]``, off the point
+     - 0.656
+     - 0.419
+     - 0.285
+   * - hand-off SDC reference of ``clk``, ``u_profile_unit/u_memory/bank0_data[59]``, off the point
+     -
+     - +1.6 ps
+     - -1.5 ps
+     - +0.9 ps
+   * - hand-off SDC reference of ``axi_aclk``, ``u_axi_frontend/s_axi_rdata[4]``, off the point
      -
      - -0.2 ps
-     - -0.2 ps
-     - -0.1 ps
-   * - hand-off SDC reference of ``axi_aclk``, ``u_axi_frontend/req_wdata[24]``, off the point
-     -
-     - +0.3 ps
-     - +0.4 ps
-     - +0.4 ps
-   * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/stage1[48]``, off the point
-     -
      - -0.1 ps
      - +0.0 ps
+   * - hand-off SDC reference of ``disp_clk``, ``u_display_pipeline/pixel_out[31]``, off the point
+     -
      - -0.1 ps
+     - +0.2 ps
+     - +0.3 ps
 
 .. end generated table: clock balance
 
@@ -160,7 +161,7 @@ Partition clocks
 
 Each partition's clock pin has a trunk of its own from the ``clk`` port, with
 an ``sg13g2_buf_8`` every 300 um. The top's core register tree starts behind
-6 delay buffers at its root (runs 017 and 018), so that the slowest trunk plus the partition's
+5 delay buffers at its root (run 019; 6 in runs 017 and 018), so that the slowest trunk plus the partition's
 insertion delay meets the mean arrival at the top's core registers, and the
 nearer trunks have delay buffers at their start. The trunks are balanced on
 the mean latency of the partition's port registers in its timing view
@@ -171,9 +172,9 @@ run 017). The partition's clock root buffer sits next to its clock pin, so
 the pin itself carries a short wire only.
 
 Measured flat on sign-off's extraction of both levels (``make flat-timing``
-with the kit's Liberty, run 018), register by register, the partitions' port
-registers see the clock -0.044 to +0.130 ns from the top's core registers'
-mean at slow and +0.002 to +0.099 ns at fast. Both levels' timing counts this, since the views carry each
+with the kit's Liberty, run 019), register by register, the partitions' port
+registers see the clock -0.004 to +0.176 ns from the top's core registers'
+mean at slow and +0.008 to +0.112 ns at fast. Both levels' timing counts this, since the views carry each
 port's own clock path, and the chip's clock needs nothing more. The partition
 registers are not part of the top's balance point.
 
@@ -181,12 +182,12 @@ The top's clock report (``make clock-pen_processor``) is taken after the
 clock tree stage with placement parasitics. Its latencies are estimates
 before routing and are not the balance point.
 
-Sign-off's clock skew figure, over all registers, is 0.499 ns in the top and
-0.611 ns in the partition (run 018). Sign-off's worst clock pin slew at the
-typical corner is 62 ps in the top and 138 ps in the partition (run 018).
+Sign-off's clock skew figure, over all registers, is 0.585 ns in the top and
+0.611 ns in the partition (run 019). Sign-off's worst clock pin slew at the
+typical corner is 80 ps in the top and 138 ps in the partition (run 019).
 The partition's is 117 ps in run 016, since its root buffer now drives the
-wire that its pin drove before; the top's was 111 ps in run 017, and why it
-fell in run 018 was not looked at.
+wire that its pin drove before; the top's was 111 ps in run 017 and 62 ps in
+run 018, and why it moved was not looked at.
 
 AXI clock window
 ~~~~~~~~~~~~~~~~
@@ -201,7 +202,7 @@ tolerates the required window.
 
 .. begin generated table: axi_aclk window (flow/scripts/notes_clocks.py, do not edit by hand)
 
-Measured flat on run 018 (``make clock-window``), both levels' netlists with
+Measured flat on run 019 (``make clock-window``), both levels' netlists with
 sign-off's extraction. Each edge is the lag at which the first path fails, and
 was confirmed by timing the whole design 1 ps inside and 1 ps outside it.
 
@@ -218,53 +219,53 @@ was confirmed by timing the whole design 1 ps inside and 1 ps outside it.
    * - kit
      - func
      - slow_1p08V_125C
-     - -0.130 to +1.937
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[4]`` to ``u_register_file/rsp_rdata[9]``
+     - -0.175 to +1.187
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[12]`` to ``u_register_file/mem_select[1]``
+     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[6]`` to ``u_register_file/rsp_rdata[9]``
    * - kit
      - func
      - fast_1p32V_m40C
-     - -0.045 to +0.699
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - -0.050 to +0.742
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[8]`` to ``u_register_file/mem_wdata[8]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
    * - kit
      - shift
      - slow_1p08V_125C
-     - -0.130 to +2.115
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
+     - -0.175 to +1.924
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[12]`` to ``u_register_file/mem_select[1]``
+     - hold ``clk`` to ``axi_aclk``, ``scan_en`` to ``u_axi_frontend/req_wdata[18]``
    * - kit
      - shift
      - fast_1p32V_m40C
-     - -0.045 to +0.809
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_valid`` to ``u_axi_frontend/req_valid``
+     - -0.050 to +0.728
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[8]`` to ``u_register_file/mem_wdata[8]``
+     - hold ``clk`` to ``axi_aclk``, ``scan_en`` to ``u_axi_frontend/req_wdata[18]``
    * - platform
      - func
      - slow_1p08V_125C
-     - -0.187 to +2.035
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
+     - -0.235 to +1.350
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[12]`` to ``u_register_file/mem_select[1]``
+     - setup ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[6]`` to ``u_register_file/rsp_rdata[9]``
    * - platform
      - func
      - fast_1p32V_m40C
-     - -0.077 to +0.737
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
+     - -0.080 to +0.784
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[8]`` to ``u_register_file/mem_wdata[8]``
      - hold ``clk`` to ``axi_aclk``, ``u_reset_control/core_delay[3]`` to ``u_axi_frontend/core_in_reset``
    * - platform
      - shift
      - slow_1p08V_125C
-     - -0.187 to +2.175
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
+     - -0.235 to +1.985
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_address[12]`` to ``u_register_file/mem_select[1]``
+     - hold ``clk`` to ``axi_aclk``, ``scan_en`` to ``u_axi_frontend/req_wdata[18]``
    * - platform
      - shift
      - fast_1p32V_m40C
-     - -0.077 to +0.845
-     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[1]`` to ``u_register_file/mem_wdata[1]``
-     - hold ``clk`` to ``axi_aclk``, ``u_register_file/rsp_rdata[28]`` to ``u_axi_frontend/s_axi_rdata[28]``
+     - -0.080 to +0.764
+     - hold ``axi_aclk`` to ``clk``, ``u_axi_frontend/req_wdata[8]`` to ``u_register_file/mem_wdata[8]``
+     - hold ``clk`` to ``axi_aclk``, ``scan_en`` to ``u_axi_frontend/req_wdata[18]``
 
-The narrowest window is -0.045 to +0.699 ns (kit Liberty, func mode,
+The narrowest window is -0.050 to +0.728 ns (kit Liberty, shift mode,
 fast_1p32V_m40C). Every run holds the required window.
 
 .. end generated table: axi_aclk window
@@ -409,9 +410,9 @@ The static drop of 3% of the supply is shared out as 1.5% inside the
 partition and 1.5% in the top, because the drops of the two levels add. The
 chip must deliver the supply to the straps within its own share.
 
-.. begin generated table: power (flow/scripts/doc_tables.py from runs/figures/run018.json)
+.. begin generated table: power (flow/scripts/doc_tables.py from runs/figures/run019.json)
 
-Measured in run 018 (release 1.3), from sign-off's ``ir`` and ``power`` checks
+Measured in run 019 (release 1.4), from sign-off's ``ir`` and ``power`` checks
 of both levels, static, with ideal supplies at the pins:
 
 .. list-table::
@@ -425,16 +426,16 @@ of both levels, static, with ideal supplies at the pins:
      - 24 VDD, 24 VSS, TopMetal2
    * - worst static drop, VDD / VSS
      - 0.113% / 0.082% (1.35 mV)
-     - 0.109% / 0.128% (1.53 mV)
+     - 0.107% / 0.124% (1.49 mV)
    * - share of the 1.5% budget used
      - 8%
-     - 9%
+     - 8%
    * - power, bench workload, typical corner (estimate)
      - 12.80 mW
-     - 79.86 mW with the four partitions at 12.80 mW each, and 4.24 mW of it in
+     - 81.27 mW with the four partitions at 12.80 mW each, and 4.24 mW of it in
        the three SRAMs (sign-off's macro power less the partitions)
 
-The two levels together drop at most 0.24% of the supply (2.88 mV), against the
+The two levels together drop at most 0.24% of the supply (2.84 mV), against the
 3% that they share.
 
 .. end generated table: power
@@ -481,10 +482,10 @@ lockup latch.
      - ``disp_clk``
      - display pipeline and strobe capture
 
-.. begin generated table: scan-chains (flow/scripts/doc_tables.py from runs/figures/run018.json)
+.. begin generated table: scan-chains (flow/scripts/doc_tables.py from runs/figures/run019.json)
 
 Measured, from the partition's scan chain list and the top's scan stitching log
-of run 018:
+of run 019:
 
 .. list-table::
    :header-rows: 1
@@ -503,18 +504,18 @@ of run 018:
      - 2,249
    * - 3
      - 4 x 374
-     - 750
-     - 2,246
+     - 752
+     - 2,248
    * - 4
      -
-     - 162
-     - 162
+     - 164
+     - 164
    * - 5
      -
-     - 222
-     - 222
+     - 224
+     - 224
 
-The 9,381 flops equal the registers that sign-off counts (3,393 in the top,
+The 9,387 flops equal the registers that sign-off counts (3,399 in the top,
 1,497 in each partition).
 
 .. end generated table: scan-chains
@@ -553,17 +554,17 @@ should be read as estimates:
 * The top's timing, its Liberty views and its SDC time each partition
   through the partition's abstract Liberty, one view per corner, and not
   through its netlist. Our flat timing of the two levels together, on
-  sign-off's extraction of the current layouts (run 016), passes in both
-  modes at the slow and fast corners. Its worst slacks are 0.117 ns setup and
-  0.047 ns hold with the kit's Liberty, and 0.223 ns and 0.065 ns with the
+  sign-off's extraction of the current layouts (run 019), passes in both
+  modes at the slow and fast corners. Its worst slacks are 0.121 ns setup and
+  0.050 ns hold with the kit's Liberty, and 0.258 ns and 0.075 ns with the
   platform's copy.
 * The SRAMs are timed with the kit's Liberty, whose fast view is
   characterized at -55 C while the cells' fast view is at -40 C. Gate-level
   simulation uses the kit's behavioral SRAM models.
 * The block's views use the kit's cell Liberty (revision 0.1.4), and
   sign-off times with the platform's older copy (revision 0.1.3). In the
-  flat timing run of the current layouts (run 016) the worst setup slack is
-  0.106 ns larger with the older copy.
+  flat timing run of the current layouts (run 019) the worst setup slack is
+  0.137 ns larger with the older copy.
 * The clock tree path arcs of the Liberty views come from
   ``write_timing_model``. In the slow views of run 016 the partition's
   ``clk`` arcs read 1.16 to 1.21 ns (min, rise and fall) and 1.98 to 2.03 ns
@@ -592,9 +593,9 @@ west end) and centre, ordered by edge and position. ``make pin-table``
 writes it for both levels and checks the display bus order against the
 placement rule, and ``make doc-pin-table`` refreshes the committed copy.
 
-.. begin generated table: display-pins (flow/scripts/doc_tables.py from runs/figures/run018.json)
+.. begin generated table: display-pins (flow/scripts/doc_tables.py from runs/figures/run019.json)
 
-Measured, from the pin table of run 018 (positions in um from the south edge):
+Measured, from the pin table of run 019 (positions in um from the south edge):
 
 .. list-table::
    :header-rows: 1
@@ -669,8 +670,8 @@ level does not link, where a driver with a load lacks parasitics, or where
 setup or hold slack is negative. ``make test-handoff`` shows each of these
 checks failing on a bad input.
 
-Measured, by ``make handoff-timing`` on release 1.2's hand-off sets (run
-016). These read the kit's Liberty (revision 0.1.4), so they differ from
+Measured, by ``make handoff-timing`` on release 1.4's hand-off sets (run
+019). These read the kit's Liberty (revision 0.1.4), so they differ from
 sign-off's figures, which read the platform's copy:
 
 .. list-table::
@@ -680,11 +681,11 @@ sign-off's figures, which read the platform's copy:
      - Setup slack, slow / typical / fast (func)
      - Hold slack, slow / typical / fast (func)
    * - ``channel_group``
-     - +0.117 / +1.029 / +1.394 ns
-     - +0.152 / +0.099 / +0.068 ns
+     - +0.121 / +0.993 / +1.377 ns
+     - +0.281 / +0.141 / +0.054 ns
    * - ``pen_processor``
-     - +0.287 / +1.588 / +2.228 ns
-     - +0.155 / +0.081 / +0.047 ns
+     - +0.240 / +1.447 / +2.141 ns
+     - +0.160 / +0.088 / +0.050 ns
 
 Shift mode passes at every corner with the same hold slacks.
 
@@ -732,29 +733,29 @@ the flat clock arrival at that register, late for ``-max`` and early for
 reads more than 10 ps more slack on the view than flat, or where a pin or a
 path is on one side only.
 
-The partition's views, as ``make view-correlation`` printed it in run 018
+The partition's views, as ``make view-correlation`` printed it in run 019
 (view slack minus flat slack per pin, so a positive figure is optimistic)::
 
     | Corner | Check | Pin direction | Path ends | Pins | View minus flat, min / mean / max (ns) | Pins over the limit | Worst flat slack (ns) |
     |---|---|---|---|---|---|---|---|
-    | slow_1p08V_125C | setup | input | port | 84 | -0.017 / -0.016 / -0.014 | 0 | +2.031 (u_group0/afe_channel[2]) |
-    | slow_1p08V_125C | setup | input | register | 168 | -0.022 / -0.016 / -0.012 | 0 | +3.181 (u_group0/cfg_wdata[9]) |
-    | slow_1p08V_125C | setup | output | port | 32 | -0.017 / -0.015 / -0.014 | 0 | +2.107 (u_group2/afe_ctrl_slot) |
-    | slow_1p08V_125C | setup | output | register | 240 | -0.022 / -0.015 / -0.011 | 0 | +4.438 (u_group3/stat_slot_done) |
-    | slow_1p08V_125C | hold | input | port | 84 | -0.015 / -0.014 / -0.013 | 0 | +0.624 (u_group2/afe_channel[3]) |
-    | slow_1p08V_125C | hold | input | register | 168 | -0.017 / -0.015 / -0.011 | 0 | +0.818 (u_group2/seq_afe_ctrl[0]) |
-    | slow_1p08V_125C | hold | output | port | 32 | -0.037 / -0.032 / -0.026 | 0 | +0.761 (u_group0/afe_ctrl_gain[1]) |
-    | slow_1p08V_125C | hold | output | register | 240 | -0.268 / -0.088 / -0.026 | 0 | +0.610 (u_group1/res_phase[5]) |
-    | fast_1p32V_m40C | setup | input | port | 84 | -0.010 / -0.009 / -0.008 | 0 | +3.061 (u_group0/afe_channel[2]) |
-    | fast_1p32V_m40C | setup | input | register | 168 | -0.011 / -0.009 / -0.007 | 0 | +5.522 (u_group0/cfg_wdata[9]) |
-    | fast_1p32V_m40C | setup | output | port | 32 | -0.010 / -0.009 / -0.008 | 0 | +3.110 (u_group2/afe_ctrl_slot) |
-    | fast_1p32V_m40C | setup | output | register | 240 | -0.012 / -0.009 / -0.007 | 0 | +6.010 (u_group3/stat_slot_done) |
-    | fast_1p32V_m40C | hold | input | port | 84 | -0.009 / -0.009 / -0.008 | 0 | +0.179 (u_group2/afe_channel[4]) |
-    | fast_1p32V_m40C | hold | input | register | 168 | -0.010 / -0.009 / -0.007 | 0 | +0.230 (u_group2/seq_afe_ctrl[0]) |
-    | fast_1p32V_m40C | hold | output | port | 32 | -0.016 / -0.015 / -0.013 | 0 | +0.276 (u_group0/afe_ctrl_gain[1]) |
-    | fast_1p32V_m40C | hold | output | register | 240 | -0.081 / -0.032 / -0.013 | 0 | +0.219 (u_group1/res_phase[5]) |
+    | slow_1p08V_125C | setup | input | port | 84 | -0.017 / -0.016 / -0.014 | 0 | +2.070 (u_group0/afe_channel[2]) |
+    | slow_1p08V_125C | setup | input | register | 168 | -0.022 / -0.016 / -0.013 | 0 | +3.305 (u_group0/cfg_addr[5]) |
+    | slow_1p08V_125C | setup | output | port | 32 | -0.017 / -0.015 / -0.014 | 0 | +2.049 (u_group2/afe_ctrl_slot) |
+    | slow_1p08V_125C | setup | output | register | 240 | -0.021 / -0.015 / -0.011 | 0 | +4.464 (u_group3/res_magnitude[12]) |
+    | slow_1p08V_125C | hold | input | port | 84 | -0.015 / -0.014 / -0.013 | 0 | +0.582 (u_group2/afe_channel[3]) |
+    | slow_1p08V_125C | hold | input | register | 168 | -0.017 / -0.015 / -0.011 | 0 | +0.827 (u_group2/seq_afe_ctrl[0]) |
+    | slow_1p08V_125C | hold | output | port | 32 | -0.043 / -0.032 / -0.025 | 0 | +0.795 (u_group0/afe_ctrl_gain[1]) |
+    | slow_1p08V_125C | hold | output | register | 240 | -0.256 / -0.094 / -0.023 | 0 | +0.625 (u_group0/res_magnitude[5]) |
+    | fast_1p32V_m40C | setup | input | port | 84 | -0.010 / -0.009 / -0.008 | 0 | +3.067 (u_group0/afe_channel[2]) |
+    | fast_1p32V_m40C | setup | input | register | 168 | -0.011 / -0.009 / -0.008 | 0 | +5.562 (u_group0/cfg_addr[5]) |
+    | fast_1p32V_m40C | setup | output | port | 32 | -0.010 / -0.009 / -0.008 | 0 | +3.092 (u_group2/afe_ctrl_slot) |
+    | fast_1p32V_m40C | setup | output | register | 240 | -0.012 / -0.009 / -0.008 | 0 | +6.034 (u_group3/stat_overrun) |
+    | fast_1p32V_m40C | hold | input | port | 84 | -0.009 / -0.009 / -0.008 | 0 | +0.167 (u_group2/afe_channel[3]) |
+    | fast_1p32V_m40C | hold | input | register | 168 | -0.010 / -0.009 / -0.007 | 0 | +0.235 (u_group2/seq_afe_ctrl[0]) |
+    | fast_1p32V_m40C | hold | output | port | 32 | -0.017 / -0.015 / -0.013 | 0 | +0.281 (u_group0/afe_ctrl_gain[1]) |
+    | fast_1p32V_m40C | hold | output | register | 240 | -0.076 / -0.033 / -0.012 | 0 | +0.195 (u_group0/res_magnitude[5]) |
     
-    Largest pessimism: the view reads 268.4 ps less slack than flat (slow_1p08V_125C hold, u_group3/res_magnitude[8]).
+    Largest pessimism: the view reads 255.8 ps less slack than flat (slow_1p08V_125C hold, u_group0/res_phase[14]).
     PASS no pin reads more than 10 ps more slack on the view than flat
 
 The views' output arcs are timed on parasitics loaded again at every load
@@ -765,18 +766,18 @@ result-link outputs at slow hold, comes from the earliest clock-to-output
 arcs, which are read at half the parent's load.
 
 ``make topview-correlation`` compares the top's hand-off Liberty with flat
-timing in the same way, at every port of the top (run 018)::
+timing in the same way, at every port of the top (run 019)::
 
     | Corner | Check | Direction | Ports | View minus flat, min / mean / max (ns) | Over 10 ps optimistic | Most pessimistic | Most optimistic |
     |---|---|---|---|---|---|---|---|
-    | slow_1p08V_125C | setup | input | 266 | -10.372 / -0.095 / +0.005 | 0 | axi_aresetn (-10.372) | scan_in[5] (+0.005) |
-    | slow_1p08V_125C | setup | output | 243 | -0.066 / -0.036 / -0.026 | 0 | afe2_ctrl_run (-0.066) | scan_out[4] (-0.026) |
-    | slow_1p08V_125C | hold | input | 263 | -0.047 / -0.029 / -0.024 | 0 | s_axi_arvalid (-0.047) | scan_in[4] (-0.024) |
-    | slow_1p08V_125C | hold | output | 243 | -1.557 / -0.164 / -0.002 | 0 | afe3_ctrl_run (-1.557) | disp_pixel_out[73] (-0.002) |
-    | fast_1p32V_m40C | setup | input | 266 | -8.511 / -0.073 / +0.003 | 0 | axi_aresetn (-8.511) | scan_in[5] (+0.003) |
-    | fast_1p32V_m40C | setup | output | 243 | -0.045 / -0.022 / -0.014 | 0 | afe2_ctrl_run (-0.045) | scan_out[4] (-0.014) |
-    | fast_1p32V_m40C | hold | input | 263 | -0.028 / -0.018 / -0.014 | 0 | s_axi_awvalid (-0.028) | scan_in[4] (-0.014) |
-    | fast_1p32V_m40C | hold | output | 243 | -0.704 / -0.077 / +0.000 | 0 | afe3_ctrl_run (-0.704) | disp_pixel_out[74] (+0.000) |
+    | slow_1p08V_125C | setup | input | 266 | -10.498 / -0.095 / +0.005 | 0 | axi_aresetn (-10.498) | scan_in[5] (+0.005) |
+    | slow_1p08V_125C | setup | output | 243 | -0.068 / -0.036 / -0.026 | 0 | afe2_ctrl_run (-0.068) | s_axi_rvalid (-0.026) |
+    | slow_1p08V_125C | hold | input | 263 | -0.049 / -0.029 / -0.024 | 0 | rpt_ready (-0.049) | scan_in[4] (-0.024) |
+    | slow_1p08V_125C | hold | output | 243 | -1.477 / -0.156 / -0.001 | 0 | afe1_ctrl_slot (-1.477) | disp_pixel_out[59] (-0.001) |
+    | fast_1p32V_m40C | setup | input | 266 | -8.564 / -0.072 / +0.004 | 0 | axi_aresetn (-8.564) | scan_in[5] (+0.004) |
+    | fast_1p32V_m40C | setup | output | 243 | -0.043 / -0.022 / -0.014 | 0 | afe0_ctrl_slot (-0.043) | s_axi_rvalid (-0.014) |
+    | fast_1p32V_m40C | hold | input | 263 | -0.027 / -0.018 / -0.014 | 0 | rpt_ready (-0.027) | scan_in[4] (-0.014) |
+    | fast_1p32V_m40C | hold | output | 243 | -0.661 / -0.076 / +0.000 | 0 | afe3_ctrl_run (-0.661) | disp_pixel_out[20] (+0.000) |
     PASS no port reads more than 10 ps more slack in the view than flat
 
 The largest pessimisms, ``axi_aresetn`` at setup and the AFE control outputs
@@ -785,20 +786,19 @@ at slow hold, were not examined.
 What was run
 ------------
 
-On the current layouts, from a clean checkout of release 1.3 (run 018):
-``make signoff SIGNOFF_FLAGS=--record`` with both levels' whole sign-off and
-our own checks (the top's clock report, flat timing on both Liberty revisions
-in both modes at the slow and fast corners with its clock measurement, the
-comparison of the partition's views and of the top's hand-off Liberty with
-flat timing, the ``axi_aclk`` window, the process-step antenna check on both
-levels' GDS, the scan shift through every chain, the test signal trees, the
-four-state and six-tone simulations, the three mutant proofs and the port
-trace of mutant #23, the floorplan and approved-cell checks), all passing,
-then the steps of ``make release`` one by one: both levels' release sign-off,
-the hand-off sets and ``make handoff-timing``, all passing. The clock balance
-and window tables above, the power table and the hand-off timing figures
-name the run that they come from; those of run 016 were measured on release
-1.2's layout.
+On the current layouts, in a clean clone of release 1.4 (run 019): ``make
+signoff SIGNOFF_FLAGS=--record`` with both levels' whole sign-off and our own
+checks (the top's clock report, flat timing on both Liberty revisions in both
+modes at the slow and fast corners with its clock measurement, the comparison
+of the partition's views and of the top's hand-off Liberty with flat timing,
+the ``axi_aclk`` window, the process-step antenna check on both levels' GDS,
+the scan shift through every chain, the test signal trees, the reset steering
+check, the four-state and six-tone simulations, the three mutant proofs and
+the port trace of mutant #24, the floorplan and approved-cell checks), all
+passing, then ``make release``: both levels' release sign-off, the hand-off
+sets and ``make handoff-timing``, all passing. The clock balance and window
+tables above, the power table and the hand-off timing figures name the run
+that they come from; those of run 016 were measured on release 1.2's layout.
 
 Not run on any layout: sign-off on the hand-off views themselves and any
 trial placement of the block in a chip. The hand-off timing run reads the

@@ -1,6 +1,102 @@
 Glandon-PEN release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs four faults of the RTL at the ports and lays both levels
+out once with all four repairs. It was cut from commit ``1510176``:
+``make signoff SIGNOFF_FLAGS=--record`` and then ``make release`` in one
+clean clone (run 019 of the run records, which says how the run was
+restarted once on its kept build after a sign-off configuration fix). The
+outlines, floorplans, flow and constraints are those of release 1.3.
+
+Sign-off state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Release run
+   * - ``channel_group``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (``lock`` not applicable in the clone)
+   * - ``pen_processor``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (``lock`` not applicable in the clone)
+
+Changes since release 1.3:
+
+- Peak interpolation moves the position towards the larger neighbour. The
+  offset is 32 (c - a) / (2b - a - c), in the interface document, the
+  reference model and the RTL alike, so it lies in -31..32 and the position
+  in 0..4032. Release 1.3 reported a pen mirrored about the peak electrode
+  (1259 for a tip at 1301).
+- The timeout flag and ``TIMEOUT_COUNT`` mark a slot only when the cut left
+  a group short of its samples. Release 1.3 also marked a slot whose last
+  sample came in the 12 cycles before the cut (13 with six tones).
+- A transfer that the AXI front end held while the core was in reset is
+  answered SLVERR, also when it starts only after the reset because it
+  waited behind an untaken response. Release 1.3 performed it.
+- The strobe capture's hold counter and pending events are cleared on a
+  ``disp_clk`` edge, so a display reset cannot hand the core a half-old
+  strobe word. Capture now stops within two ``disp_clk`` cycles of the
+  fall of ``disp_rst_n``.
+- The RTL checks of the slot start and the search start are back (outside
+  synthesis).
+- The interface document, the specification and the integration notes
+  close fifteen gaps at the ports (the slot's first and last samples, the
+  fall of ``afe<g>_ctrl_slot``, the line of a report, reserved register
+  bits, the gain trim's start, the drain at six tones and others).
+- ``make reset-steering`` joins the own checks.
+
+Figures that moved (sign-off, platform Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 018)
+     - Release 1.4 (run 019)
+   * - partition setup / hold slack
+     - +0.268 / +0.072 ns
+     - +0.268 / +0.072 ns (same layout)
+   * - top setup / hold slack
+     - +0.429 / +0.065 ns
+     - +0.324 / +0.075 ns
+   * - top synthesized cells
+     - 12,123
+     - 12,129
+   * - top cell area
+     - 432,310 um2
+     - 436,920 um2
+   * - power, partition / top, workload, typical
+     - 12.80 / 79.86 mW
+     - 12.80 / 81.27 mW
+   * - top mutants caught (sign-off)
+     - 26 of 30, 18 of 20 in control
+     - 26 of 30, 18 of 20 in control
+   * - partition mutants caught (sign-off)
+     - 27 of 30, 15 of 20 in control
+     - 27 of 30, 16 of 20 in control
+   * - tolerated ``axi_aclk`` lag at the ports, narrowest run
+     - -0.045 to +0.699 ns (kit Liberty, fast, func)
+     - -0.050 to +0.728 ns (kit Liberty, fast, shift)
+
+Known limits:
+
+- The AXI reset's port state steers the grant flops, which it does not
+  clear; a write whose grant edge meets the fall of ``axi_aresetn`` is
+  handed over or dropped as a whole (``flow/reset_steering.txt``).
+- The sequencer repeats the partitions' flush length to judge a timeout.
+- The limits of release 1.3 stand: flat timing reads the partition's SPEF
+  with its coupling grounded, the earliest clock-to-output arcs are read at
+  half the load, the partition's scan enable tree keeps run 017's form,
+  top mutant #24 (formerly #23) has no proof and no test that catches it,
+  and sign-off times with the platform's Liberty revision 0.1.3.
+
+
 Release 1.3
 -----------
 

@@ -271,3 +271,23 @@ the SRAMs.
      - 0
      - 0
      - 432,310
+   * - :doc:`019_rtl_repairs`
+     - 1510176
+     - channel_group
+     - clean clone, release 1.4 (four RTL repairs, restarted once on the kept build), whole sign-off PASS (recorded), release sign-off PASS; layout identical to run 018's
+     - +0.268
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 245,260
+   * - :doc:`019_rtl_repairs`
+     - 1510176
+     - pen_processor
+     - clean clone, release 1.4, whole sign-off PASS (recorded, mutants 26 of 30), release sign-off PASS; every own check passes, reset steering included; hand-off sets and hand-off timing pass
+     - +0.324
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 436,920

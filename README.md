@@ -9,52 +9,50 @@ sends 64-bit reports. Software reaches it over AXI4-Lite, and the display's
 foundry's approved cell subset at 137.5 MHz, as four hardened `channel_group`
 partitions under the `pen_processor` top, with 11 SRAMs.
 
-<img src="runs/pictures/pen_processor_routed_018.png" width="700" alt="pen_processor after routing, run 018">
+<img src="runs/pictures/pen_processor_routed_019.png" width="700" alt="pen_processor after routing, run 019">
 
 The routed top: the four partitions along the south edge, the three SRAMs along
 the north edge, the top's logic in the band between.
 
-**Release 1.3** is the current hand-off to chip integration. One `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `78b427f` with
-`build/` empty gave SIGNOFF PASS at both levels, and every own check passed,
-among them the comparisons of the partition's views and of the top's
-hand-off Liberty with flat timing (no pin or port more than 10 ps
-optimistic) and the check that the test signal trees stay as planned. In the
-same clone the steps of `make release` were run one by one: both levels'
-release sign-off runs gave SIGNOFF PASS, and both hand-off sets and `make
-handoff-timing` passed. It is recorded as [run 018](runs/018_release_1_3.rst).
-See the [release notes](doc/release_notes.rst). A first cut of release 1.3
-from `d335ec4` (run 017) had left two own checks short; release 1.2 (run
-016, commit `4166c82`) was the hand-off before it.
+**Release 1.4** is the current hand-off to chip integration. It repairs four
+faults of the RTL at the ports and lays both levels out once with all four
+repairs. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit `1510176` gave SIGNOFF PASS at both levels, and every own check
+passed; `make release` then passed in the same clone. It is recorded as
+[run 019](runs/019_rtl_repairs.rst), which says how the run was restarted
+once, after a sign-off configuration fix, with the first part of its build
+kept. See the [release notes](doc/release_notes.rst). Release 1.3 (run 018,
+commit `78b427f`) was the hand-off before it.
 
-**Since release 1.2** the design, its RTL, outline and floorplan are
-unchanged, and the hand-off was reworked where a chip team would push back:
+**Since release 1.3** the outline, floorplan, flow and constraints are
+unchanged, and the RTL was repaired where it broke the specification or the
+interface document:
 
-- The timing views of the partition and the top's hand-off Liberty carry
-  port arcs that the view's own session times again, derated, over a grid of
-  clock and data transitions and output loads, with an earliest and a latest
-  clock-to-output arc on every output. The partition's clock root buffer sits
-  next to its clock pin. The output arcs are timed on parasitics loaded
-  again at every load and indexed past the output pin's own capacitance, and
-  the top's hand-off Liberty is timed in minutes. `make signoff` compares
-  both views with flat timing on sign-off's extraction, with the partition's
-  coupling grounded, and fails where a view reads more than 10 ps more slack
-  than flat.
-- The integration notes give one balance figure per clock and corner, the
-  point that the SDC, the hand-off SDC and the hand-off Liberty all use, and
-  `make clock-window` measures the `axi_aclk` lag that flat timing tolerates.
-- Shift mode times `scan_en` as a tester input, both levels build the buffer
-  trees of `scan_en` and `test_mode` by location in a stage of their own
-  (`8_test_trees`), `make check-test-trees` shows that no repair changed
-  them, and the top's hold repair sees the enable's paths.
-- Tables of more than a few figures in this README and the integration notes
-  are generated from a committed figures file of the run (`runs/figures/`).
-- Top mutant #4 is proved to change no output, and `make port-trace` compares
-  every port under mutant #23 over sign-off's twelve bench runs.
+- Peak interpolation moves the position towards the larger neighbour: the
+  offset is 32 (c - a) / (2b - a - c) in the interface document, the
+  reference model and the RTL, so it lies in -31..32 and the position in
+  0..4032. Before, a pen was reported mirrored about the peak electrode.
+- The timeout flag and `TIMEOUT_COUNT` mark a slot only when the cut left a
+  group short of its samples. Before, a group whose last sample came in the
+  12 cycles before the cut (13 with six tones) was counted as timed out.
+- The AXI front end answers SLVERR for every transfer that it held while the
+  core was in reset, also one that starts only after the reset because it
+  waited behind an untaken response. Before, such a transfer was performed.
+- The strobe capture's hold counter and pending events are cleared on a
+  `disp_clk` edge, so a display reset cannot change the D inputs of the
+  unreset strobe word flops inside their setup window. `make
+  reset-steering` shows that no other flop takes an input that an
+  asynchronously asserting reset changes, apart from two exemptions in the
+  AXI front end with their reasons.
+- The RTL checks of the slot start and the search start are back, and the
+  bench has a test of each repair, each seen to fail on the RTL before it,
+  and a display reset program that catches two new mutants.
+- The documents close fifteen gaps at the ports.
 
-The layouts and figures below are those of [run 018](runs/018_release_1_3.rst)
-(release 1.3). The commits after `78b427f` change documents and run records
-only, so `make` from `main` rebuilds the same layouts.
+The layouts and figures below are those of [run 019](runs/019_rtl_repairs.rst)
+(release 1.4). The commits after `1510176` change documents, run records and
+the documents' table script only, so `make` from `main` rebuilds the same
+layouts.
 
 **Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
 `channel_group` with 28 checks and `pen_processor` with 29 (DRC, LVS,
@@ -62,41 +60,43 @@ gate-level simulation, mutants, the die-area goals and the top's check of its
 partition's verdict among them; `record` is not applicable in a run that
 records), and `signoff/pending` is empty. The block is signed off on the
 approved cell list at both levels, and every own check of `make signoff`
-passes (run 018). What stays weak is listed under Open items below.
+passes (run 019). What stays weak is listed under Open items below.
 
-RTL freeze was declared at `96bc216`. Since then the RTL changed once, at
+RTL freeze was declared at `96bc216`. Since then the RTL changed at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
-`rst_n` falls (a failing reset-entry test), and the assertions restored at
-`5942baa` sit outside synthesis. Both runs below use that RTL; release 1.3
-changes the flow and the constraints of shift mode, not the RTL or the
-bench.
+`rst_n` falls (a failing reset-entry test), and at the four repairs of
+release 1.4 (`cb649d6`, `fdfd84b`, `80f273b`, `746cb3b`). Every RTL assertion
+sits outside synthesis and is enabled once its unit has seen a reset: those
+of the AXI front end, the link receivers, the profile writer and the slot
+memory since `5942baa`, those of the slot start and the search start since
+`2b5a773`.
 
-<!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run016.json and runs/figures/run018.json) -->
+<!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run018.json and runs/figures/run019.json) -->
 
-| Target | Specification | Release 1.2, run 016 (`4166c82`) | Release 1.3, run 018 (`78b427f`) |
+| Target | Specification | Release 1.3, run 018 (`78b427f`) | Release 1.4, run 019 (`1510176`) |
 |---|---|---|---|
-| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.223 ns, top +0.398 ns | partition +0.268 ns, top +0.429 ns |
-| hold, worst mode and corner, sign-off | >= 0 | partition +0.096 ns, top +0.065 ns | partition +0.072 ns, top +0.065 ns |
-| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.117 ns, hold +0.047 ns | setup +0.121 ns, hold +0.045 ns |
-| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.223 ns, hold +0.065 ns | setup +0.268 ns, hold +0.065 ns |
-| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.032 to +0.149 ns slow, -0.007 to +0.097 ns fast | -0.044 to +0.130 ns slow, +0.002 to +0.099 ns fast |
-| clock-pin slew, typical corner | at most 150 ps | partition 117.1 ps, top 110.1 ps | partition 138.2 ps, top 62.5 ps |
+| core clock, slow corner, sign-off | 7.27 ns, slack >= 0 | partition +0.268 ns, top +0.429 ns | partition +0.268 ns, top +0.324 ns |
+| hold, worst mode and corner, sign-off | >= 0 | partition +0.072 ns, top +0.065 ns | partition +0.072 ns, top +0.075 ns |
+| flat timing, kit Liberty 0.1.4 (own check) | >= 0 | setup +0.121 ns, hold +0.045 ns | setup +0.121 ns, hold +0.050 ns |
+| flat timing, platform Liberty 0.1.3 (own check) | >= 0 | setup +0.268 ns, hold +0.065 ns | setup +0.258 ns, hold +0.075 ns |
+| partitions' port registers against the top's core registers, flat (own check) | within 0.3 ns | -0.044 to +0.130 ns slow, +0.002 to +0.099 ns fast | -0.004 to +0.176 ns slow, +0.008 to +0.112 ns fast |
+| clock-pin slew, typical corner | at most 150 ps | partition 138.2 ps, top 62.5 ps | partition 138.2 ps, top 80.4 ps |
 | frame time | 64 cycles | 64 cycles | 64 cycles |
 | die area | partition at most 656,000 um2, top at most 5,320,000 um2 | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) | 649,196 um2 (863 x 752 um), 5,265,186 um2 (3,627 x 1,452 um) |
-| partition cells | about 15,000 | 14,310 synthesized, 17,015 placed | 14,310 synthesized, 16,924 placed |
-| top cells of its own | about 14,000 | 12,123 synthesized, 20,749 placed | 12,123 synthesized, 21,085 placed |
-| static IR drop | 1.5% a level | partition 0.125%, top 0.126% | partition 0.113%, top 0.128% |
-| power, workload, typical | | partition 12.79 mW, top 79.74 mW | partition 12.80 mW, top 79.86 mW |
+| partition cells | about 15,000 | 14,310 synthesized, 16,924 placed | 14,310 synthesized, 16,924 placed |
+| top cells of its own | about 14,000 | 12,123 synthesized, 21,085 placed | 12,129 synthesized, 21,319 placed |
+| static IR drop | 1.5% a level | partition 0.113%, top 0.128% | partition 0.113%, top 0.124% |
+| power, workload, typical | | partition 12.80 mW, top 79.86 mW | partition 12.80 mW, top 81.27 mW |
 | DRC, LVS, antennas (sign-off) | clean | both levels clean | both levels clean |
-| antennas by process step (own check) | no marker | both levels 0 markers (one diode each from the antenna stage) | both levels 0 markers (partition 1, top 0 diodes from the antenna stage) |
-| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 26 and 18 | partition 27 and 15; top 26 and 18 |
+| antennas by process step (own check) | no marker | both levels 0 markers (partition 1, top 0 diodes from the antenna stage) | both levels 0 markers (one diode each from the antenna stage) |
+| mutants | 26 of 30, 14 of 20 in control | partition 27 and 15; top 26 and 18 | partition 27 and 16; top 26 and 18 |
 | approved cell list | no instance off the list | both levels pass | both levels pass |
 
 <!-- end generated table: status -->
 
-The table is written by `make doc-tables` from `runs/figures/run016.json`
-and `runs/figures/run018.json`, which `make run-figures` wrote from each
-run's build.
+The table is written by `make doc-tables RELEASE_RUN=019 PREVIOUS_RUN=018`
+from `runs/figures/run018.json` and `runs/figures/run019.json`, which `make
+run-figures` wrote from each run's build.
 
 ## Using it
 
@@ -104,7 +104,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `5b44cc5` passed in 252 seconds here with an empty
+a clean clone of commit `9d82ad7` passed in 264 seconds here with an empty
 `HOME` (7 of 7 steps; 177 seconds at `0c6a92e` on an idle machine).
 Sign-off's bench check takes one to three minutes.
 
@@ -145,19 +145,23 @@ measures the clock at every core register and every partition port register,
 and fails where a partition's mean is more than 0.3 ns off the core's.
 `make test-checks` shows each of our checks failing on a bad input (26
 targets; the new and changed ones were seen to fail on their bad inputs
-before they were merged, and the whole target was last run on run 018's
-build, before `test-reset-steering` joined it).
+before they were merged. On run 019's layouts 25 of them passed as one run,
+and `test-notes-clocks`, which needs the top's hand-off Liberty, passed on
+its own after `make release`).
 `make signoff` runs in three passes (partition sign-off beside the top's
 flow, the top's sign-off, then the own checks), each of which runs even where
 an earlier one failed, and the target fails where any failed. It took
 2 hours 55 minutes from an empty `build/` in run 018, with development
-sessions beside it on the same machine (2 hours 43 minutes in run 016). `make signoff
+sessions beside it on the same machine (2 hours 43 minutes in run 016). In
+run 019 it took 35 minutes until it was stopped and 1 hour 34 minutes after
+its restart on the kept build, beside a second whole run on the same
+machine. `make signoff
 SIGNOFF_FLAGS=--record` also writes the figures of both levels' runs to
 `runs/signoff.csv`; a run whose figures move by more than sign-off's
 `record` check allows needs it, and the file is then committed. `make
 release` then runs `signoff run --release` on both levels side by side,
 `make handoff` and `make handoff-timing`, and fails where any of them failed
-(11 minutes in run 016). `make worst-paths` writes the run records' table of worst paths by mode and
+(11 minutes in run 016, 16 minutes in run 019). `make worst-paths` writes the run records' table of worst paths by mode and
 corner from each level's sign-off report, and a second table that splits the
 shift mode's paths into those from `scan_en`, the capture paths and the shift
 paths.
@@ -219,9 +223,9 @@ OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
   not built.
 - The views' earliest clock-to-output arcs are still read at half the
   parent's load, a margin for the lumped load. The partition's views read
-  up to 0.27 ns less hold slack than flat at slow on the result-link outputs
-  (run 018). The top's hand-off Liberty reads up to 1.56 ns less hold slack
-  than flat at slow on the AFE control outputs and 10.4 ns less setup slack
+  up to 0.26 ns less hold slack than flat at slow on the result-link outputs
+  (run 019). The top's hand-off Liberty reads up to 1.48 ns less hold slack
+  than flat at slow on the AFE control outputs and 10.5 ns less setup slack
   on `axi_aresetn`; neither pessimism was examined. The 0.03 ns of optimism
   that first led to the half load came from the two output faults fixed in
   release 1.3.
