@@ -51,8 +51,7 @@ interface document:
 
 The layouts and figures below are those of [run 019](runs/019_rtl_repairs.rst)
 (release 1.4). The commits after `1510176` change documents, run records and
-the documents' table script only, so `make` from `main` rebuilds the same
-layouts.
+one comment only, so `make` from `main` rebuilds the same layouts.
 
 **Status.** Both levels give SIGNOFF PASS in whole sign-off runs:
 `channel_group` with 28 checks and `pen_processor` with 29 (DRC, LVS,
