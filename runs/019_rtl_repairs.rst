@@ -676,8 +676,9 @@ Not run or not checked
   not written; it passed in this run's clone after ``make release``.
 * ``make long-packets``, ``make congestion``, ``make correlation`` and
   ``make cell-breakdown`` were not run on these layouts.
-* CI (``.ci/run``) ran on a clean clone of ``9d82ad7`` with an empty
-  ``HOME``: 7 of 7 steps in 264 s, beside this run.
+* CI (``.ci/run``) ran on clean clones with an empty ``HOME``: 7 of 7
+  steps at ``9d82ad7`` in 264 s, beside this run, and at ``c4f31d9``, with
+  this record, in 202 s.
 * The rise of the top's workload power (79.86 to 81.27 mW) and the top's
   clock pin slew at typical (62.5 ps in run 018, 80.4 ps here) were not
   looked at.

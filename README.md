@@ -103,7 +103,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks, the partition flow
 through global placement with its constraint and supply checks, `signoff run
 --early` on both levels, and the floorplan and scan target check. `.ci/run` on
-a clean clone of commit `9d82ad7` passed in 264 seconds here with an empty
+a clean clone of commit `c4f31d9` passed in 202 seconds here with an empty
 `HOME` (7 of 7 steps; 177 seconds at `0c6a92e` on an idle machine).
 Sign-off's bench check takes one to three minutes.
 
