@@ -16,12 +16,11 @@ the north edge, the top's logic in the band between.
 
 **Release 1.4** is the current hand-off to chip integration. It repairs four
 faults of the RTL at the ports and lays both levels out once with all four
-repairs. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit `1510176` gave SIGNOFF PASS at both levels, and every own check
-passed; `make release` then passed in the same clone. It is recorded as
-[run 019](runs/019_rtl_repairs.rst), which says how the run was restarted
-once, after a sign-off configuration fix, with the first part of its build
-kept. See the [release notes](doc/release_notes.rst). Release 1.3 (run 018,
+repairs. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
+started at `849eb8f` and restarted once at commit `1510176` on its kept
+build after a sign-off configuration fix, gave SIGNOFF PASS at both levels,
+and every own check passed; `make release` then passed in the same clone.
+It is recorded as [run 019](runs/019_rtl_repairs.rst). See the [release notes](doc/release_notes.rst). Release 1.3 (run 018,
 commit `78b427f`) was the hand-off before it.
 
 **Since release 1.3** the outline, floorplan, flow and constraints are
@@ -64,11 +63,13 @@ passes (run 019). What stays weak is listed under Open items below.
 RTL freeze was declared at `96bc216`. Since then the RTL changed at
 `458c7b8`, to hold the AFE controls and the report valid low from the moment
 `rst_n` falls (a failing reset-entry test), and at the four repairs of
-release 1.4 (`cb649d6`, `fdfd84b`, `80f273b`, `746cb3b`). Every RTL assertion
-sits outside synthesis and is enabled once its unit has seen a reset: those
-of the AXI front end, the link receivers, the profile writer and the slot
-memory since `5942baa`, those of the slot start and the search start since
-`2b5a773`.
+release 1.4 (`cb649d6`, `fdfd84b`, `80f273b`, `746cb3b`). Synthesis reads
+the RTL with its assertions ignored. Every assertion of a unit with a reset
+is enabled once the unit has seen a reset: those of the AXI front end, the
+link receivers, the profile writer and the slot memory since `5942baa`, those
+of the slot start and the search start since `2b5a773`, and the
+accumulator's. The two-port SRAM wrapper's collision check, which has no
+reset, holds from the start.
 
 <!-- begin generated table: status (flow/scripts/doc_tables.py from runs/figures/run018.json and runs/figures/run019.json) -->
 
